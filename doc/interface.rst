@@ -1,0 +1,263 @@
+=======================================
+Cazorla-PFE Interface and Register Map
+=======================================
+
+1 Ports
+=======
+
+The engine's top level is ``pfe_top``. Every port of the core domain is
+sampled or launched on the rising edge of ``clk``. The table lists the ports
+by interface.
+
+==================  =====  ======  ========  ==========================================
+Port                Dir    Width   Clock     Function
+==================  =====  ======  ========  ==========================================
+``clk``             in     1       --        Core clock, 1111 ps
+``rst_n``           in     1       --        Core reset, active low, asynchronous assert
+``ring_clk``        in     1       --        Register-ring clock, 5 ns
+``ring_rst_n``      in     1       --        Ring reset, active low, asynchronous assert
+``por_n``           in     1       --        Power-on reset of the TAP, active low
+``cmd_valid``       in     1       clk       Command valid
+``cmd_data``        in     128     clk       Command word (section 2)
+``cmd_ready``       out    1       clk       Command ready
+``wb_valid``        out    4       clk       Writeback request valid, one bit per slice
+``wb_data``         out    384     clk       Writeback request, 96 bits per slice
+``wb_ready``        in     4       clk       Writeback request ready
+``ack_valid``       in     12      clk       Acknowledgment valid, one bit per channel
+``ack_data``        in     144     clk       Acknowledgment, 12 bits per channel
+``rec_valid``       out    1       clk       Completion record valid
+``rec_data``        out    256     clk       Completion record (section 5)
+``rec_addr``        out    52      clk       Completion record byte address
+``rec_ready``       in     1       clk       Completion record ready
+``ring_in``         in     9       ring_clk  Register ring input (section 6)
+``ring_out``        out    9       ring_clk  Register ring output
+``tck``             in     1       --        Test clock, 20 ns
+``tms``             in     1       tck       Test mode select
+``tdi``             in     1       tck       Test data in
+``tdo``             out    1       tck       Test data out, changes on the falling edge
+``test_mode``       in     1       --        Test mode, static in every mode
+``scan_en``         in     1       clk       Scan shift enable
+``scan_in``         in     16      clk       Scan chain inputs
+``scan_out``        out    16      clk       Scan chain outputs
+==================  =====  ======  ========  ==========================================
+
+Slice ``s`` (0 to 3) owns writeback link ``s`` (``wb_valid[s]``,
+``wb_data[96*s+95:96*s]``, ``wb_ready[s]``) and acknowledgment links ``3*s``
+to ``3*s+2``. Acknowledgment link ``i`` is ``ack_valid[i]`` and
+``ack_data[12*i+11:12*i]``.
+
+The valid/ready ports (command, writeback, record) transfer a word at a rising
+edge of ``clk`` at which both valid and ready are high. A source holds valid
+and the word stable until the transfer. The engine's ``cmd_ready`` and
+``rec_valid`` are register outputs, and ``wb_valid`` comes from a slice
+register.
+
+2 Commands
+==========
+
+``cmd_data[127:126]`` is the operation. The other fields depend on it, and bits
+that the table does not name are ignored.
+
+==========  =========  =============================================================
+Operation   Bits       Field
+==========  =========  =============================================================
+01 flush    [45:0]     First line address (byte address bits 51:6)
+01 flush    [57:48]    Length in lines, 1 to 1023
+10 fence    [51:0]     Record byte address, returned as ``rec_addr``
+10 fence    [95:64]    Cookie, returned in the record
+00, 11      --         Invalid
+==========  =========  =============================================================
+
+An invalid operation, or a flush of length 0, is accepted and dropped, and
+counts in the ``BAD_COMMANDS`` register. It opens and closes no group.
+
+A flush belongs to the group that is open when the engine accepts it. After a
+core reset group 0 is open. A fence closes the open group and opens the next,
+numbered modulo ``FENCE_GROUPS`` (64). A fence is accepted only while fewer
+than ``FENCE_GROUPS`` - 1 closed groups wait for release. While that many wait,
+``cmd_ready`` is low for every command, flushes included, and it rises again
+after the oldest group's record has been sent. A fence that follows no flush
+closes an empty group, whose record reports zero lines.
+
+Commands are taken in order. A flush and a fence never overtake each other, so
+a fence covers exactly the flushes that were accepted before it.
+
+3 Line Interleave
+=================
+
+A line address ``A[45:0]`` belongs to slice ``A[1:0] ^ F``, where ``F`` is the
+XOR of the 22 bit pairs ``A[3:2]``, ``A[5:4]``, ... ``A[45:44]``. Every aligned
+group of four lines therefore has exactly one line in each slice. Within its
+slice the line goes to channel ``A[45:2] mod 3``.
+
+A flush of ``n`` lines starting at ``A`` covers lines ``A`` to ``A + n - 1``.
+Addresses wrap modulo 2^46. Each slice issues exactly the covered lines that
+belong to it, each once.
+
+4 Writebacks and Acknowledgments
+================================
+
+Each slice sends its writeback requests on its own link. The request fields are
+listed below.
+
+========  ========================================================
+Bits      Field
+========  ========================================================
+[45:0]    Line address
+[47:46]   Channel within the slice, 0 to 2
+[55:48]   Tag, 0 to 255
+[57:56]   Slice number
+[63:58]   Zero
+[67:64]   Opcode, 0001 (clean to persistence)
+[95:68]   Zero
+========  ========================================================
+
+Within a slice, lines leave in command order, and within one flush in
+ascending address order. The order between slices is free. A tag is not reused
+until its line has been acknowledged.
+
+Each acknowledgment carries the tag in bits [7:0] and a response code in bits
+[11:8]. Response 0000 means the line is durable. Any other code is an error
+response: the line counts as written back, and its group's record reports an
+error. Acknowledgments have no back-pressure. A slice takes an acknowledgment on
+any of its three links, whatever the channel of the request. An acknowledgment
+counts only from the cycle after its request was transferred.
+
+An acknowledgment is dropped, and counts in ``STRAY_ACKS``, when its tag is not
+allocated, when the tag is already acknowledged, and during the quiet time
+after a core reset. When two links of one slice acknowledge the same tag in one
+cycle, the lower link is taken and the other is dropped.
+
+A slice sustains one line per cycle while every acknowledgment returns within
+240 cycles of its request and ``wb_ready`` stays high, since it has 256 tags.
+
+5 Completion Records
+====================
+
+The engine releases groups in the order of their fences. A group is released
+once every line of every flush in it has been acknowledged, in every slice,
+and its record is then sent on the record port. The record fields are listed
+below.
+
+==========  =============================================================
+Bits        Field
+==========  =============================================================
+[31:0]      Cookie of the fence
+[63:32]     Lines in the group: sum of its flush lengths, modulo 2^32
+[95:64]     Fence sequence number, 0 for the first fence after a core reset
+[102:96]    Group number
+[103]       Error: some line of the group had an error response
+[127:104]   Zero
+[179:128]   Record address, equal to ``rec_addr``
+[255:180]   Zero
+==========  =============================================================
+
+Without contention (record port ready, no other group pending), the record's
+``rec_valid`` rises at most 12 cycles after the cycle in which the group's last
+acknowledgment is on ``ack_valid``.
+
+6 Register Ring
+===============
+
+The ring moves one 9-bit word per ``ring_clk`` cycle. Bit 8 marks the first
+word of a packet, and an idle word is all zeros. Every word leaves on
+``ring_out`` exactly two ``ring_clk`` cycles after it arrived on ``ring_in``.
+A packet has six words, listed below.
+
+======  ============================================================
+Word    Bits 7:0
+======  ============================================================
+0       [7:4] node number, [3:2] operation (01 read, 10 write),
+        [1] done, [0] error
+1       Register byte address
+2 to 5  Data, least significant byte first
+======  ============================================================
+
+The engine is ring node 2. A packet for node 2 with done clear is served: done
+is set, a read replaces the four data words with the register's value, and a
+write updates the register after its last word. An unknown address, or a write
+to a read-only register, sets error and changes nothing. Packets for other
+nodes, packets with done set, and words outside a packet pass unchanged. A
+start word ends any packet in progress, and a cut-off write changes nothing.
+
+The registers are listed below. All are 32 bits.
+
+=======  ================  ======  ===========  ===========================================
+Address  Name              Access  Reset        Function
+=======  ================  ======  ===========  ===========================================
+0x00     ``ID``            RO      0x50464501   Engine identity
+0x04     ``SCRATCH``       RW      0            No effect
+0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset
+0x0C     ``STATUS``        RO      --           [0] core out of reset, [1] BIST running,
+                                                [2] BIST done, [3] intake open, [4] idle
+0x10     ``LINES``         RO      0            Lines acknowledged, all slices
+0x14     ``RECORDS``       RO      0            Records sent
+0x18     ``ERROR_ACKS``    RO      0            Error responses taken
+0x1C     ``STRAY_ACKS``    RO      0            Acknowledgments dropped
+0x20     ``BAD_COMMANDS``  RO      0            Invalid commands dropped
+0x24     ``ERROR_LOG``     RO      0            [6:0] group of the last error record,
+                                                [31] set once an error record was sent
+=======  ================  ======  ===========  ===========================================
+
+``ID``, ``SCRATCH`` and ``QUIET_CYCLES`` sit in the ring domain and are reset by
+``ring_rst_n`` alone. The others are counted in the core domain, cleared by
+``rst_n``, and copied to the ring domain continuously. A read returns a copy
+that is at most 64 ``ring_clk`` cycles old. Counters wrap modulo 2^32.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. While a domain is in reset, its ports accept
+no transfer, and its outputs are idle (``cmd_ready``, ``wb_valid``,
+``rec_valid`` low, ``ring_out`` zero).
+
+``rst_n`` alone clears the core domain: queued commands, open and closed
+groups, outstanding tags and counters are lost. The ring registers keep their
+values. After the reset ends, each slice fetches the programmed
+``QUIET_CYCLES`` from the ring domain, and issues no writeback until that many
+cycles have passed since the value arrived. Acknowledgments that arrive in
+that time are dropped, so software must program a quiet time longer than the
+longest acknowledgment delay. Commands can be accepted during the quiet time.
+
+``ring_rst_n`` alone resets the ring node and its registers. A packet in
+flight is lost, and packets are decoded again from the next start word. The
+core domain goes on, and keeps the quiet time that it last received.
+
+``por_n`` resets the TAP to Test-Logic-Reset, as does holding ``tms`` high for
+five ``tck`` cycles. Neither ``rst_n`` nor ``ring_rst_n`` affects the TAP.
+
+8 Test Access Port and BIST
+===========================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001. Test-Logic-Reset selects ``IDCODE``. The instructions are listed below.
+
+=============  =====  ======  ===================================================
+Instruction    Code   Length  Data register
+=============  =====  ======  ===================================================
+``IDCODE``     0001   32      0x1F1E0001
+``BIST_START`` 1000   1       Update-DR with 1 starts a BIST run
+``BIST_STATUS`` 1001  20      [17:0] fail per macro, [18] done, [19] running
+``BYPASS``     1111   1       Bypass; every other code selects it too
+=============  =====  ======  ===================================================
+
+A BIST run first closes the command intake, then waits until the command
+queues are empty, no flush has an unacknowledged line, every closed group has
+been released and the record port and buffer are empty. It then runs March C-
+on all 18 macros at the core clock, sets done, reopens the intake and leaves
+every macro cleared. The open group's number and error flag are kept. A start
+while a run is in progress is ignored. A core reset ends a run and clears the
+status. Functional ports accept no transfer from the start request until done.
+
+Macro numbers in ``BIST_STATUS`` are: slice ``s`` macros ``4*s`` (issued
+counts), ``4*s+1`` (acknowledged counts), ``4*s+2`` (tag bank 0), ``4*s+3``
+(tag bank 1); 16 the fence-order table; 17 the record buffer.
+
+9 Scan
+======
+
+``test_mode`` is high in the shift and capture modes and low otherwise.
+Chains ``3*s`` to ``3*s+2`` run through slice ``s`` and chains 12 to 15 through
+the top. ``scan_en`` selects shift. Clock gates take ``scan_en`` as their test
+enable, so that their functional enables control the clock in capture.

@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// pfe_sync2.sv
+// Two-flop synchronizer for single-bit crossings
+// -----------------------------------------------------------------------------
+
+module pfe_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
