@@ -124,8 +124,9 @@ any of its three links, whatever the channel of the request. An acknowledgment
 counts only from the cycle after its request was transferred.
 
 An acknowledgment is dropped, and counts in ``STRAY_ACKS``, when its tag is not
-allocated, when the tag is already acknowledged, and during the quiet time
-after a core reset. When two links of one slice acknowledge the same tag in one
+allocated, when the tag is already acknowledged, when it arrives in the same
+cycle as its request's transfer, during the quiet time after a core reset, and
+during a BIST march. When two links of one slice acknowledge the same tag in one
 cycle, the lower link is taken and the other is dropped.
 
 A slice sustains one line per cycle while every acknowledgment returns within
@@ -220,9 +221,14 @@ cycles have passed since the value arrived. Acknowledgments that arrive in
 that time are dropped, so software must program a quiet time longer than the
 longest acknowledgment delay. Commands can be accepted during the quiet time.
 
-``ring_rst_n`` alone resets the ring node and its registers. A packet in
-flight is lost, and packets are decoded again from the next start word. The
-core domain goes on, and keeps the quiet time that it last received.
+``ring_rst_n`` alone resets the ring node and its registers, so
+``QUIET_CYCLES`` returns to 1024 and software must write it again before the
+next core reset. A packet in flight is lost, and packets are decoded again
+from the next start word. The core domain goes on, and keeps the quiet time
+that it last received.
+
+A reset must be held low for at least two cycles of its own domain's clock,
+with that clock running.
 
 ``por_n`` resets the TAP to Test-Logic-Reset, as does holding ``tms`` high for
 five ``tck`` cycles. Neither ``rst_n`` nor ``ring_rst_n`` affects the TAP.
@@ -233,22 +239,26 @@ five ``tck`` cycles. Neither ``rst_n`` nor ``ring_rst_n`` affects the TAP.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0001. Test-Logic-Reset selects ``IDCODE``. The instructions are listed below.
 
-=============  =====  ======  ===================================================
-Instruction    Code   Length  Data register
-=============  =====  ======  ===================================================
-``IDCODE``     0001   32      0x1F1E0001
-``BIST_START`` 1000   1       Update-DR with 1 starts a BIST run
-``BIST_STATUS`` 1001  20      [17:0] fail per macro, [18] done, [19] running
-``BYPASS``     1111   1       Bypass; every other code selects it too
-=============  =====  ======  ===================================================
+===============  =====  ======  ===================================================
+Instruction      Code   Length  Data register
+===============  =====  ======  ===================================================
+``IDCODE``       0001   32      0x1F1E0001
+``BIST_START``   1000   1       Update-DR with 1 starts a BIST run
+``BIST_STATUS``  1001   20      [17:0] fail per macro, [18] done, [19] running
+``BYPASS``       1111   1       Bypass; every other code selects it too
+===============  =====  ======  ===================================================
 
-A BIST run first closes the command intake, then waits until the command
-queues are empty, no flush has an unacknowledged line, every closed group has
-been released and the record port and buffer are empty. It then runs March C-
-on all 18 macros at the core clock, sets done, reopens the intake and leaves
-every macro cleared. The open group's number and error flag are kept. A start
+A BIST run first closes the command port (``cmd_ready`` low). Work already
+accepted goes on: writebacks are issued, acknowledgments are taken and records
+are sent. When the command queues are empty, no flush has an unacknowledged
+line, every closed group has been released and the record port and buffer are
+empty, the engine runs March C- on all 18 macros at the core clock. During the
+march no functional port transfers, and acknowledgments are dropped and
+counted in ``STRAY_ACKS``. The engine then sets done, leaves every macro
+cleared and reopens the command port. The open group (its number, error flag
+and line sum), the fence sequence number and the counters are kept. A start
 while a run is in progress is ignored. A core reset ends a run and clears the
-status. Functional ports accept no transfer from the start request until done.
+status. ``STATUS`` bit 4 (idle) is the condition that the march waits for.
 
 Macro numbers in ``BIST_STATUS`` are: slice ``s`` macros ``4*s`` (issued
 counts), ``4*s+1`` (acknowledged counts), ``4*s+2`` (tag bank 0), ``4*s+3``

@@ -1,0 +1,166 @@
+=========================
+Cazorla-PFE Design Review
+=========================
+
+1 Findings
+==========
+
+The plan for the engine was reviewed against the requirements by reviewers who
+had no part in it. They worked concrete cases through it and reported only the
+faults that they could show, each with its failing case. A second review of
+the specification later added four cases (DR-11 to DR-14). Each finding is
+listed below with its severity, the fix now in Cazorla-PFE Specification and
+the testbench run or check that covers it. Testbench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 1023-line range is the last of its group. Slice 0 issues 22 of its
+       lines, then ``wb_ready[0]`` is held low for 400 cycles. The 22
+       acknowledgments bring the issued-minus-acknowledged count to zero, the
+       range completes, and the record leaves with about 234 lines never
+       issued.
+     - Serious
+     - Each slice computes its line total at acceptance from the four-line
+       interleave and writes it to the issued-count macro. The first update
+       takes the total and later ones the remaining count, and a range
+       completes only when that count reaches zero.
+     - ``+test=stall``, and the retire-pipeline model
+   * - DR-2
+     - Software sends 129 flushes and then a fence. The 128 range ids all
+       belong to the open group, so range 128 either reuses id 0 while its
+       lines are outstanding, or waits for a fence that cannot close the
+       group.
+     - Serious
+     - Each slice allocates range words from its own free list of 128 and
+       frees a word when its range completes, without waiting for a fence.
+       While the list is empty the slice withholds broadcast credit. The top
+       sends no range id.
+     - ``+test=ranges``, and the message model with two range words
+   * - DR-3
+     - Tag 17 returns an error response, but with one bit per tag the line
+       retires as durable and the record reports success. An acknowledgment
+       for tag 200, which is not allocated, retires a stale tag-table row and
+       completes range 5 early.
+     - Serious
+     - An error bit per tag is carried through the range, the group and the
+       drain event to the record. Bits are set only for tags with a request
+       outstanding and not yet acknowledged. Other acknowledgments are dropped
+       and counted in ``STRAY_ACKS``.
+     - ``+test=errors``
+   * - DR-4
+     - With 64 groups and slice 2's acknowledgments held back, fences F0 to
+       F62 leave groups 0 to 62 waiting. F63 closes group 63 and opens group
+       0, which is still in flight. Slice 1 reports the new group 0 done
+       early, and slice 2 never reports it.
+     - Serious
+     - A fence is accepted only while fewer than ``FENCE_GROUPS`` - 1 closed
+       groups wait, so the group that it opens is free. A slice clears a
+       group's closed and error flags when it sends the drain event.
+     - ``+test=wrap``, with ``cmd_ready`` low at F63 until group 0 is released
+   * - DR-5
+     - ``rst_n`` falls in a cycle in which ``cmd_valid`` and ``cmd_ready``
+       are high, and the command is lost. After a reset with 256 tags
+       outstanding, a stale acknowledgment of tag 0 retires the new line that
+       has tag 0. The TAP starts BIST during traffic, and March C- overwrites
+       the tag tables and counts.
+     - Serious
+     - The reset synchronizer's asynchronously asserted output gates the
+       valid and ready signals. After a core reset the slices issue nothing for a
+       quiet time and drop acknowledgments. A BIST start closes the intake and
+       waits for the engine to be idle, and the macros are cleared when BIST
+       ends.
+     - ``+test=core_reset`` and ``+test=tap_bist``, each with a transfer in
+       the first cycle after the reset or the run ends
+   * - DR-6
+     - At an estimated 70 to 80 mW over 0.05 mm2, one feed point per bump
+       gives a drop of 2.2 to 3.0% at the top against its share of 1.6%,
+       while the slice drops about 0.2% against 0.8%.
+     - Serious
+     - The split is 0.5% in the slice and 1.9% in the top at the workload's
+       power, 2.4% in all, which is 3% at 1.25 times that power. Bumps
+       alternate VDD and VSS on the 50 um pitch over M9 straps under the bump
+       columns, and each bump feeds over its pad footprint.
+     - The ``ir`` check at each level, and the project's sum of the two
+       levels' drops at 1.25 times the workload's power
+   * - DR-7
+     - At 0.12 um2 a cell the slice came out at 120 x 56 um. A scan flop is
+       0.36 um2 and a usable two-input gate 0.09 um2, and cell area grows 8 to
+       24% from the scan netlist to routing, so the routed slice would sit well
+       above 52% utilization.
+     - Serious
+     - The outline is derived from the kit's areas with 15% growth, about
+       150 x 56 um per slice and 310 x 174 um for the engine, and is replaced
+       by the first placement's areas.
+     - The floorplan check on the placed slice in CI, and the utilization of
+       the routed slice
+   * - DR-8
+     - Cells were counted at synthesis, and the slice's unit table did not add
+       up. With ``FENCE_GROUPS`` set from synthesis alone, the tree, hold and
+       repair buffers take each slice to 24,000 to 27,000 placed cells and the
+       engine well past 106,000.
+     - Serious
+     - ``FENCE_GROUPS`` is set from the first trial placement's counts, with
+       room for the tree and hold buffers, and checked at the first full pass.
+       The regfiles' write masks are tied high in their wrappers, so they need
+       no hold buffers.
+     - The placed-cell counts at each level (``placed_cells``,
+       ``all_levels_cells``) against 22,000 and 106,000
+   * - DR-9
+     - The retire pipeline put the count read and the update in one stage,
+       while the latency table gave them two cycles, which would separate the
+       update from the tag-table read.
+     - Minor
+     - The two rows are merged, giving 9 planned cycles of the 12.
+     - ``+test=latency``
+   * - DR-10
+     - With 256 tags a slice keeps one line per cycle only while
+       acknowledgments return within about 240 cycles, and 230 GB/s allows
+       one lost slice-cycle in 576. The throughput budget assumed this without
+       stating it.
+     - Minor
+     - The specification states the round-trip bound, and the sustained
+       workload runs within it with the writeback links always ready.
+     - ``+test=workload``
+   * - DR-11
+     - Software programs ``QUIET_CYCLES`` above the longest acknowledgment
+       delay, and the next ``rst_n`` returns it to 1024 at the reset that
+       needs it. A stale acknowledgment arriving after 1024 cycles then
+       completes a line of a new fence.
+     - Serious
+     - The programmed value lives in the ring domain and survives ``rst_n``.
+       After each core reset the slices wait for the value from the ring
+       domain before they open their writeback links.
+     - ``+test=core_reset``
+   * - DR-12
+     - BIST starts while a flushed range is not yet fenced. Waiting for all
+       groups to be released hangs the engine, because the open group does
+       not close, and clearing the tables destroys a flush that was accepted.
+     - Serious
+     - BIST waits for empty command queues, no incomplete range, all closed
+       groups released and an empty record path. It keeps the open group's
+       number and error flag.
+     - ``+test=tap_bist``
+   * - DR-13
+     - ``rst_n`` also resets the TAP, which IEEE 1149.1 does not allow, so a
+       core reset breaks a test access in progress.
+     - Serious
+     - A separate power-on reset input, ``por_n``, resets the TAP, and
+       ``rst_n`` does not.
+     - ``+test=tap_bist``
+   * - DR-14
+     - Clock gates held open by ``test_mode`` in capture hide all defects in
+       their enable logic from the scan test.
+     - Serious
+     - The clock gates' test enable is ``scan_en``, so their functional
+       enables control the clock in capture. The clock-gating checks are timed
+       in the capture mode.
+     - The capture-mode timing run
