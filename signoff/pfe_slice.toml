@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# pfe_slice.toml
+# Slice partition sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/pfe_slice.limits.toml"
+design  = "designs/pfe_slice.json"
+
+[files]
+synth = "build/pfe_slice/synth/pfe_slice.v"
+def   = "build/pfe_slice/final.def"
+gds   = "build/pfe_slice/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pfe_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pfe_slice.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pfe_slice.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/pfe_slice.bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The top's memories, for the engine testbench that tests the slice in place
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the slice, derived from the top's wires
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "bc_*"
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "dr_*"
+modes     = ["func", "capture", "bist"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "wb_*"
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.76]
+output_ns = [0.0, 0.79]
+
+[[timing.port]]
+name      = "ack_*"
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.71]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released by the slice's own synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
