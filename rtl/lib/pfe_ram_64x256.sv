@@ -1,0 +1,43 @@
+// -----------------------------------------------------------------------------
+// pfe_ram_64x256.sv
+// 64x256 single-port RAM wrapper with BIST multiplexers
+// -----------------------------------------------------------------------------
+
+module pfe_ram_64x256 (
+  input  logic         clk,
+
+  // Functional port
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data,
+
+  // BIST port, selected by bist_mode
+  input  logic         bist_mode,
+  input  logic         bist_enable,
+  input  logic         bist_write_enable,
+  input  logic [5:0]   bist_address,
+  input  logic [255:0] bist_write_data
+);
+
+  logic         macro_enable;
+  logic         macro_write_enable;
+  logic [5:0]   macro_address;
+  logic [255:0] macro_write_data;
+
+  assign macro_enable       = bist_mode ? bist_enable       : enable;
+  assign macro_write_enable = bist_mode ? bist_write_enable : write_enable;
+  assign macro_address      = bist_mode ? bist_address      : address;
+  assign macro_write_data   = bist_mode ? bist_write_data   : write_data;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write_enable),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,195 @@
+// -----------------------------------------------------------------------------
+// pfe_top_tap.sv
+// Test access port with IDCODE and BIST registers
+// -----------------------------------------------------------------------------
+
+module pfe_top_tap
+  import pfe_pkg::*;
+(
+  input  logic               tck,
+  input  logic               reset_n,
+  input  logic               tms,
+  input  logic               tdi,
+  output logic               tdo,
+
+  // Core domain, asynchronous
+  output logic               bist_request,
+  input  logic               bist_acknowledge,
+  input  logic               bist_running,
+  input  logic               bist_done,
+  input  logic [MACROS-1:0]  bist_fail
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam int STATUS_LENGTH = MACROS + 2;
+
+  tap_state_t               state;
+  tap_state_t               state_next;
+  logic [3:0]               instruction_shift;
+  logic [3:0]               instruction;
+  logic [31:0]              data_shift;
+  logic                     acknowledge_sync;
+  logic                     running_sync;
+  logic                     done_sync;
+  logic                     running_copy;
+  logic                     done_copy;
+  logic [MACROS-1:0]        fail_copy;
+
+  // ---------------------------------------------------------------------------
+  // State machine
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR        : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR        : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Instruction register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      instruction_shift <= IR_IDCODE;
+      instruction       <= IR_IDCODE;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction       <= IR_IDCODE;
+        CAPTURE_IR:       instruction_shift <= 4'b0001;
+        SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
+        UPDATE_IR:        instruction       <= instruction_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Data registers
+  // ---------------------------------------------------------------------------
+
+  // One shift register serves every data register. tdi enters at the bit
+  // that the selected register's length puts next to tdo.
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      data_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE:      data_shift <= TAP_IDCODE;
+        IR_BIST_STATUS: data_shift <= 32'({running_copy, done_copy, fail_copy});
+        default:        data_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (instruction)
+        IR_IDCODE:      data_shift <= {tdi, data_shift[31:1]};
+        IR_BIST_STATUS: data_shift <= 32'({tdi, data_shift[STATUS_LENGTH-1:1]});
+        default:        data_shift <= {31'b0, tdi};
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test data out
+  // ---------------------------------------------------------------------------
+
+  always_ff @(negedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // BIST start and status
+  // ---------------------------------------------------------------------------
+
+  pfe_sync2 u_acknowledge_sync (
+    .clk (tck),
+    .d   (bist_acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  pfe_sync2 u_running_sync (
+    .clk (tck),
+    .d   (bist_running),
+    .q   (running_sync)
+  );
+
+  pfe_sync2 u_done_sync (
+    .clk (tck),
+    .d   (bist_done),
+    .q   (done_sync)
+  );
+
+  // A start is dropped while the previous request is still being answered
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_request <= 1'b0;
+    end else if (acknowledge_sync) begin
+      bist_request <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == IR_BIST_START && data_shift[0]) begin
+      bist_request <= 1'b1;
+    end
+  end
+
+  // The fail bits are held in the core domain while done is high, and are
+  // taken with done so that the two always agree
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      running_copy <= 1'b0;
+      done_copy    <= 1'b0;
+      fail_copy    <= '0;
+    end else begin
+      running_copy <= running_sync;
+      done_copy    <= done_sync;
+      fail_copy    <= done_sync ? bist_fail : '0;
+    end
+  end
+
+endmodule
