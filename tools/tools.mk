@@ -1,0 +1,205 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Synthesis and layout tool calls, per-level targets
+# ------------------------------------------------------------------------------
+
+# Included by the project's Makefile. Synthesis is gatesyn, layout is laypnr
+# running OpenROAD-flow-scripts; see tools/README.rst.
+
+PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD     ?= $(PROJECT)/build
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(FLOW_HOME)/platforms/asap7
+
+GATESYN := gatesyn
+LAYPNR  := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+.PHONY: synth-slice place-slice ci-slice ci-layout equivalence-slice views-slice synth-top place-top
+
+# ------------------------------------------------------------------------------
+# Sources and libraries
+# ------------------------------------------------------------------------------
+
+RTL_COMMON := $(PROJECT)/rtl/pfe_pkg.sv $(sort $(wildcard $(PROJECT)/rtl/lib/*.sv))
+RTL_SLICE  := $(sort $(wildcard $(PROJECT)/rtl/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+
+# Slow corner, LVT first: the first library gives the units
+NLDM      := $(KIT)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
+               $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYP_LIBS  := $(subst _SS_,_TT_,$(SLOW_LIBS))
+CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis bars the kit's half-size cells and DFFHQx4, which has no scan twin
+SYNTH_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,top,sources,sdc,libraries,lefs,black boxes,folder)
+define synthesize
+	mkdir -p $(7)
+	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' \
+	SYNTH_LEFS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_OUT='$(7)' \
+	SYNTH_DONT_USE='$(SYNTH_BARRED)' SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) $(PROJECT)/tools/synth.tcl > $(7)/synth.log 2>&1 || (tail -20 $(7)/synth.log; false)
+	grep -E 'FLOW-04|PROOF-001|SDC-002' $(7)/synth.log || true
+endef
+
+SLICE_SYNTH := $(BUILD)/pfe_slice/synth
+SLICE_LIBS  := $(SLOW_LIBS) $(NLDM)/fakeregfile_128x64.lib
+SLICE_FAST  := $(FAST_LIBS) $(NLDM)/fakeregfile_128x64.lib
+SLICE_TYP   := $(TYP_LIBS) $(NLDM)/fakeregfile_128x64.lib
+SLICE_LEFS  := $(CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef
+
+synth-slice: $(SLICE_SYNTH)/pfe_slice.v
+
+$(SLICE_SYNTH)/pfe_slice.v: $(RTL_COMMON) $(RTL_SLICE) $(PROJECT)/constraints/pfe_slice.sdc \
+                            $(PROJECT)/constraints/pfe_slice.flow.sdc $(PROJECT)/tools/synth.tcl
+	$(call synthesize,pfe_slice,$(RTL_COMMON) $(RTL_SLICE),$(PROJECT)/constraints/pfe_slice.flow.sdc,$(SLICE_LIBS),$(SLICE_LEFS),,$(SLICE_SYNTH))
+
+TOP_SYNTH := $(BUILD)/pfe_top/synth
+TOP_LIBS  := $(SLOW_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib \
+             $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+TOP_LEFS  := $(CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x256.lef \
+             $(BUILD)/pfe_slice/views/pfe_slice.lef
+
+synth-top: $(TOP_SYNTH)/pfe_top.v
+
+$(TOP_SYNTH)/pfe_top.v: $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(PROJECT)/constraints/pfe_top.sdc \
+                        $(PROJECT)/constraints/pfe_top.flow.sdc $(PROJECT)/tools/synth.tcl \
+                        $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+	$(call synthesize,pfe_top,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP),$(PROJECT)/constraints/pfe_top.flow.sdc,$(TOP_LIBS),$(TOP_LEFS),pfe_slice,$(TOP_SYNTH))
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The flow starts from the synthesized netlist, which is copied in as its
+# synthesis result; -o keeps the flow from synthesizing again. A new netlist
+# clears every later stage. FROM=floorplan or FROM=place restarts there.
+FROM ?=
+
+# $(call orfs,level)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+         OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+         SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v PFE_SLICE_VIEWS=$(BUILD)/pfe_slice/views \
+         -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(call take_netlist,level)
+define take_netlist
+	mkdir -p $(call results,$(1))
+	rm -f $(call results,$(1))/[1-6]_*
+	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	echo "source $(PROJECT)/constraints/$(1).flow.sdc" > $(call results,$(1))/1_2_yosys.sdc
+endef
+
+# $(call laypnr_script,level,script,log,mode,libraries)
+define laypnr_script
+	cd $(BUILD)/$(1) && PFE_LEVEL=$(1) PFE_MODE=$(4) PFE_RESULTS=$(call results,$(1)) \
+	  PFE_PROJECT=$(PROJECT) PFE_KIT=$(KIT) PFE_SLOW_LIBS='$(5)' \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/$(2) > $(BUILD)/$(1)/$(3) 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/$(3); false)
+endef
+
+MODES := func capture bist shift
+
+$(call results,pfe_slice)/1_2_yosys.v: $(SLICE_SYNTH)/pfe_slice.v
+	$(call take_netlist,pfe_slice)
+
+$(call results,pfe_slice)/3_place.odb: $(call results,pfe_slice)/1_2_yosys.v
+	$(call orfs,pfe_slice) place
+
+place-slice: $(call results,pfe_slice)/1_2_yosys.v
+	$(if $(FROM),$(call orfs,pfe_slice) clean_$(FROM))
+	$(call orfs,pfe_slice) place
+	for mode in $(MODES); do $(call laypnr_script,pfe_slice,report_placed.tcl,placed_$$mode.log,$$mode,$(SLICE_LIBS)) || exit 1; done
+	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/placed.def
+
+$(call results,pfe_top)/1_2_yosys.v: $(TOP_SYNTH)/pfe_top.v
+	$(call take_netlist,pfe_top)
+
+place-top: $(call results,pfe_top)/1_2_yosys.v
+	$(if $(FROM),$(call orfs,pfe_top) clean_$(FROM))
+	$(call orfs,pfe_top) place
+	for mode in $(MODES); do $(call laypnr_script,pfe_top,report_placed.tcl,placed_$$mode.log,$$mode,$(TOP_LIBS)) || exit 1; done
+	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(BUILD)/pfe_top/placed.def
+
+# Continuous integration: the slice through global placement, then the checks
+# and the proof that the placed netlist equals the RTL
+ci-slice: $(call results,pfe_slice)/1_2_yosys.v
+	$(call orfs,pfe_slice) $(call results,pfe_slice)/3_3_place_gp.odb
+	for mode in $(MODES); do $(call laypnr_script,pfe_slice,check_placed.tcl,check_$$mode.log,$$mode,$(SLICE_LIBS)) || exit 1; done
+	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/global.def
+	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk equivalence-slice
+
+ci-layout: ci-slice
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. The scan
+# flops are checked in their functional mode, with scan_en held low.
+EQUIVALENCE = $(realpath $(BUILD))/pfe_slice/equivalence
+comma := ,
+space := $(subst ,, )
+
+equivalence-slice:
+	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in $(EQUIVALENCE)/out
+	$(GATESYN) ref --top pfe_slice $(addprefix --lib ,$(SLICE_LIBS)) -o $(EQUIVALENCE)/in/ref.v \
+	  --findings $(EQUIVALENCE)/out/ref.findings $(RTL_COMMON) $(RTL_SLICE) > $(EQUIVALENCE)/out/ref.log 2>&1
+	cp $(BUILD)/pfe_slice/global.v $(EQUIVALENCE)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: pfe_slice" \
+	  "verilog_design2_top: pfe_slice" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SLICE_LIBS))))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['$(realpath $(BUILD))/pfe_slice/synth/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 900" \
+	  "report_json: out/report.json" \
+	  "log_file: out/eqcheck.log" > $(EQUIVALENCE)/job.yaml
+	cd $(EQUIVALENCE) && $(EQCHECK) --config job.yaml > out/run.log 2>&1 || (tail -5 out/run.log; false)
+	grep Verdict $(EQUIVALENCE)/out/run.log
+
+# Abstract and timing views of the slice, one session per corner, from the
+# placed slice until a routed one exists; SLICE_VIEWS_SPEF then gives its
+# parasitics
+SLICE_VIEWS_FROM ?= $(call results,pfe_slice)/3_place.odb
+SLICE_VIEWS_SPEF ?=
+
+# $(call slice_view,corner,libraries)
+define slice_view
+	cd $(BUILD)/pfe_slice && PFE_CORNER=$(1) PFE_DB=$(SLICE_VIEWS_FROM) PFE_PROJECT=$(PROJECT) \
+	  PFE_KIT=$(KIT) PFE_LIBS='$(2)' $(if $(SLICE_VIEWS_SPEF),PFE_SPEF=$(SLICE_VIEWS_SPEF)) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/views.tcl > views_$(1).log 2>&1 \
+	  || (tail -30 views_$(1).log; false)
+endef
+
+views-slice: $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+
+$(BUILD)/pfe_slice/views/pfe_slice_slow.lib: $(SLICE_VIEWS_FROM) $(PROJECT)/flow/views.tcl \
+                                             $(PROJECT)/flow/abstract.tcl $(PROJECT)/constraints/pfe_slice.sdc
+	$(call slice_view,slow,$(SLICE_LIBS))
+	$(call slice_view,typical,$(SLICE_TYP))
+	$(call slice_view,fast,$(SLICE_FAST))
+	cd $(BUILD)/pfe_slice && PFE_DB=$(SLICE_VIEWS_FROM) \
+	  $(LAYPNR) -exit $(PROJECT)/flow/abstract.tcl > abstract.log 2>&1 || (tail -30 abstract.log; false)
