@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------------------
+# pfe_slice.sdc
+# Slice constraints shared by every mode
+# ------------------------------------------------------------------------------
+
+# Times in ps, loads in fF. The mode file sets ::pfe_mode to func, shift,
+# capture or bist, or to flow for layout, where the test controls stay free.
+
+# ------------------------------------------------------------------------------
+# Core clock
+# ------------------------------------------------------------------------------
+
+# Shift runs clk from its pin at 100 MHz
+if {$::pfe_mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1111 [get_ports clk]
+}
+
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------------------
+
+# test_mode is static in each mode: scan selects the reset pin over the synchronizer
+if {$::pfe_mode in {func bist}} {
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$::pfe_mode in {shift capture}} {
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# scan_en is held by the tester: high only while shifting
+if {$::pfe_mode in {func capture bist}} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$::pfe_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register files have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+# Timing views are written without a driver, which would count into every arc
+if {![info exists ::pfe_no_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the slice registers
+source /opt/signoff/sdc.tcl
+set ::pfe_outside [at_mean_arrival clk]
+
+proc port_budget {direction delay ports} {
+  set_${direction}_delay {*}$::pfe_outside -max $delay $ports
+  set_${direction}_delay {*}$::pfe_outside -min 0      $ports
+}
+
+# Broadcast and drain buses, registered at both ends
+port_budget input  400 [get_ports {bc_valid bc_op* bc_addr* bc_len* bc_group*}]
+port_budget output 400 [get_ports bc_credit]
+port_budget output 400 [get_ports dr_*]
+
+# Writeback link, which runs to the mesh stop past the top
+port_budget output 790 [get_ports {wb_valid wb_data*}]
+port_budget input  760 [get_ports wb_ready]
+
+# Acknowledgment links
+port_budget input  710 [get_ports ack_*]
+
+# Memory BIST
+port_budget input  400 [get_ports bist_start]
+port_budget output 400 [get_ports {bist_done bist_fail*}]
+
+# Scan
+port_budget input  400 [get_ports scan_in*]
+port_budget output 400 [get_ports scan_out*]
+if {$::pfe_mode in {shift flow}} {
+  port_budget input 400 [get_ports scan_en]
+}
+
+# Slice number, tied in the top
+port_budget input  400 [get_ports slice_id*]
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+
+# rst_n is released through the slice's own synchronizer, so only its wire is bounded
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

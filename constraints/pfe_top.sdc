@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# pfe_top.sdc
+# Engine top-level constraints shared by every mode
+# ------------------------------------------------------------------------------
+
+# Times in ps, loads in fF. The mode file sets ::pfe_mode to func, shift,
+# capture or bist, or to flow for layout, where the test controls stay free.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Shift runs clk and ring_clk from their pins at 100 MHz
+if {$::pfe_mode eq "shift"} {
+  create_clock -name clk      -period 10000 [get_ports clk]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+} else {
+  create_clock -name clk      -period 1111  [get_ports clk]
+  create_clock -name ring_clk -period 5000  [get_ports ring_clk]
+}
+create_clock -name tck -period 20000 [get_ports tck]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------------------
+
+# test_mode is static in each mode: scan selects the reset pins over the synchronizers
+if {$::pfe_mode in {func bist}} {
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$::pfe_mode in {shift capture}} {
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# scan_en is held by the tester: high only while shifting
+if {$::pfe_mode in {func capture bist}} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$::pfe_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fence-order table and the record buffer have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers of each clock
+source /opt/signoff/sdc.tcl
+set ::pfe_core [at_mean_arrival clk]
+set ::pfe_ring [at_mean_arrival ring_clk]
+set ::pfe_test [at_mean_arrival tck]
+
+proc port_budget {clock direction delay ports args} {
+  set_${direction}_delay {*}$clock {*}$args -max $delay $ports
+  set_${direction}_delay {*}$clock {*}$args -min 0      $ports
+}
+
+# Command
+port_budget $::pfe_core input  500 [get_ports {cmd_valid cmd_data*}]
+port_budget $::pfe_core output 500 [get_ports cmd_ready]
+
+# Writeback links, whose mesh stop is far
+port_budget $::pfe_core output 610 [get_ports {wb_valid* wb_data*}]
+port_budget $::pfe_core input  610 [get_ports wb_ready*]
+
+# Acknowledgment links
+port_budget $::pfe_core input  555 [get_ports {ack_valid* ack_data*}]
+
+# Completion records
+port_budget $::pfe_core output 500 [get_ports {rec_valid rec_data* rec_addr*}]
+port_budget $::pfe_core input  500 [get_ports rec_ready]
+
+# Register ring
+port_budget $::pfe_ring input  2000 [get_ports ring_in*]
+port_budget $::pfe_ring output 2000 [get_ports ring_out*]
+
+# TAP, whose tdo leaves on the falling edge and is sampled by the next device on the rising one
+port_budget $::pfe_test input  5000 [get_ports {tms tdi}]
+port_budget $::pfe_test output 5000 [get_ports tdo]
+
+# Scan
+port_budget $::pfe_core input  2000 [get_ports scan_in*]
+port_budget $::pfe_core output 2000 [get_ports scan_out*]
+if {$::pfe_mode in {shift flow}} {
+  port_budget $::pfe_core input 2000 [get_ports scan_en]
+}
+
+# Layout runs the clocks at their functional periods, but scan_en switches only in shift,
+# at 10 ns: nine core periods stand for that, and the shift mode times its paths to the ring
+if {$::pfe_mode eq "flow"} {
+  set_multicycle_path 9 -setup -from [get_ports scan_en]
+  set_multicycle_path 8 -hold  -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+
+# The resets are released through synchronizers in their own domains, so only their wires are bounded
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
+
+# ring_out idles while ring_rst_n is held for many ring_clk cycles, and its 2 ns budget leaves no room under the 1111 ps bound
+set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out*]
+
+# ------------------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------------------
+
+# Ring registers cross to the core through synchronizers and a held-data handshake.
+# In shift the tester drives clk and ring_clk in step, and the chains cross
+# between them through lockup latches, so those paths are timed as they stand.
+if {$::pfe_mode ne "shift"} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# The TAP starts BIST and reads its status through synchronizers
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# config.mk
+# Slice layout settings by stage
+# ------------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = pfe_slice
+export DESIGN_NICKNAME = pfe_slice
+
+export SDC_FILE     = $(PROJECT_DIR)/constraints/pfe_slice.flow.sdc
+export PFE_SDC_FILE = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis: 2,708 um2 of cells, 3,015 with the scan
+# flops and 3,467 with 15% growth to routing, which at 52% need 6,670 um2 of
+# core besides the four register files; the core is 54 um high, as the spine
+export DIE_AREA  = 0 0 146.502 56.16
+export CORE_AREA = 1.08 1.08 145.422 55.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pfe_slice/floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pfe_slice/pins.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/pfe_slice/macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+
+# Rows end 1 um short of the register files' pin edges
+export TAPCELL_TCL       = $(FLOW_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+export PDN_TCL = $(FLOW_DIR)/pfe_slice/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY   = 0.62
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so repair waits for the constraints to
+# be read again. Hold inside a partition reads a few ps worse in the engine's
+# flat timing than alone, hence the 10 ps margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
