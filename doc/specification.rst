@@ -82,7 +82,7 @@ Port               Dir  Width  Function
 ``dr_busy``        out  1      Commands, ranges or lines outstanding
 ``dr_quiet``       out  1      Quiet time after a core reset in progress
 ``wb_valid``       out  1      Writeback request valid
-``wb_data``        out  96     Writeback request
+``wb_data``        out  58     Writeback request bits 57:0 (the top adds the fixed fields)
 ``wb_ready``       in   1      Writeback request ready
 ``ack_valid``      in   3      Acknowledgment valid, one bit per link
 ``ack_data``       in   36     Acknowledgments, 12 bits per link

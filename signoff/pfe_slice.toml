@@ -79,6 +79,43 @@ name      = "ack_*"
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.71]
 
+[[timing.port]]
+name      = "bist_*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "slice_id*"
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Shift runs every port against the 10 ns test clock with the same delays
+[[timing.port]]
+name      = "bc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "dr_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "wb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.76]
+output_ns = [0.0, 0.79]
+
+[[timing.port]]
+name      = "ack_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.71]
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

@@ -54,6 +54,61 @@ name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "tms"
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "tdi"
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "tdo"
+output_ns = [0.0, 5.0]
+
+# Shift keeps the functional delays against the 10 ns test clocks
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "wb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name      = "ack_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+
+[[timing.port]]
+name      = "rec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "ring_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 

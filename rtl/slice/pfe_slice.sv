@@ -30,7 +30,7 @@ module pfe_slice
 
   // Writeback link
   output logic                   wb_valid,
-  output logic [95:0]            wb_data,
+  output logic [57:0]            wb_data,
   input  logic                   wb_ready,
 
   // Acknowledgment links

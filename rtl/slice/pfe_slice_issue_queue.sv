@@ -22,7 +22,7 @@ module pfe_slice_issue_queue
 
   // Writeback link
   output logic                  wb_valid,
-  output logic [95:0]           wb_data,
+  output logic [57:0]           wb_data,
   input  logic                  wb_ready,
 
   // Request transferred, one cycle after the link's edge
@@ -112,8 +112,8 @@ module pfe_slice_issue_queue
     end
   end
 
-  assign wb_data = {28'd0, WB_CLEAN_PERSIST, 6'd0, output_slice,
-                    output_request.tag, output_request.channel, output_request.address};
+  // The opcode and zero fields above bit 57 are added by the top
+  assign wb_data = {output_slice, output_request.tag, output_request.channel, output_request.address};
 
   // ---------------------------------------------------------------------------
   // Transfer record

@@ -252,6 +252,11 @@ module pfe_top
   // Slices
   // ---------------------------------------------------------------------------
 
+  // Fixed fields of the writeback requests
+  for (genvar link = 0; link < SLICES; link++) begin : g_request_fields
+    assign wb_data[96*link+95:96*link+58] = {28'd0, WB_CLEAN_PERSIST, 6'd0};
+  end
+
   // Writeback and acknowledgment links pass straight through, because the
   // slices register them
   pfe_slice u_slice0 (
@@ -273,7 +278,7 @@ module pfe_top
     .dr_busy       (slice_dr_busy[0]),
     .dr_quiet      (slice_dr_quiet[0]),
     .wb_valid      (wb_valid[0]),
-    .wb_data       (wb_data[95:0]),
+    .wb_data       (wb_data[57:0]),
     .wb_ready      (wb_ready[0]),
     .ack_valid     (ack_valid[2:0]),
     .ack_data      (ack_data[35:0]),
@@ -305,7 +310,7 @@ module pfe_top
     .dr_busy       (slice_dr_busy[1]),
     .dr_quiet      (slice_dr_quiet[1]),
     .wb_valid      (wb_valid[1]),
-    .wb_data       (wb_data[191:96]),
+    .wb_data       (wb_data[153:96]),
     .wb_ready      (wb_ready[1]),
     .ack_valid     (ack_valid[5:3]),
     .ack_data      (ack_data[71:36]),
@@ -337,7 +342,7 @@ module pfe_top
     .dr_busy       (slice_dr_busy[2]),
     .dr_quiet      (slice_dr_quiet[2]),
     .wb_valid      (wb_valid[2]),
-    .wb_data       (wb_data[287:192]),
+    .wb_data       (wb_data[249:192]),
     .wb_ready      (wb_ready[2]),
     .ack_valid     (ack_valid[8:6]),
     .ack_data      (ack_data[107:72]),
@@ -369,7 +374,7 @@ module pfe_top
     .dr_busy       (slice_dr_busy[3]),
     .dr_quiet      (slice_dr_quiet[3]),
     .wb_valid      (wb_valid[3]),
-    .wb_data       (wb_data[383:288]),
+    .wb_data       (wb_data[345:288]),
     .wb_ready      (wb_ready[3]),
     .ack_valid     (ack_valid[11:9]),
     .ack_data      (ack_data[143:108]),
