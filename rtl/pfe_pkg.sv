@@ -6,7 +6,7 @@
 package pfe_pkg;
 
   // Sizing
-  localparam int FENCE_GROUPS    = 64;
+  localparam int FENCE_GROUPS    = 72;
   localparam int GROUP_BITS      = 7;
   localparam int SLICES          = 4;
   localparam int SLICE_CHANNELS  = 3;
