@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------------------
+# checks.mk
+# Poppy runs of the reset, BIST and scan checks
+# ------------------------------------------------------------------------------
+
+# Included by the project's Makefile after tools.mk, whose PROJECT, BUILD,
+# FLOW_HOME and RTL lists it uses.
+
+POPPY          := poppy
+CHECKS         := $(BUILD)/checks
+CHECK_SEED     ?= 1
+CHECK_THREADS  ?= 1
+CHECK_TIMEOUT  ?= 3600
+
+# Netlists under test: the synthesized ones until the layout gives routed,
+# stitched netlists. The scan checks need the stitched netlists and the chain
+# definitions that the layout writes. The checks never build a netlist: a
+# missing one fails the check.
+NETLIST_TOP        ?= $(BUILD)/pfe_top/synth/pfe_top.v
+NETLIST_SLICE      ?= $(BUILD)/pfe_slice/synth/pfe_slice.v
+SCAN_CHAINS_SLICE  ?= $(BUILD)/pfe_slice/scan_chains.json
+SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
+
+.PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
+        scan-shift-slice scan-shift-top xcheck-fault bist-fault scan-shift-fault
+
+checks-rtl:     xcheck-rtl bist-rtl
+checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
+check-faults:   xcheck-fault bist-fault scan-shift-fault
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+RTL_FILES    := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(sort $(wildcard $(PROJECT)/tb/models/*.sv))
+MACRO_MODELS := $(sort $(wildcard $(PROJECT)/tb/models/fake*.sv))
+
+# The kit's models are RVT only, so the netlists are read with every cell
+# renamed to its RVT twin. The three Vt flavours of a cell share one function.
+CELL_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_DIR)/empty.v
+to_rvt      := sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b/\1R/g'
+
+# Both levels' routed netlists share one file name, so the copies are numbered
+# $(call take_netlists,folder,netlists)
+define take_netlists
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) > $(1)/files.f
+	number=0; for netlist in $(2); do \
+	  test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; \
+	  number=$$((number + 1)); \
+	  $(to_rvt) $$netlist > $(1)/netlist_$$number.v || exit 1; \
+	  echo $(1)/netlist_$$number.v >> $(1)/files.f; \
+	done
+endef
+
+# A fault patch is applied to a copy of the RTL, never to the project's own
+# $(call take_rtl,folder,fault patch)
+define take_rtl
+	rm -rf $(1) && mkdir -p $(1)
+	$(if $(2),cp -r $(PROJECT)/rtl $(1)/rtl && patch -s -d $(1) -p1 < $(2))
+	printf '%s\n' $(if $(2),$(subst $(PROJECT)/rtl/,$(1)/rtl/,$(RTL_FILES)),$(RTL_FILES)) > $(1)/files.f
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Netlists run from unknown flop states, with the cells' timing off
+POPPY_NETLIST := -nospecify
+
+# $(call poppy_run,folder,log,testbench top,testbench and options)
+poppy_run = cd $(1) && timeout $(CHECK_TIMEOUT) $(POPPY) sim -f files.f $(4) --top $(3) \
+              --seed $(CHECK_SEED) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(2).log 2>&1
+
+# A run passes when it ends with its PASS line and exit status 0
+# $(call passes,folder,log,testbench top,testbench and options)
+passes = $(call poppy_run,$(1),$(2),$(3),$(4)) && grep -q '^PASS' $(1)/$(2).log \
+           && echo "$(2): $$(grep '^PASS' $(1)/$(2).log)" \
+           || (tail -20 $(1)/$(2).log; echo "$(2): FAIL"; false)
+
+# A run on a bad input passes when it fails with the given message
+# $(call catches,folder,log,testbench top,testbench and options,message)
+catches = if $(call poppy_run,$(1),$(2),$(3),$(4)); then echo "$(2): passed a bad input"; exit 1; fi; \
+          grep -m 3 '$(5)' $(1)/$(2).log && echo "$(2): failed on the bad input, as it must" \
+          || (tail -20 $(1)/$(2).log; echo "$(2): failed without '$(5)'"; false)
+
+# ------------------------------------------------------------------------------
+# Control outputs known after every reset
+# ------------------------------------------------------------------------------
+
+RESET_TB := $(PROJECT)/tests/reset/pfe_reset_tb.sv
+
+xcheck-rtl:
+	$(call take_rtl,$(CHECKS)/xcheck_rtl)
+	$(call passes,$(CHECKS)/xcheck_rtl,reset,pfe_reset_tb,$(RESET_TB))
+
+xcheck-netlist:
+	$(call take_netlists,$(CHECKS)/xcheck_netlist,$(NETLIST_TOP) $(NETLIST_SLICE))
+	$(call passes,$(CHECKS)/xcheck_netlist,reset,pfe_reset_tb,$(RESET_TB) $(POPPY_NETLIST))
+
+xcheck-fault:
+	$(call take_rtl,$(CHECKS)/xcheck_fault,$(PROJECT)/tests/faults/record_valid_unreset.patch)
+	$(call catches,$(CHECKS)/xcheck_fault,reset,pfe_reset_tb,$(RESET_TB),rec_valid is x)
+
+# ------------------------------------------------------------------------------
+# BIST over the TAP
+# ------------------------------------------------------------------------------
+
+BIST_TB := $(PROJECT)/tests/bist/pfe_bist_tb.sv
+
+# One macro of each type, and every slice and regfile use once:
+# instance path suffix and macro number
+BIST_FAULTS := u_slice0.u_issued_ram.u_macro:0 \
+               u_slice1.u_acked_ram.u_macro:5 \
+               u_slice2.u_tag_ram0.u_macro:10 \
+               u_slice3.u_tag_ram1.u_macro:15 \
+               u_fence_ram.u_macro:16 \
+               u_record_ram.u_macro:17
+
+# Every run goes ahead after a failure, so that the log shows them all
+# $(call bist_runs,folder,options)
+define bist_runs
+	failed=0; \
+	$(call passes,$(1),bist,pfe_bist_tb,$(BIST_TB) $(2)) || failed=1; \
+	for fault in $(BIST_FAULTS); do \
+	  $(call passes,$(1),bist_$${fault%:*},pfe_bist_tb,$(BIST_TB) $(2) +ram_fault=$${fault%:*} +expect_fail=$${fault#*:}) \
+	  || failed=1; \
+	done; \
+	test $$failed = 0
+endef
+
+bist-rtl:
+	$(call take_rtl,$(CHECKS)/bist_rtl)
+	$(call bist_runs,$(CHECKS)/bist_rtl)
+
+bist-netlist:
+	$(call take_netlists,$(CHECKS)/bist_netlist,$(NETLIST_TOP) $(NETLIST_SLICE))
+	$(call bist_runs,$(CHECKS)/bist_netlist,$(POPPY_NETLIST))
+
+# With the top's two fail bits swapped, a fault in the fence-order table
+# shows on the record buffer's bit
+bist-fault:
+	$(call take_rtl,$(CHECKS)/bist_fault,$(PROJECT)/tests/faults/bist_top_bits_swapped.patch)
+	$(call catches,$(CHECKS)/bist_fault,bist,pfe_bist_tb,$(BIST_TB) +ram_fault=u_fence_ram.u_macro +expect_fail=16,macro 16 reports pass)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_TB    := $(PROJECT)/tests/scan/pfe_scan_tb.sv
+SCAN_TABLE := python3 $(PROJECT)/scripts/scan_chains.py
+SLICES     := u_slice0 u_slice1 u_slice2 u_slice3
+
+scan-shift-slice:
+	$(call take_netlists,$(CHECKS)/scan_slice,$(NETLIST_SLICE))
+	$(SCAN_TABLE) $(SCAN_CHAINS_SLICE) $(CHECKS)/scan_slice/scan_table.svh
+	$(call passes,$(CHECKS)/scan_slice,scan,pfe_scan_tb,$(SCAN_TB) +incdir+. $(POPPY_NETLIST))
+
+scan-shift-top:
+	$(call take_netlists,$(CHECKS)/scan_top,$(NETLIST_TOP) $(NETLIST_SLICE))
+	$(SCAN_TABLE) $(SCAN_CHAINS_TOP) $(CHECKS)/scan_top/scan_table.svh \
+	  --slice-chains $(SCAN_CHAINS_SLICE) --slices $(SLICES)
+	$(call passes,$(CHECKS)/scan_top,scan,pfe_scan_tb,$(SCAN_TB) +incdir+. +define+SCAN_TOP $(POPPY_NETLIST))
+
+# The slice's chain file with two flops of one chain swapped
+scan-shift-fault:
+	$(call take_netlists,$(CHECKS)/scan_fault,$(NETLIST_SLICE))
+	$(SCAN_TABLE) $(SCAN_CHAINS_SLICE) $(CHECKS)/scan_fault/scan_table.svh \
+	  --fault $(PROJECT)/tests/faults/scan_swapped_flops.json
+	$(call catches,$(CHECKS)/scan_fault,scan,pfe_scan_tb,$(SCAN_TB) +incdir+. $(POPPY_NETLIST),wrong bits)
