@@ -4,28 +4,50 @@
 # ------------------------------------------------------------------------------
 
 SIGNOFF_JOBS ?= 4
+CI           := build/ci
 
 include tools/tools.mk
--include murphi/model.mk
+include tools/checks.mk
+include murphi/model.mk
 
-.PHONY: ci function-slice function-top bench slice top views signoff
+.PHONY: ci ci-function ci-early function-slice function-top bench \
+        early-slice early-top
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks and the slice's placement run side by side
+# The function checks run beside the slice's placement and the early checks
 ci:
-	$(MAKE) -j 3 function-slice function-top ci-layout
+	$(MAKE) -j 4 function-slice function-top ci-early
 
 function-slice:
 	signoff run signoff/pfe_slice.toml --only lock,design,bench,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/ci/pfe_slice.function
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.function
 
 function-top:
 	signoff run signoff/pfe_top.toml --only lock,design,bench,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/ci/pfe_top.function
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.function
+
+# Slice through global placement with its checks and equivalence proof, then
+# the early constraint checks of both levels
+ci-early: ci-slice
+	$(MAKE) -j 2 early-slice early-top
+
+early-slice:
+	signoff run signoff/pfe_slice.toml --early build/pfe_slice/global.def \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.early
+
+early-top:
+	$(MAKE) place-slice
+	$(MAKE) synth-top
+	signoff run signoff/pfe_top.toml --early build/pfe_top/synth/pfe_top.v \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.early
+
+# ------------------------------------------------------------------------------
+# Working checks
+# ------------------------------------------------------------------------------
 
 bench:
 	signoff run signoff/pfe_top.toml --only lock,design,bench \
-	  -j $(SIGNOFF_JOBS) --out build/ci/pfe_top.bench
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.bench

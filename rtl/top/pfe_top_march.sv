@@ -76,11 +76,11 @@ module pfe_top_march (
   // Clock gate, open only around a run
   // ---------------------------------------------------------------------------
 
-  // The gate also opens while the engine's own state is set, so a reset from
-  // any start state reaches it
+  // The gate also opens during reset, so the engine's state is cleared from
+  // any start state, busy included
   pfe_clock_gate u_gate (
     .clk     (clk),
-    .enable  (start || busy),
+    .enable  (!reset_n || start || busy),
     .scan_en (scan_en),
     .gclk    (march_clk)
   );
