@@ -8,7 +8,7 @@ CI           := build/ci
 
 include tools/tools.mk
 include tools/checks.mk
-include murphi/model.mk
+-include murphi/model.mk
 
 .PHONY: ci ci-function ci-early function-slice function-top bench \
         early-slice early-top
