@@ -8,18 +8,22 @@ CI           := build/ci
 
 include tools/tools.mk
 include tools/checks.mk
--include murphi/model.mk
+include murphi/model.mk
 
-.PHONY: ci ci-function ci-early function-slice function-top bench \
+.PHONY: ci ci-layout-early ci-early function-slice function-top bench \
         early-slice early-top
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks run beside the slice's placement and the early checks
+# The function checks run beside the slice's placement and the early checks.
+# The layout steps run with -j1, since the flow's stages must not overlap.
 ci:
-	$(MAKE) -j 4 function-slice function-top ci-early
+	$(MAKE) -j 3 function-slice function-top ci-layout-early
+
+ci-layout-early:
+	$(MAKE) -j1 ci-early
 
 function-slice:
 	signoff run signoff/pfe_slice.toml --only lock,design,bench,mutants \
@@ -39,8 +43,8 @@ early-slice:
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.early
 
 early-top:
-	$(MAKE) place-slice
-	$(MAKE) synth-top
+	$(MAKE) -j1 place-slice
+	$(MAKE) -j1 synth-top
 	signoff run signoff/pfe_top.toml --early build/pfe_top/synth/pfe_top.v \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.early
 

@@ -123,10 +123,13 @@ error. Acknowledgments have no back-pressure. A slice takes an acknowledgment on
 any of its three links, whatever the channel of the request. An acknowledgment
 counts only from the cycle after its request was transferred.
 
-An acknowledgment is dropped, and counts in ``STRAY_ACKS``, when its tag is not
-allocated, when the tag is already acknowledged, when it arrives in the same
-cycle as its request's transfer, during the quiet time after a core reset, and
-during a BIST march. When two links of one slice acknowledge the same tag in one
+An acknowledgment is dropped, and counts in ``STRAY_ACKS``, when its tag has no
+request outstanding (not yet transferred, or already retired), when the tag is
+already acknowledged, when it arrives in the same cycle as its request's
+transfer, during the quiet time after a core reset, and during a BIST march.
+The memory side must send exactly one acknowledgment for each request. A
+repeated acknowledgment is dropped only until the tag is reused, and after
+that it retires the new line. When two links of one slice acknowledge the same tag in one
 cycle, the lower link is taken and the other is dropped.
 
 A slice sustains one line per cycle while every acknowledgment returns within

@@ -210,7 +210,9 @@ which it is written. When two tags of one range retire in consecutive cycles,
 the second read in R1 therefore misses the first one's write. R2 compares its
 range word with that of the update one cycle ahead, and on a match it takes
 the count just computed in place of the macro's word. A write two cycles
-ahead is already in the macro, so a one-deep bypass is enough.
+ahead is already in the macro, so a one-deep bypass is enough. The bypass is
+checked before the first-update flag, because the flag read in R1 is stale
+when the update ahead was the range's first.
 
 The R2 path is budgeted below at the slow corner. These are plan figures.
 
