@@ -16,7 +16,8 @@ GATESYN := gatesyn
 LAYPNR  := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
-.PHONY: synth-slice place-slice ci-slice ci-layout equivalence-slice views-slice synth-top place-top
+.PHONY: synth-slice place-slice route-slice ci-slice ci-layout equivalence-slice views-slice \
+        synth-top place-top
 
 # ------------------------------------------------------------------------------
 # Sources and libraries
@@ -123,11 +124,33 @@ $(call results,pfe_slice)/1_2_yosys.v: $(SLICE_SYNTH)/pfe_slice.v
 $(call results,pfe_slice)/3_place.odb: $(call results,pfe_slice)/1_2_yosys.v
 	$(call orfs,pfe_slice) place
 
+# $(call scan_chains,level,database,end lockup)
+define scan_chains
+	cd $(BUILD)/$(1) && PFE_DB=$(2) PFE_SCAN_END_LOCKUP=$(3) PFE_CHAINS_FILE=$(BUILD)/$(1)/scan_chains.json \
+	  $(LAYPNR) -exit $(PROJECT)/flow/scan_chains.tcl > $(BUILD)/$(1)/scan_chains.log 2>&1 \
+	  || (grep -E 'FAULT|ERROR' $(BUILD)/$(1)/scan_chains.log | head -20; false)
+	grep FLW-0982 $(BUILD)/$(1)/scan_chains.log
+endef
+
 place-slice: $(call results,pfe_slice)/1_2_yosys.v
 	$(if $(FROM),$(call orfs,pfe_slice) clean_$(FROM))
 	$(call orfs,pfe_slice) place
 	for mode in $(MODES); do $(call laypnr_script,pfe_slice,report_placed.tcl,placed_$$mode.log,$$mode,$(SLICE_LIBS)) || exit 1; done
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/placed.def
+	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/3_place.odb,1)
+
+# Clock tree, routing, fill and GDS from the placed slice (FROM=cts, route or
+# finish restarts there), then the hand-off files: final.def and final.gds
+# for sign-off, the chain definitions and the views
+route-slice: $(call results,pfe_slice)/3_place.odb
+	$(if $(FROM),$(call orfs,pfe_slice) clean_$(FROM))
+	$(call orfs,pfe_slice) finish
+	cd $(BUILD)/pfe_slice && PFE_DB=$(call results,pfe_slice)/6_final.odb PFE_DEF=$(BUILD)/pfe_slice/final.def \
+	  $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > final_def.log 2>&1 || (tail -20 final_def.log; false)
+	cp $(call results,pfe_slice)/6_final.gds $(BUILD)/pfe_slice/final.gds
+	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/6_final.odb,1)
+	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk views-slice
+	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/final.def --stage routed
 
 $(call results,pfe_top)/1_2_yosys.v: $(TOP_SYNTH)/pfe_top.v
 	$(call take_netlist,pfe_top)
@@ -150,14 +173,15 @@ ci-layout: ci-slice
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. The scan
-# flops are checked in their functional mode, with scan_en held low.
+# flops are checked in their functional mode, with scan_en held low, and the
+# scan outputs, which the RTL ties low, are left out of both sides.
 EQUIVALENCE = $(realpath $(BUILD))/pfe_slice/equivalence
 comma := ,
 space := $(subst ,, )
 
 equivalence-slice:
 	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in $(EQUIVALENCE)/out
-	$(GATESYN) ref --top pfe_slice $(addprefix --lib ,$(SLICE_LIBS)) -o $(EQUIVALENCE)/in/ref.v \
+	$(GATESYN) ref --top pfe_slice $(addprefix --lib ,$(SLICE_LIBS)) --remove-port scan_out -o $(EQUIVALENCE)/in/ref.v \
 	  --findings $(EQUIVALENCE)/out/ref.findings $(RTL_COMMON) $(RTL_SLICE) > $(EQUIVALENCE)/out/ref.log 2>&1
 	cp $(BUILD)/pfe_slice/global.v $(EQUIVALENCE)/in/net.v
 	printf '%s\n' \
@@ -181,10 +205,11 @@ equivalence-slice:
 	grep Verdict $(EQUIVALENCE)/out/run.log
 
 # Abstract and timing views of the slice, one session per corner, from the
-# placed slice until a routed one exists; SLICE_VIEWS_SPEF then gives its
-# parasitics
-SLICE_VIEWS_FROM ?= $(call results,pfe_slice)/3_place.odb
-SLICE_VIEWS_SPEF ?=
+# routed slice with its extracted parasitics, or the placed one until the
+# slice is routed
+SLICE_ROUTED     := $(call results,pfe_slice)/6_final.odb
+SLICE_VIEWS_FROM ?= $(if $(wildcard $(SLICE_ROUTED)),$(SLICE_ROUTED),$(call results,pfe_slice)/3_place.odb)
+SLICE_VIEWS_SPEF ?= $(if $(wildcard $(SLICE_ROUTED)),$(call results,pfe_slice)/6_final.spef)
 
 # $(call slice_view,corner,libraries)
 define slice_view
