@@ -19,18 +19,8 @@ foreach lib $::env(PFE_SLOW_LIBS) {
 }
 read_db $::env(PFE_RESULTS)/3_3_place_gp.odb
 
-# The layout and, without its taps, the netlist for the equivalence check
 if {$mode eq "func"} {
   write_def global.def
-  set taps {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
-        lappend taps [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $taps global.v
 }
 
 set faults {}
@@ -155,6 +145,29 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning -error_file $reports/$net.grid.rpt} message]} {
     lappend faults "grid of $net: $message"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Netlist for the equivalence check
+# ------------------------------------------------------------------------------
+
+# Without taps, and without the scan outputs, which the RTL ties low and the
+# stitched chains now drive
+if {$mode eq "func"} {
+  set taps {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+        lappend taps [$master getName]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  write_verilog -remove_cells $taps global.v
 }
 
 # ------------------------------------------------------------------------------

@@ -1,6 +1,100 @@
 # ------------------------------------------------------------------------------
 # post_cts.tcl
-# Port budgets against the built tree, then repair
+# Macro clocks onto the tree, port budgets, then repair
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# Nets of a clock branch that reach register clock pins, without entering
+# clock gates, each with its driver
+proc pfe_leaf_nets {net} {
+  set leaves {}
+  set open [list $net]
+  while {[llength $open]} {
+    set open [lassign $open net]
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend open [$output getNet]
+          }
+        }
+      } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        incr sinks
+      }
+    }
+    if {$sinks && $driver ne ""} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+# Each macro gets a buffer of its own, beside its clock pins, driven from the
+# net that feeds the nearest leaf of its branch. The macro is then clocked
+# with the registers around it, while its pins (25 fF each) stay off the
+# leaves, whose slew they would push far past the limit.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set pins_of [dict create]
+foreach pair $::pfe_macro_clocks {
+  lassign $pair iterm name
+  dict lappend pins_of [[$iterm getInst] getName] $pair
+}
+
+dict for {macro pairs} $pins_of {
+  lassign [lindex $pairs 0] first name
+  set box [$first getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set best ""
+  set best_distance 0
+  foreach leaf [pfe_leaf_nets [$block findNet $name]] {
+    lassign $leaf net driver
+    set place [$driver getBBox]
+    set distance [expr {abs(([$place xMin] + [$place xMax]) / 2 - $x) + abs(([$place yMin] + [$place yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 992 "post_cts: no leaf of $name for $macro"
+  }
+
+  # The new buffer stands 1.5 um outside the macro's edge, off its pins
+  set outline [[$first getInst] getBBox]
+  set margin  [expr {int(1.5 * $dbu)}]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - $margin}]
+  } else {
+    set x [expr {[$outline xMax] + $margin}]
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[string map {. _} $macro]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $macro]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pair $pairs {
+    [lindex $pair 0] connect $net
+  }
+  utl::info FLW 993 "post_cts: $macro clocked by [$buffer getName] from the input of [$best getName]"
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Repair against the built tree
 # ------------------------------------------------------------------------------
 
 # The port budgets count from the mean arrival of the tree, which exists only

@@ -48,6 +48,12 @@ export PDN_TCL = $(FLOW_DIR)/pfe_slice/pdn.tcl
 export PLACE_DENSITY   = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# Three chains stitched after the first global placement, each ending on a
+# lockup latch because the four copies share one chain order
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PFE_SCAN_CHAINS       = 0 1 2
+export PFE_SCAN_END_LOCKUP   = 1
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -56,5 +62,13 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # be read again. Hold inside a partition reads a few ps worse in the engine's
 # flat timing than alone, hence the 10 ps margin.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# LVT buffers in three sizes, the largest at the root. Skew is bounded, or
+# the builder spends it on data paths, and the port registers must stay
+# within 30 ps of the mean. Register clock pins aim under the 60 ps that
+# sign-off allows at the typical corner.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -max_slew 60
