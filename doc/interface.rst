@@ -73,7 +73,7 @@ counts in the ``BAD_COMMANDS`` register. It opens and closes no group.
 
 A flush belongs to the group that is open when the engine accepts it. After a
 core reset group 0 is open. A fence closes the open group and opens the next,
-numbered modulo ``FENCE_GROUPS`` (64). A fence is accepted only while fewer
+numbered modulo ``FENCE_GROUPS`` (72, set in ``pfe_pkg``). A fence is accepted only while fewer
 than ``FENCE_GROUPS`` - 1 closed groups wait for release. While that many wait,
 ``cmd_ready`` is low for every command, flushes included, and it rises again
 after the oldest group's record has been sent. A fence that follows no flush
@@ -130,7 +130,7 @@ transfer, during the quiet time after a core reset, and during a BIST march.
 The memory side must send exactly one acknowledgment for each request. A
 repeated acknowledgment is dropped only until the tag is reused, and after
 that it retires the new line. When two links of one slice acknowledge the same tag in one
-cycle, the lower link is taken and the other is dropped.
+cycle, the lower link is taken and the other is dropped and counted.
 
 A slice sustains one line per cycle while every acknowledgment returns within
 240 cycles of its request and ``wb_ready`` stays high, since it has 256 tags.
@@ -180,7 +180,8 @@ Word    Bits 7:0
 The engine is ring node 2. A packet for node 2 with done clear is served: done
 is set, a read replaces the four data words with the register's value, and a
 write updates the register after its last word. An unknown address, or a write
-to a read-only register, sets error and changes nothing. Packets for other
+to a read-only register, sets error and changes nothing, and the data words of
+such a packet pass unchanged. Packets for other
 nodes, packets with done set, and words outside a packet pass unchanged. A
 start word ends any packet in progress, and a cut-off write changes nothing.
 
@@ -194,7 +195,7 @@ Address  Name              Access  Reset        Function
 0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset
 0x0C     ``STATUS``        RO      --           [0] core out of reset, [1] BIST running,
                                                 [2] BIST done, [3] intake open, [4] idle
-0x10     ``LINES``         RO      0            Lines acknowledged, all slices
+0x10     ``LINES``         RO      0            Lines retired, all slices, errors included
 0x14     ``RECORDS``       RO      0            Records sent
 0x18     ``ERROR_ACKS``    RO      0            Error responses taken
 0x1C     ``STRAY_ACKS``    RO      0            Acknowledgments dropped
@@ -231,7 +232,10 @@ from the next start word. The core domain goes on, and keeps the quiet time
 that it last received.
 
 A reset must be held low for at least two cycles of its own domain's clock,
-with that clock running.
+with that clock running. After ``rst_n`` rises, the core ports stay idle for
+two ``clk`` edges. The first ring word after ``ring_rst_n`` rises is taken at
+the third ``ring_clk`` edge. The TAP leaves Test-Logic-Reset no earlier than
+two ``tck`` edges after ``por_n`` rises.
 
 ``por_n`` resets the TAP to Test-Logic-Reset, as does holding ``tms`` high for
 five ``tck`` cycles. Neither ``rst_n`` nor ``ring_rst_n`` affects the TAP.

@@ -296,12 +296,15 @@ def wrap(chooser):
 
     # Four more rounds, in which each slice in turn reports every group last.
     # The late line sits in the group's first range, so that its second range
-    # completes first while the group is already closed.
+    # completes first while the group is already closed. Groups start 20
+    # cycles apart, more than the record latency, so that a group reported
+    # done too early is released before its late line has been acknowledged
+    # rather than behind its predecessor.
     for index in range(4 * model.FENCE_GROUPS):
         first = base + 8 * (first_round + index)
         last_slice = index // model.FENCE_GROUPS
         offset = next(offset for offset in range(4) if model.line_slice(first + offset) == last_slice)
-        case.flush(first, 4, late={offset: 60})
+        case.flush(first, 4, gap=17, late={offset: 60})
         case.flush(first + 4, 4)
         case.fence(record_address(first_round + index), 0xD4000000 + first_round + index)
     return case
