@@ -36,6 +36,7 @@ function-top:
 # Slice through global placement with its checks and equivalence proof, then
 # the early constraint checks of both levels
 ci-early: ci-slice
+	$(MAKE) floorplan-fault
 	$(MAKE) -j 2 early-slice early-top
 
 early-slice:
@@ -55,3 +56,12 @@ early-top:
 bench:
 	signoff run signoff/pfe_top.toml --only lock,design,bench \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.bench
+
+# The floorplan check must reject slice settings that route signals on M7
+floorplan-fault:
+	rm -rf build/faults/floorplan && mkdir -p build/faults/floorplan/flow/pfe_slice
+	cp flow/pfe_slice/config.mk build/faults/floorplan/flow/pfe_slice/
+	cd build/faults/floorplan && patch -s -p1 < $(CURDIR)/tests/faults/floorplan_top_layer.patch
+	! python3 scripts/check_floorplan.py pfe_slice build/pfe_slice/global.def \
+	    --config build/faults/floorplan/flow/pfe_slice/config.mk > build/faults/floorplan/check.log
+	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
