@@ -26,11 +26,11 @@ ci-layout-early:
 	$(MAKE) -j1 ci-early
 
 function-slice:
-	signoff run signoff/pfe_slice.toml --only lock,design,bench,mutants \
+	signoff run signoff/pfe_slice.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.function
 
 function-top:
-	signoff run signoff/pfe_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/pfe_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.function
 
 # Slice through global placement with its checks and equivalence proof, then

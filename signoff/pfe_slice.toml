@@ -120,9 +120,18 @@ input_ns  = [0.0, 0.71]
 # Crossings
 # ------------------------------------------------------------------------------
 
+# Capture drives rst_n from the tester with the clock, past the bypassed
+# synchronizer, so it is a clocked input there
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "scan capture bypasses the reset synchronizer and the tester drives rst_n in step with clk"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes  = ["func", "bist"]
 reason = "core reset, asserted asynchronously and released by the slice's own synchronizer"
 
@@ -135,3 +144,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*_end"]
+reason = "lockup latch at the end of each scan chain, for the skew between the slice and top clock trees"

@@ -23,7 +23,14 @@ module pfe_reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin, so capture controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan takes the reset straight from the pin, so capture controls it. The
+  // two terms are kept apart, because a merged multiplexer may carry a
+  // consensus term that joins the raw reset to the synchronized one.
+  (* keep *) logic bypass_n;
+  (* keep *) logic synchronized_n;
+
+  assign bypass_n       = test_mode && rst_in_n;
+  assign synchronized_n = !test_mode && stage2;
+  assign rst_out_n      = bypass_n || synchronized_n;
 
 endmodule
