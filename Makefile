@@ -8,6 +8,7 @@ CI           := build/ci
 
 include tools/tools.mk
 include tools/checks.mk
+include scripts/targets.mk
 include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top bench \

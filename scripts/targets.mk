@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------------------
+# targets.mk
+# Targets that the sign-off does not measure, and flat timing
+# ------------------------------------------------------------------------------
+
+# Included by the project's Makefile after tools.mk, whose PROJECT, BUILD,
+# FLOW_HOME and library lists it uses. Every check prints lines of the form
+# "NAME: PASS|FAIL figure limit", and fails on any FAIL and on an input that
+# it cannot read.
+
+TARGETS_OUT  ?= $(BUILD)/targets
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+FAULTS       := $(PROJECT)/tests/faults
+STA          ?= sta
+FLAT_TIMEOUT ?= 1800
+
+.PHONY: targets targets-faults target-vt target-floorplan target-chains target-cells target-ir \
+        flat-timing target-vt-fault target-floorplan-fault target-chains-fault target-cells-fault \
+        target-ir-fault flat-timing-fault
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+flow_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# The sign-off's own copy where a run has written one, else the flow's
+# $(call signoff_or_flow,sign-off file,flow file)
+signoff_or_flow = $(if $(wildcard $(1)),$(1),$(2))
+
+SLICE_DEF     ?= $(BUILD)/pfe_slice/final.def
+TOP_DEF       ?= $(BUILD)/pfe_top/final.def
+SLICE_REPORT  ?= $(SIGNOFF_OUT)/pfe_slice/report.json
+TOP_REPORT    ?= $(SIGNOFF_OUT)/pfe_top/report.json
+SLICE_CHAINS  ?= $(BUILD)/pfe_slice/scan_chains.json
+TOP_CHAINS    ?= $(BUILD)/pfe_top/scan_chains.json
+SLICE_FINAL_V ?= $(call signoff_or_flow,$(SIGNOFF_OUT)/pfe_slice/layout/final.v,$(call flow_results,pfe_slice)/6_final.v)
+TOP_FINAL_V   ?= $(call signoff_or_flow,$(SIGNOFF_OUT)/pfe_top/layout/final.v,$(call flow_results,pfe_top)/6_final.v)
+
+# Parasitics by corner: the sign-off extracts one file per corner, the flow one in all
+# $(call final_spef,level,corner)
+final_spef = $(call signoff_or_flow,$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(call flow_results,$(1))/6_final.spef)
+SLICE_SPEF_SS ?= $(call final_spef,pfe_slice,SS)
+SLICE_SPEF_FF ?= $(call final_spef,pfe_slice,FF)
+TOP_SPEF_SS   ?= $(call final_spef,pfe_top,SS)
+TOP_SPEF_FF   ?= $(call final_spef,pfe_top,FF)
+
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# The memories have a typical view only, read at both corners
+MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+FLAT_LIBS_SS := $(SLOW_LIBS) $(MEMORY_LIBS)
+FLAT_LIBS_FF := $(FAST_LIBS) $(MEMORY_LIBS)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# make -k targets runs them all, past a failure
+targets: target-vt target-floorplan target-chains target-cells target-ir flat-timing
+
+target-vt:
+	python3 $(PROJECT)/scripts/check_vt_mix.py --slice $(SLICE_DEF) --top $(TOP_DEF)
+
+target-floorplan:
+	python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) --top $(TOP_DEF)
+
+target-chains:
+	python3 $(PROJECT)/scripts/check_chains.py \
+	  --slice-chains $(SLICE_CHAINS) --slice-netlist $(SLICE_FINAL_V) \
+	  --top-chains $(TOP_CHAINS) --top-netlist $(TOP_FINAL_V)
+
+target-cells:
+	python3 $(PROJECT)/scripts/check_cells.py --slice $(SLICE_REPORT) --top $(TOP_REPORT)
+
+target-ir:
+	python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(SLICE_REPORT) --top $(TOP_REPORT)
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# One sta session per mode and corner, a few minutes each; make -j 4
+# flat-timing runs four side by side.
+FLAT_MODES   := func shift capture bist
+FLAT_CORNERS := SS FF
+FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+
+.PHONY: $(FLAT_RUNS)
+
+flat-timing: $(FLAT_RUNS)
+
+# A run passes when sta ends with status 0, which the script gives only
+# after every line it prints has passed
+# $(call flat_run,mode,corner,log name,extra constraints)
+define flat_run
+	mkdir -p $(TARGETS_OUT)/flat
+	@echo "flat timing, $(1) at $(2): $(TARGETS_OUT)/flat/$(3).log"
+	@cd $(TARGETS_OUT)/flat && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SLICES='$(SLICE_INSTANCES)' \
+	  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SLICE_NETLIST=$(SLICE_FINAL_V) FLAT_TOP_NETLIST=$(TOP_FINAL_V) \
+	  FLAT_SLICE_SPEF=$(SLICE_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) \
+	  FLAT_SDC=$(PROJECT)/constraints/pfe_top.$(1).sdc FLAT_REPORTS=$(TARGETS_OUT)/flat/$(3) \
+	  FLAT_FAULT_SDC=$(4) timeout $(FLAT_TIMEOUT) $(STA) -no_init -exit $(PROJECT)/scripts/check_flat_timing.tcl \
+	  > $(TARGETS_OUT)/flat/$(3).log 2>&1; \
+	status=$$?; \
+	grep -E '^(\S+: (PASS|FAIL) |  )' $(TARGETS_OUT)/flat/$(3).log; \
+	test $$status = 0 || { echo "flat_$(3): sta ended with status $$status, see $(TARGETS_OUT)/flat/$(3).log"; false; }
+endef
+
+$(FLAT_RUNS): flat-%:
+	$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(subst -,_,$*))
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# A target passes only when its check fails with the expected line
+# $(call rejects,log name,expected line,command)
+define rejects
+	mkdir -p $(TARGETS_OUT)/faults
+	if $(3) > $(TARGETS_OUT)/faults/$(1).log 2>&1; then \
+	  cat $(TARGETS_OUT)/faults/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	grep -E '$(2)' $(TARGETS_OUT)/faults/$(1).log && echo "$(1): failed on the bad input, as it must" \
+	  || { cat $(TARGETS_OUT)/faults/$(1).log; echo "$(1): failed without '$(2)'"; false; }
+endef
+
+targets-faults: target-vt-fault target-floorplan-fault target-chains-fault target-cells-fault \
+                target-ir-fault flat-timing-fault
+
+target-vt-fault:
+	$(call rejects,vt,^slvt_share_slice: FAIL 30.0%,\
+	  python3 $(PROJECT)/scripts/check_vt_mix.py --slice $(FAULTS)/slvt_heavy.def --top $(FAULTS)/slvt_heavy.def)
+
+# The channel fault is read beside the slice's abstract, where the floorplan check looks for it
+target-floorplan-fault:
+	rm -rf $(TARGETS_OUT)/faults/channel && mkdir -p $(TARGETS_OUT)/faults/channel/pfe_top $(TARGETS_OUT)/faults/channel/pfe_slice
+	cp $(FAULTS)/channel_wide.def $(TARGETS_OUT)/faults/channel/pfe_top/channel_wide.def
+	ln -s $(abspath $(BUILD))/pfe_slice/views $(TARGETS_OUT)/faults/channel/pfe_slice/views
+	$(call rejects,floorplan,^slice_utilization: FAIL,\
+	  python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) \
+	  --slice-config $(FAULTS)/slice_core_wide.mk --top $(TARGETS_OUT)/faults/channel/pfe_top/channel_wide.def)
+	grep '^channel_south: FAIL 14.04um' $(TARGETS_OUT)/faults/floorplan.log \
+	  || { echo "floorplan: failed without 'channel_south: FAIL 14.04um'"; false; }
+
+target-chains-fault:
+	$(call rejects,chains,no lockup latch: chain chain13: u_core_second \(clk\) to u_ring_second \(ring_clk\),\
+	  python3 $(PROJECT)/scripts/check_chains.py \
+	  --slice-chains $(FAULTS)/chains_unlatched.json --slice-netlist $(FAULTS)/chains_unlatched.v \
+	  --top-chains $(FAULTS)/chains_unlatched.json --top-netlist $(FAULTS)/chains_unlatched.v)
+	! grep 'chain chain12: u_core_first' $(TARGETS_OUT)/faults/chains.log \
+	  || { echo "chains: the latched crossing of chain 12 was reported"; false; }
+
+target-cells-fault:
+	$(call rejects,cells,^slice_cells: FAIL 25300,\
+	  python3 $(PROJECT)/scripts/check_cells.py --slice $(FAULTS)/cells_grown.json --top $(FAULTS)/cells_grown.json)
+
+target-ir-fault:
+	$(call rejects,ir,^ir_drop_engine_VDD: FAIL,\
+	  python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(FAULTS)/ir_slice.json --top $(FAULTS)/ir_top.json)
+
+# The functional mode at the fast corner, with one slice's registers clocked late
+flat-timing-fault:
+	$(call rejects,flat,^clock_skew_u_slice3_func_FF: FAIL,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-fault-run)
+
+.PHONY: flat-fault-run
+flat-fault-run:
+	$(call flat_run,func,FF,fault_func_FF,$(FAULTS)/flat_late_slice_clock.sdc)
