@@ -124,12 +124,12 @@ $(call results,pfe_slice)/1_2_yosys.v: $(SLICE_SYNTH)/pfe_slice.v
 $(call results,pfe_slice)/3_place.odb: $(call results,pfe_slice)/1_2_yosys.v
 	$(call orfs,pfe_slice) place
 
-# $(call scan_chains,level,database,end lockup)
+# $(call scan_chains,level,database,end lockup,chain file)
 define scan_chains
-	cd $(BUILD)/$(1) && PFE_DB=$(2) PFE_SCAN_END_LOCKUP=$(3) PFE_CHAINS_FILE=$(BUILD)/$(1)/scan_chains.json \
-	  $(LAYPNR) -exit $(PROJECT)/flow/scan_chains.tcl > $(BUILD)/$(1)/scan_chains.log 2>&1 \
-	  || (grep -E 'FAULT|ERROR' $(BUILD)/$(1)/scan_chains.log | head -20; false)
-	grep FLW-0982 $(BUILD)/$(1)/scan_chains.log
+	cd $(BUILD)/$(1) && PFE_DB=$(2) PFE_SCAN_END_LOCKUP=$(3) PFE_CHAINS_FILE=$(BUILD)/$(1)/$(4) \
+	  $(LAYPNR) -exit $(PROJECT)/flow/scan_chains.tcl > $(BUILD)/$(1)/$(4:.json=.log) 2>&1 \
+	  || (grep -E 'FAULT|ERROR' $(BUILD)/$(1)/$(4:.json=.log) | head -20; false)
+	grep FLW-0982 $(BUILD)/$(1)/$(4:.json=.log)
 endef
 
 place-slice: $(call results,pfe_slice)/1_2_yosys.v
@@ -137,7 +137,7 @@ place-slice: $(call results,pfe_slice)/1_2_yosys.v
 	$(call orfs,pfe_slice) place
 	for mode in $(MODES); do $(call laypnr_script,pfe_slice,report_placed.tcl,placed_$$mode.log,$$mode,$(SLICE_LIBS)) || exit 1; done
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/placed.def
-	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/3_place.odb,1)
+	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/3_place.odb,1,scan_chains.json)
 
 # Clock tree, routing, fill and GDS from the placed slice (FROM=cts, route or
 # finish restarts there), then the hand-off files: final.def and final.gds
@@ -148,7 +148,7 @@ route-slice: $(call results,pfe_slice)/3_place.odb
 	cd $(BUILD)/pfe_slice && PFE_DB=$(call results,pfe_slice)/6_final.odb PFE_DEF=$(BUILD)/pfe_slice/final.def \
 	  $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > final_def.log 2>&1 || (tail -20 final_def.log; false)
 	cp $(call results,pfe_slice)/6_final.gds $(BUILD)/pfe_slice/final.gds
-	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/6_final.odb,1)
+	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/6_final.odb,1,scan_chains.json)
 	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk views-slice
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/final.def --stage routed
 
@@ -167,6 +167,7 @@ ci-slice: $(call results,pfe_slice)/1_2_yosys.v
 	$(call orfs,pfe_slice) $(call results,pfe_slice)/3_3_place_gp.odb
 	for mode in $(MODES); do $(call laypnr_script,pfe_slice,check_placed.tcl,check_$$mode.log,$$mode,$(SLICE_LIBS)) || exit 1; done
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_slice $(BUILD)/pfe_slice/global.def
+	$(call scan_chains,pfe_slice,$(call results,pfe_slice)/3_3_place_gp.odb,1,scan_chains.global.json)
 	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk equivalence-slice
 
 ci-layout: ci-slice
