@@ -44,6 +44,17 @@ proc pfe_leaf_nets {net} {
 # leaves, whose slew they would push far past the limit.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# VDD straps on M5, as centre and vertical span
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend vdd_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+
 set pins_of [dict create]
 foreach pair $::pfe_macro_clocks {
   lassign $pair iterm name
@@ -71,14 +82,30 @@ dict for {macro pairs} $pins_of {
     utl::error FLW 992 "post_cts: no leaf of $name for $macro"
   }
 
-  # The new buffer stands 1.5 um outside the macro's edge, off its pins
+  # The new buffer stands on the pin side, under the nearest VDD strap that
+  # passes beside the macro. The grid cuts the straps next to a macro, and
+  # 1.5 um from its edge, 3.9 um from the nearest strap, a clock buffer
+  # dropped 0.59%.
   set outline [[$first getInst] getBBox]
-  set margin  [expr {int(1.5 * $dbu)}]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
-    set x [expr {[$outline xMin] - $margin}]
-  } else {
-    set x [expr {[$outline xMax] + $margin}]
+  set halo    [expr {int(1.0 * $dbu)}]
+  set west    [expr {$x - [$outline xMin] < [$outline xMax] - $x}]
+  set nearest ""
+  foreach span $vdd_straps {
+    lassign $span strap low high
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    if {$west && $strap < [$outline xMin] - $halo && ($nearest eq "" || $strap > $nearest)} {
+      set nearest $strap
+    }
+    if {!$west && $strap > [$outline xMax] + $halo && ($nearest eq "" || $strap < $nearest)} {
+      set nearest $strap
+    }
   }
+  if {$nearest eq ""} {
+    set nearest [expr {$west ? [$outline xMin] - 2 * $halo : [$outline xMax] + 2 * $halo}]
+  }
+  set x [expr {$nearest - [[$best getMaster] getWidth] / 2}]
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[string map {. _} $macro]"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

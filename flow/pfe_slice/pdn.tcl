@@ -61,7 +61,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register files
 # ------------------------------------------------------------------------------
 
-# Their VDD and VSS pins run across them on M4, under the M5 straps
+# Their VDD and VSS pins run across them on M4. Each file draws 2 mW through
+# them, and with only the core's M5 straps, two of each net over a file, the
+# files dropped 0.59% against the slice's 0.5%. Their own M5 straps come at a
+# quarter of the core pitch, seven of each net over a file, and keep 0.6 um
+# clear of both edges, where the pins are entered.
 define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.64 -number_of_straps 7
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}

@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+1 Table of Runs
+===============
+
+Each layout run of the engine is listed below, in the order in which it was
+made. Timing is at the slow corner for setup and the fast corner for hold,
+in ps. It is the sign-off tool's where a run was read by it (marked s),
+else the flow's own (f): placement with ideal clocks and estimated wires,
+global routing or the final report. Overflow is global routing's at its end,
+DRC the detailed router's violations, and area the standard cells with taps
+in um2 (utilization in brackets). A run that decided something has a record,
+named in the last column.
+
+==============  =============  ========  ===  ========  ========  =====  ============  ========================
+Run             Stage reached  WNS       TNS  Hold      Overflow  DRC    Area          Record
+==============  =============  ========  ===  ========  ========  =====  ============  ========================
+trial-place-72  placed         +51.6 f   0    +20.2 f   --        --     3,299 (49.4)  ``trial_placement.rst``
+slice-scan-1    placed         +4.7 f    0    +20.3 f   --        --     3,289 (49.3)  ``slice_scan.rst``
+slice-scan-2    placed         +55.9 f   0    +20.2 f   --        --     3,294 (49.4)  ``slice_scan.rst``
+slice-route-1   routed         +17.9 f   0    --        0         751    --            ``slice_pin_access.rst``
+slice-route-2   routed         --        --   --        0         32     --            ``slice_pin_access.rst``
+slice-route-3   routed         --        --   --        0         2,040  --            ``slice_pin_access.rst``
+slice-route-4   routed         --        --   --        0         74     --            ``slice_pin_access.rst``
+slice-route-5   routed         --        --   --        0         35     --            ``slice_pin_access.rst``
+slice-route-6   routed         --        --   --        0         6      --            ``slice_pin_access.rst``
+slice-route-7   GDS, views     +38.4 s   0    +10.0 s   0         0      3,408 (51.1)  ``slice_clock_tree.rst``
+slice-route-8   GDS, views     +40.8 s   0    +9.4 s    0         0      3,392 (50.8)  ``slice_signoff.rst``
+slice-route-9   GDS, views     +30.0 f   0    +10.3 f   0         0      --            ``slice_ir_drop.rst``
+slice-route-10  GDS, views     +30.1 f   0    +10.2 f   0         0      --            ``slice_ir_drop.rst``
+slice-route-11  GDS, views     +51.5 s   0    +10.6 s   0         0      3,389 (50.8)  ``slice_signoff.rst``
+==============  =============  ========  ===  ========  ========  =====  ============  ========================
+
+``slice-route-1`` gives the timing of global routing, since its final
+report stopped on the layout's faults. ``slice-route-2`` to
+``slice-route-6`` were judged by detailed routing alone.
