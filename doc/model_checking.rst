@@ -308,9 +308,9 @@ cover these cases are named by their plusargs.
      - A line retires only on its own acknowledgment
      - A line of slice 1 gets tag 0 and waits for the link. A stray
        acknowledgment for tag 0 retires it before it is written back.
-     - Not yet in the testbench. It needs a stray acknowledgment for the tag
-       shown on ``wb_data`` while ``wb_ready`` is low, as part of
-       ``+test=errors``.
+     - ``+test=errors``, with stray acknowledgments for the tag shown on
+       ``wb_data`` while ``wb_ready`` is low and in the cycle of the
+       transfer
    * - Messages 4: every functional port closes at the BIST request
      - Deadlock
      - After a core reset a flush gets a tag in slice 1 and the TAP requests

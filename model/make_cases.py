@@ -64,9 +64,10 @@ class Case:
                 address = model.REGISTERS[name][0]
                 self.lines.append(f"counter  {address:02x} {self.engine.counters[name]:08x}")
 
-    def command(self, word, gap=0, errors=None, duals=None, strays=None, late=None):
+    def command(self, word, gap=0, errors=None, duals=None, strays=None, late=None, queued=None):
         strays = strays or {}
-        result = self.engine.command(word, errors, duals, len(strays))
+        queued = queued or {}
+        result = self.engine.command(word, errors, duals, len(strays) + len(queued))
         flush = result if isinstance(result, model.Flush) else None
         counts = flush.counts if flush else [0] * model.SLICES
         words = " ".join(f"{(word >> (32 * index)) & 0xFFFFFFFF:08x}" for index in reversed(range(4)))
@@ -81,6 +82,8 @@ class Case:
                 self.lines.append(f"stray    {self.flush_index} {offset} {kind} {code:x}")
             for offset, cycles in sorted((late or {}).items()):
                 self.lines.append(f"late     {self.flush_index} {offset} {cycles}")
+            for offset, (kind, code) in sorted(queued.items()):
+                self.lines.append(f"queued   {self.flush_index} {offset} {kind} {code:x}")
             self.flush_index += 1
         return flush
 
@@ -128,6 +131,12 @@ class Case:
 
 def record_address(index):
     return 0x0_F000_0000_0000 + 64 * index
+
+
+def offset_in_slice(first, length, slice_number, start=0):
+    """The first offset at or after start whose line belongs to the slice."""
+    return next(offset for offset in range(start, length)
+                if model.line_slice((first + offset) & model.LINE_MASK) == slice_number)
 
 
 def lines_of_slice(slice_number, count, chooser):
@@ -213,17 +222,25 @@ def stall(chooser):
 
 
 def ranges(chooser):
-    case = Case("ranges", "More ranges than range words, in one group")
+    case = Case("ranges", "More ranges than range words and lines than tags")
     case.param("quiet_cycles", 64)
     case.param("ack_delay_min", 300)
     case.param("ack_delay_max", 300)
     case.param("timeout_us", 30)
+
+    # Acknowledgments are held until every slice has all its range words in
+    # use, and later all its tags
+    case.param("hold_0_command", 0)
+    case.param("hold_0_lines", 128)
+    case.param("hold_1_command", 301)
+    case.param("hold_1_lines", 256)
     case.segment()
     base = 0x0000_3000_0000
     for index in range(300):
         case.flush(base + 4 * index, 4)
     case.fence(record_address(0), 0xD2000000)
-    case.flush(0x0000_3100_0000, model.MAX_LENGTH)
+    case.flush(0x0000_3100_0000, model.MAX_LENGTH, gap=1500)
+    case.flush(0x0000_3100_0400, model.MAX_LENGTH)
     singles = lines_of_slice(0, 180, lambda: chooser.getrandbits(46))
     singles += [chooser.getrandbits(46) for _ in range(20)]
     chooser.shuffle(singles)
@@ -247,6 +264,7 @@ def errors(chooser):
     case.param("ack_delay_max", 120)
     case.param("ack_link_random", 1)
     case.param("error_ack_extra", 200)
+    case.param("queued_ack_extra", 250)
     case.param("wb_stall_percent", 10)
     case.param("rec_stall_percent", 30)
     case.param("timeout_us", 20)
@@ -261,7 +279,18 @@ def errors(chooser):
                 options["strays"] = {5: (1, 0x0), 9: (1, 0x6)}
             if group in (1, 4) and flush == 0:
                 options["strays"] = {3: (2, 0x0), 11: (2, 0xB)}
-            case.flush(chooser.getrandbits(46), length, ignored=chooser.getrandbits(128), **options)
+            first = chooser.getrandbits(46)
+
+            # Stray acknowledgments for the tag on the link before its transfer,
+            # with wb_ready low (kind 1) and in the cycle of the transfer (kind 2),
+            # one line in each slice
+            if group in (0, 1, 3, 4) and flush == 2:
+                kind = 1 if group in (0, 3) else 2
+                options["queued"] = {
+                    offset_in_slice(first, length, slice_number, 1 + 4 * slice_number): (kind, 0x0 if group < 2 else 0xC)
+                    for slice_number in range(model.SLICES)
+                }
+            case.flush(first, length, ignored=chooser.getrandbits(128), **options)
         case.fence(record_address(group), 0xD3000000 + group, ignored=chooser.getrandbits(128))
         if group == 1:
             case.command(model.bad_command(0b00, chooser.getrandbits(126)))
@@ -286,12 +315,15 @@ def wrap(chooser):
     case.param("timeout_us", 30)
     case.segment()
 
-    # A group with an error must report none at its next use
+    # Every group has an error in slice 0 and in slice group % 4, and must
+    # report none at its next use
     base = 0x0000_4000_0000
     first_round = model.FENCE_GROUPS + 3
     for group in range(first_round):
-        errors = {3: 0x7} if group in (5, 33, 54, 62) else {}
-        case.flush(base + 4 * group, 4, errors=errors)
+        first = base + 4 * group
+        errors = {offset_in_slice(first, 4, 0): 1 + group % 15,
+                  offset_in_slice(first, 4, group % 4): 0x7}
+        case.flush(first, 4, errors=errors)
         case.fence(record_address(group), 0xD4000000 + group)
 
     # Four more rounds, in which each slice in turn reports every group last.

@@ -196,7 +196,8 @@ class Engine:
     def command(self, word, errors=None, duals=None, strays=0):
         """errors maps a line offset to its response code. duals maps an offset
         to the codes on a lower and a higher link in one cycle. strays counts
-        acknowledgments that the mesh adds for free or acknowledged tags."""
+        acknowledgments that the mesh adds for free or acknowledged tags, and
+        for tags whose requests have not been transferred."""
         kind = decode(word)
         self.counters["STRAY_ACKS"] += strays
         if kind[0] == "bad":
