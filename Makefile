@@ -12,7 +12,7 @@ include scripts/targets.mk
 include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top bench \
-        early-slice early-top
+        early-slice early-top floorplan-fault signoff handoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -66,3 +66,40 @@ floorplan-fault:
 	! python3 scripts/check_floorplan.py pfe_slice build/pfe_slice/global.def \
 	    --config build/faults/floorplan/flow/pfe_slice/config.mk > build/faults/floorplan/check.log
 	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+
+# Every level from the committed files to GDS, the sign-off command on each,
+# then the project's own checks on the final netlists
+FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
+FINAL_TOP   := build/signoff/pfe_top/layout/final.v
+
+signoff:
+	$(MAKE) -j1 route-slice
+	$(MAKE) -j1 route-top
+	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
+	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k checks-netlist NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
+	$(MAKE) -k scan-shift-slice scan-shift-top check-faults floorplan-fault
+	$(MAKE) -k targets targets-faults
+	$(MAKE) -k -j 4 flat-timing
+
+# Views for chip integration, collected from the last build
+HANDOFF := build/handoff
+
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	cp build/pfe_top/final.gds build/pfe_slice/final.gds $(HANDOFF)/
+	cp build/pfe_slice/views/pfe_slice.lef build/pfe_slice/views/pfe_slice_*.lib $(HANDOFF)/
+	cp $(FINAL_SLICE) $(HANDOFF)/pfe_slice.v
+	cp $(FINAL_TOP) $(HANDOFF)/pfe_top.v
+	for corner in SS TT FF; do \
+	  cp build/signoff/pfe_slice/parasitics/$$corner.spef $(HANDOFF)/pfe_slice_$$corner.spef && \
+	  cp build/signoff/pfe_top/parasitics/$$corner.spef $(HANDOFF)/pfe_top_$$corner.spef || exit 1; \
+	done
+	cp constraints/pfe_slice.*.sdc constraints/pfe_slice.sdc constraints/pfe_top.*.sdc constraints/pfe_top.sdc $(HANDOFF)/sdc/
+	cp build/pfe_slice/scan_chains.json $(HANDOFF)/pfe_slice.chains.json
+	cp build/pfe_top/scan_chains.json $(HANDOFF)/pfe_top.chains.json
+	cp doc/interface.rst $(HANDOFF)/registers.rst
