@@ -91,7 +91,8 @@ HANDOFF := build/handoff
 
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp build/pfe_top/final.gds build/pfe_slice/final.gds $(HANDOFF)/
+	cp build/pfe_top/final.gds $(HANDOFF)/pfe_top.gds
+	cp build/pfe_slice/final.gds $(HANDOFF)/pfe_slice.gds
 	cp build/pfe_slice/views/pfe_slice.lef build/pfe_slice/views/pfe_slice_*.lib $(HANDOFF)/
 	cp $(FINAL_SLICE) $(HANDOFF)/pfe_slice.v
 	cp $(FINAL_TOP) $(HANDOFF)/pfe_top.v
