@@ -17,7 +17,7 @@ LAYPNR  := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
 .PHONY: synth-slice place-slice route-slice ci-slice ci-layout equivalence-slice views-slice \
-        synth-top place-top
+        synth-top place-top route-top
 
 # ------------------------------------------------------------------------------
 # Sources and libraries
@@ -160,6 +160,21 @@ place-top: $(call results,pfe_top)/1_2_yosys.v
 	$(call orfs,pfe_top) place
 	for mode in $(MODES); do $(call laypnr_script,pfe_top,report_placed.tcl,placed_$$mode.log,$$mode,$(TOP_LIBS)) || exit 1; done
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(BUILD)/pfe_top/placed.def
+	$(call scan_chains,pfe_top,$(call results,pfe_top)/3_place.odb,0,scan_chains.json)
+
+$(call results,pfe_top)/3_place.odb: $(call results,pfe_top)/1_2_yosys.v
+	$(call orfs,pfe_top) place
+
+# As route-slice, for the engine top; the reset gating nets are held to the
+# top signal layers before global routing
+route-top: $(call results,pfe_top)/3_place.odb
+	$(if $(FROM),$(call orfs,pfe_top) clean_$(FROM))
+	$(call orfs,pfe_top) PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/tools/reset_wires.tcl finish
+	cd $(BUILD)/pfe_top && PFE_DB=$(call results,pfe_top)/6_final.odb PFE_DEF=$(BUILD)/pfe_top/final.def \
+	  $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > final_def.log 2>&1 || (tail -20 final_def.log; false)
+	cp $(call results,pfe_top)/6_final.gds $(BUILD)/pfe_top/final.gds
+	$(call scan_chains,pfe_top,$(call results,pfe_top)/6_final.odb,0,scan_chains.json)
+	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(BUILD)/pfe_top/final.def --stage routed
 
 # Continuous integration: the slice through global placement, then the checks
 # and the proof that the placed netlist equals the RTL
