@@ -106,6 +106,16 @@ if {$::pfe_mode in {shift flow}} {
   port_budget $::pfe_core input 2000 [get_ports scan_en]
 }
 
+# The chains shift only in the shift mode, at 10 ns, which times the scan
+# ports against their 2.0 ns budgets. In the functional, capture and BIST
+# modes scan_en is low, so each scan flop takes D and not SI, and the tester
+# strobes no scan_out. The budgets cannot fit the 1111 ps period there, so
+# only the ports' hold stays timed, as it does in layout.
+if {$::pfe_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to   [get_ports scan_out*]
+}
+
 # Layout runs the clocks at their functional periods, but scan_en switches only in shift,
 # at 10 ns: nine core periods stand for that, and the shift mode times its paths to the ring
 if {$::pfe_mode eq "flow"} {
@@ -133,14 +143,34 @@ set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out*]
 # In shift the tester drives clk and ring_clk in step, and the chains cross
 # between them through lockup latches, so those paths are timed as they stand.
 if {$::pfe_mode ne "shift"} {
+  # Ring to core, a synchronizer or held data: only the wire is bounded
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Core to ring, the same crossing the other way
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+if {$::pfe_mode in {func capture bist}} {
+  # Ring to core, asynchronous outside shift, so no hold relation
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Core to ring, asynchronous outside shift, so no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# Shift times the crossings' hold with both clocks rising together. Layout
+# holds them to that with a minimum delay of zero, because the functional
+# periods of the two clocks have no common edge in reach of the timer.
+if {$::pfe_mode eq "flow"} {
+  # Ring to core, held to the shift mode's hold
+  set_min_delay 0 -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Core to ring, held to the shift mode's hold
+  set_min_delay 0 -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
 # The TAP starts BIST and reads its status through synchronizers
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# Core to TAP, the status through its synchronizers
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# TAP to core, asynchronous in every mode, so no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# Core to TAP, asynchronous in every mode, so no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -7,12 +7,14 @@
 # clock wire
 set_wire_rc -clock -layer M5
 
-# The tree builder gives macros a tree of their own, which clocks them well
-# before the registers that they talk to. Their clock pins leave the tree
-# here and are hung on the register tree once it is built (post_cts.tcl).
+# The tree builder gives memories a tree of their own, which clocks them well
+# before the registers that they talk to. The clock pins of the masters in
+# PFE_CTS_DETACH leave the tree here and are hung on the register tree once
+# it is built (post_cts.tcl). Hardened blocks stay on the tree, which
+# balances them by the insertion delay of their timing views.
 set ::pfe_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $::env(PFE_CTS_DETACH)} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {

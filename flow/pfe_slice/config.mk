@@ -63,6 +63,7 @@ export PFE_SCAN_END_LOCKUP   = 1
 # flat timing than alone, hence the 10 ps margin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export PFE_CTS_DETACH         = fakeregfile_128x64
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 

@@ -22,6 +22,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_fast.lib
 
+# The routed slice's layout, merged into the engine's GDS
+export ADDITIONAL_GDS = $(PFE_SLICE_VIEWS)/../final.gds
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -29,7 +32,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIE
 # A 6.48 um strip of rows for the mesh port buffers, two slices, the spine,
 # two slices; two slices and a 10.044 um channel wide
 export DIE_AREA  = 0 0 303.048 174.96
-export CORE_AREA = 0 0 303.048 174.96
+export CORE_AREA = 0 0.27 303.048 174.96
+
+# The core starts one row above the south edge: the mesh pins on M5 there
+# took the via stacks of a rail at the edge, which then dropped 48 mV
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
@@ -57,6 +63,13 @@ export PDN_TCL = $(FLOW_DIR)/pfe_top/pdn.tcl
 export PLACE_DENSITY   = 0.55
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# Four chains over the top's own flops, stitched after the first global
+# placement, with a lockup latch wherever a chain passes from clk to
+# ring_clk; the twelve slice chains pass through the slices
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PFE_SCAN_CHAINS       = 12 13 14 15
+export PFE_SCAN_END_LOCKUP   = 0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -64,5 +77,20 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Port budgets follow the built tree, so repair waits for the constraints to
 # be read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export PFE_CTS_DETACH         = fakeram_256x64 fakeram7_64x256
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# As in the slice: LVT buffers, bounded skew and slew. The slices stay on
+# the tree, which clocks their pins early by the insertion delay that their
+# timing views give.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -max_slew 60
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+# The kit gives M8 and M9 no resistance, which stops the flow's drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pfe_top/final_report.tcl

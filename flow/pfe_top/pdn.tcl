@@ -14,19 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Bumps stand on a 50 um pitch over the whole engine, VDD and VSS alternating
-# along each column and each row. Under every column run one VDD and one VSS
-# strap on M9, inside the bump's 16 um pad, so each bump feeds its own net's
-# strap over the pad's footprint.
+# along each column and each row. M9 and M8 are sheets of 2 um straps, the
+# widest that the rules allow, in VDD and VSS pairs on a 6.25 um pitch, an
+# eighth of the bump pitch. Each bump column then has the same pair centred
+# under it, and two straps of each net lie wholly under every 16 um pad.
 set bump_pitch   50.0
 set bump_first_x 25.0
 set bump_first_y 12.5
 set pad          16.0
-set m9_width     1.6
-set m9_spacing   2.4
-set m9_offset    [expr {$bump_first_x - ($m9_spacing + $m9_width) / 2}]
+set strap_width  2.0
+set strap_gap    1.125
+set strap_pitch  [expr {$bump_pitch / 8}]
+set pair_offset  [expr {($strap_gap + $strap_width) / 2}]
+set m9_offset    [expr {fmod($bump_first_x - $pair_offset, $strap_pitch)}]
 
-# Feed points for the sign-off's IR-drop analysis: five on each bump's own
-# strap, spread over the pad, written as its power sources
+# Feed points for the sign-off's IR-drop analysis: five along each strap of
+# the bump's own net that lies under its pad, written as its power sources
 set die     [[ord::get_db_block] getDieArea]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set width   [expr {[$die dx] / double($dbu)}]
@@ -36,10 +39,16 @@ set column  0
 for {set x $bump_first_x} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
   set row 0
   for {set y $bump_first_y} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
-    set net    [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set strap  [expr {$net eq "VDD" ? $x - ($m9_spacing + $m9_width) / 2 : $x + ($m9_spacing + $m9_width) / 2}]
-    for {set point -2} {$point <= 2} {incr point} {
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $point * $pad / 5}]]
+    set net   [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set first [expr {$net eq "VDD" ? $x - $pair_offset : $x + $pair_offset}]
+    for {set step -2} {$step <= 2} {incr step} {
+      set strap [expr {$first + $step * $strap_pitch}]
+      if {abs($strap - $x) + $strap_width / 2 > $pad / 2} {
+        continue
+      }
+      for {set point -2} {$point <= 2} {incr point} {
+        dict lappend sources $net [format {["M9", %.4f, %.3f]} $strap [expr {$y + $point * $pad / 5}]]
+      }
     }
     incr row
   }
@@ -56,14 +65,16 @@ close $bumps
 # ------------------------------------------------------------------------------
 
 # M7 straps serve the spine's rails through via stacks, and the slices' M6
-# pins where they cross them; M8 joins the M7 straps to the M9 columns.
+# pins where they cross them. The M8 and M9 sheets spread each bump's current
+# in both directions: with 1.6 um straps on the bump pitch alone the drop
+# reached 5% on VDD and 7% on VSS.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544     -spacing 4.856        -pitch 10.8        -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6       -spacing 10.9         -pitch 25.0        -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing 4.856      -pitch 10.8         -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
@@ -76,9 +87,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ------------------------------------------------------------------------------
 
-# Their supply pins are M6 straps, outside the M6 bands
+# Their supply pins are M6 straps, outside the M6 bands. The default V6
+# arrays stand 34 nm apart where the rules want 45 nm, so the cuts between the
+# M6 pins and the M7 straps are spread to two columns.
 define_pdn_grid -name slices -macro -cells pfe_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -92,4 +105,4 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12  -spacing 0.96  -pitch 2.16 
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
