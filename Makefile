@@ -12,7 +12,7 @@ include scripts/targets.mk
 include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top bench \
-        early-slice early-top floorplan-fault signoff handoff
+        early-slice early-top floorplan-fault signoff handoff bumps-check
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -79,6 +79,7 @@ FINAL_TOP   := build/signoff/pfe_top/layout/final.v
 signoff:
 	$(MAKE) -j1 route-slice
 	$(MAKE) -j1 route-top
+	$(MAKE) bumps-check
 	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
 	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks-netlist NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
@@ -104,3 +105,9 @@ handoff:
 	cp build/pfe_slice/scan_chains.json $(HANDOFF)/pfe_slice.chains.json
 	cp build/pfe_top/scan_chains.json $(HANDOFF)/pfe_top.chains.json
 	cp doc/interface.rst $(HANDOFF)/registers.rst
+
+# The sign-off's feed points must be the ones the top's grid script placed
+BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml
+
+bumps-check:
+	grep '^sources' signoff/pfe_top.bumps.toml | cmp - $(BUMPS)
