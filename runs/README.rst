@@ -14,25 +14,35 @@ DRC the detailed router's violations, and area the standard cells with taps
 in um2 (utilization in brackets). A run that decided something has a record,
 named in the last column.
 
-==============  =============  ========  ===  ========  ========  =====  ============  ========================
-Run             Stage reached  WNS       TNS  Hold      Overflow  DRC    Area          Record
-==============  =============  ========  ===  ========  ========  =====  ============  ========================
-trial-place-72  placed         +51.6 f   0    +20.2 f   --        --     3,299 (49.4)  ``trial_placement.rst``
-slice-scan-1    placed         +4.7 f    0    +20.3 f   --        --     3,289 (49.3)  ``slice_scan.rst``
-slice-scan-2    placed         +55.9 f   0    +20.2 f   --        --     3,294 (49.4)  ``slice_scan.rst``
-slice-route-1   routed         +17.9 f   0    --        0         751    --            ``slice_pin_access.rst``
-slice-route-2   routed         --        --   --        0         32     --            ``slice_pin_access.rst``
-slice-route-3   routed         --        --   --        0         2,040  --            ``slice_pin_access.rst``
-slice-route-4   routed         --        --   --        0         74     --            ``slice_pin_access.rst``
-slice-route-5   routed         --        --   --        0         35     --            ``slice_pin_access.rst``
-slice-route-6   routed         --        --   --        0         6      --            ``slice_pin_access.rst``
-slice-route-7   GDS, views     +38.4 s   0    +10.0 s   0         0      3,408 (51.1)  ``slice_clock_tree.rst``
-slice-route-8   GDS, views     +40.8 s   0    +9.4 s    0         0      3,392 (50.8)  ``slice_signoff.rst``
-slice-route-9   GDS, views     +30.0 f   0    +10.3 f   0         0      --            ``slice_ir_drop.rst``
-slice-route-10  GDS, views     +30.1 f   0    +10.2 f   0         0      --            ``slice_ir_drop.rst``
-slice-route-11  GDS, views     +51.5 s   0    +10.6 s   0         0      3,389 (50.8)  ``slice_signoff.rst``
-==============  =============  ========  ===  ========  ========  =====  ============  ========================
+==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
+Run             Stage reached  WNS         TNS        Hold         Overflow  DRC    Area          Record
+==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
+trial-place-72  placed         +51.6 f     0          +20.2 f      --        --     3,299 (49.4)  ``trial_placement.rst``
+slice-scan-1    placed         +4.7 f      0          +20.3 f      --        --     3,289 (49.3)  ``slice_scan.rst``
+slice-scan-2    placed         +55.9 f     0          +20.2 f      --        --     3,294 (49.4)  ``slice_scan.rst``
+slice-route-1   routed         +17.9 f     0          --           0         751    --            ``slice_pin_access.rst``
+slice-route-2   routed         --          --         --           0         32     --            ``slice_pin_access.rst``
+slice-route-3   routed         --          --         --           0         2,040  --            ``slice_pin_access.rst``
+slice-route-4   routed         --          --         --           0         74     --            ``slice_pin_access.rst``
+slice-route-5   routed         --          --         --           0         35     --            ``slice_pin_access.rst``
+slice-route-6   routed         --          --         --           0         6      --            ``slice_pin_access.rst``
+slice-route-7   GDS, views     +38.4 s     0          +10.0 s      0         0      3,408 (51.1)  ``slice_clock_tree.rst``
+slice-route-8   GDS, views     +40.8 s     0          +9.4 s       0         0      3,392 (50.8)  ``slice_signoff.rst``
+slice-route-9   GDS, views     +30.0 f     0          +10.3 f      0         0      --            ``slice_ir_drop.rst``
+slice-route-10  GDS, views     +30.1 f     0          +10.2 f      0         0      --            ``slice_ir_drop.rst``
+slice-route-11  GDS, views     +51.5 s     0          +10.6 s      0         0      3,389 (50.8)  ``slice_signoff.rst``
+top-route-1     placed         -1,704.4 f  -42,748 f  +44.7 f      --        --     --            ``top_constraints.rst``
+top-route-2     GDS            +99.8 s     0          -78.6 s      0         0      2,213 (12.4)  ``top_constraints.rst``
+top-route-3     GDS            +83.3 f     0          -30,972 f    0         0      --            ``top_constraints.rst``
+top-route-4     GDS            +85.2 s     0          +8.7 s       0         0      2,208 (12.4)  ``top_power_grid.rst``
+top-route-5     GDS            +89.5 f     0          +11.2 f      0         0      2,217 (12.5)  ``top_power_grid.rst``
+top-route-6     GDS            +47.4 s     0          +9.8 s       0         0      2,205 (12.4)  ``top_power_grid.rst``
+==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
 report stopped on the layout's faults. ``slice-route-2`` to
 ``slice-route-6`` were judged by detailed routing alone.
+
+The top's area is its own cells with taps, and its utilization is taken
+over the core less the four slices and the two memories. ``top-route-1`` was
+stopped in detailed routing, and its figures are those of placement.

@@ -67,12 +67,14 @@ close $bumps
 # M7 straps serve the spine's rails through via stacks, and the slices' M6
 # pins where they cross them. The M8 and M9 sheets spread each bump's current
 # in both directions: with 1.6 um straps on the bump pitch alone the drop
-# reached 5% on VDD and 7% on VSS.
+# reached 5% on VDD and 7% on VSS. The M7 pitch bounds the run of the thin
+# rails to each stack: at 10.8 um the rails beside the memories still
+# dropped 2%.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing 4.856      -pitch 10.8         -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing 2.156      -pitch 5.4          -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 
