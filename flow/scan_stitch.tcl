@@ -6,7 +6,8 @@
 # Sourced after the first global placement. PFE_SCAN_CHAINS lists the chain
 # numbers of the level (scan_in[N] to scan_out[N]); PFE_SCAN_END_LOCKUP = 1
 # puts a lockup latch at the end of every chain. A lockup also goes wherever a
-# chain passes from one clock to another. Only scan flops (SDFH) are stitched,
+# chain passes from one clock to another. PFE_SCAN_END_CLOCK names the clock
+# port whose flops end every chain, the clock that times scan_out. Only scan flops (SDFH) are stitched,
 # so flops kept plain by the swap stay off the chains.
 
 set block [ord::get_db_block]
@@ -58,6 +59,44 @@ proc scan_clock_source {iterm} {
   return ""
 }
 
+# Whether a flop's output reaches, within a few gates, a flop clocked from
+# another port: the source of a crossing, which must not drive scan_out
+proc scan_crossing_source {inst clock} {
+  set open [list [list [[$inst findITerm QN] getNet] 0]]
+  while {[llength $open]} {
+    set open [lassign $open item]
+    lassign $item net depth
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load   [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set clock_pin [$load findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ne "SI" && [scan_clock_source $clock_pin] ne $clock} {
+          return 1
+        }
+        continue
+      }
+      if {$depth < 3} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend open [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc scan_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -92,7 +131,7 @@ proc scan_port_point {bterm} {
 }
 
 # Walk the flops of one group up and down strips of the given width, from
-# the end at x_start toward the other end
+# the west end of the group if from_left, else from its east end
 proc scan_walk {flops from_left strip_dbu} {
   set keyed {}
   foreach flop $flops {
@@ -191,9 +230,15 @@ foreach port $ports {
   }
   set order [concat [scan_walk $near $from_left $strip_dbu] [scan_walk $far [expr {!$from_left}] $strip_dbu]]
 
-  # Each clock keeps one run in the chain, the largest clock first
+  # Each clock keeps one run in the chain, the largest clock first, or the
+  # end clock last where one is named
+  set run_order $clocks
+  if {[info exists ::env(PFE_SCAN_END_CLOCK)] && $::env(PFE_SCAN_END_CLOCK) in $clocks} {
+    set run_order [concat [lsearch -all -inline -exact -not $clocks $::env(PFE_SCAN_END_CLOCK)] \
+                     [list $::env(PFE_SCAN_END_CLOCK)]]
+  }
   set runs {}
-  foreach clock $clocks {
+  foreach clock $run_order {
     foreach flop $order {
       if {$clock_of([[lindex $flop 0] getName]) eq $clock} {
         lappend runs $flop
@@ -202,9 +247,15 @@ foreach port $ports {
   }
   set order $runs
 
-  # No chain ends on a synchronizer's first stage
+  # No chain ends on a synchronizer's first stage, nor on the source of a
+  # crossing, whose output would then reach scan_out
   set last [expr {[llength $order] - 1}]
-  for {set spot $last} {$spot > 0 && [string match $sync_first [[lindex $order $spot 0] getName]]} {incr spot -1} {}
+  for {set spot $last} {$spot > 0} {incr spot -1} {
+    set inst [lindex $order $spot 0]
+    if {![string match $sync_first [$inst getName]] && ![scan_crossing_source $inst $clock_of([$inst getName])]} {
+      break
+    }
+  }
   if {$spot != $last} {
     set moved [lindex $order $spot]
     set order [lreplace $order $spot $spot]
@@ -301,7 +352,7 @@ dict for {chain order} $orders {
   utl::info FLW 975 "scan_stitch: chain $chain has [llength $order] flops, from [[lindex $order 0 0] getName] to [$previous getName]"
 }
 
-# The clock gates' and the new cells' supplies
+# Supplies of the new cells
 global_connect
 
 utl::info FLW 976 "scan_stitch: $count flops in $chain_count chains, [dict size $domains] clocks, $lockups lockup latches"

@@ -31,6 +31,7 @@ slice-route-8   GDS, views     +40.8 s     0          +9.4 s       0         0  
 slice-route-9   GDS, views     +30.0 f     0          +10.3 f      0         0      --            ``slice_ir_drop.rst``
 slice-route-10  GDS, views     +30.1 f     0          +10.2 f      0         0      --            ``slice_ir_drop.rst``
 slice-route-11  GDS, views     +51.5 s     0          +10.6 s      0         0      3,389 (50.8)  ``slice_signoff.rst``
+slice-route-12  GDS, views     +33.2 s     0          +9.0 s       0         0      3,387 (50.8)  ``slice_signoff.rst``
 top-route-1     placed         -1,704.4 f  -42,748 f  +44.7 f      --        --     --            ``top_constraints.rst``
 top-route-2     GDS            +99.8 s     0          -78.6 s      0         0      2,213 (12.4)  ``top_constraints.rst``
 top-route-3     GDS            +83.3 f     0          -30,972 f    0         0      --            ``top_constraints.rst``

@@ -5,8 +5,8 @@ Slice Sign-off Reading
 1 Runs
 ======
 
-The whole sign-off command was run on the slice twice, on ``slice-route-8``
-and on ``slice-route-11``::
+The whole sign-off command was run on the slice three times, on
+``slice-route-8``, ``slice-route-11`` and ``slice-route-12``::
 
     signoff run signoff/pfe_slice.toml -j 4 --out build/signoff/pfe_slice
 
@@ -76,31 +76,61 @@ Cell area                  3,352.9 um2
 Wire length                104,670 um
 =========================  ================
 
-4 Open Items
-============
+4 Third Reading
+===============
 
-``crossings``, in func and bist::
+The reset synchronizer's bypass, ``rst_out_n = test_mode ? rst_in_n :
+stage2``, had been mapped together with the synchronizer's output into one
+``OA222`` whose third term, ``!rst_n | stage2``, repeats the other two. With
+``test_mode`` held at 0 the output no longer depends on ``rst_n``, but the
+third term kept the arc from ``rst_n`` live, so the check followed the raw
+reset to every register behind the synchronizer::
 
     fail unlisted/func: 2103 crossings with no [[crossing]] entry: rst_n (asynchronous)
          to words_in_use[7] (clk)
 
-The reset synchronizer's bypass, ``rst_out_n = test_mode ? rst_in_n :
-stage2``, is mapped together with the synchronizer's output into one
-``OA222`` whose third term, ``!rst_n | stage2``, repeats the other two. With
-``test_mode`` held at 0 the output no longer depends on ``rst_n``, but the
-third term keeps the arc from ``rst_n`` live, so the check follows the raw
-reset to every register behind the synchronizer. The cure lies in the RTL or
-in synthesis: the bypass written as a kit cell behind the wrapper (an
-``AO22`` with ``test_mode`` on one term and its complement on the other),
-kept whole by synthesis, leaves no arc from ``rst_n`` once ``test_mode`` is
-0.
+The RTL now keeps the two terms of the bypass apart. ``slice-route-12`` is
+the slice built again from synthesis with it, through the same flow. Its run
+ended::
 
-``record`` needs a run with ``--record`` once the other checks pass.
+    SIGNOFF FAIL pfe_slice (not signed off): 27 passed; failed: record
 
-5 Not Checked Here
+The table compares the last two readings.
+
+=========================  ==============  ==============
+Figure                     slice-route-11  slice-route-12
+=========================  ==============  ==============
+Setup WNS (all modes)      +51.5 ps        +33.2 ps
+Hold WNS (all modes)       +10.6 ps        +9.0 ps
+Clock latency (SS)         151.7 ps        150.5 ps
+Clock skew                 14.1 ps         13.5 ps
+Port register skew         8.1 ps          7.9 ps
+Clock slew, TT             42.0 ps         39.9 ps
+IR drop VDD, VSS           0.298%, 0.252%  0.234%, 0.220%
+Power                      32.2 mW         32.2 mW
+Placed cells without taps  22,752          22,804
+Wire length                104,670 um      100,772 um
+Crossings                  2 items fail    pass
+=========================  ==============  ==============
+
+The worst setup path of ``slice-route-12`` is the expander's 44-bit group
+count, which synthesis built as a chain of 32 AND gates from
+``u_expander.current_group[2]`` to ``current_group[42]``.
+
+5 Open Items
+============
+
+``record`` needs a run with ``--record`` once nothing else fails.
+
+6 Not Checked Here
 ==================
 
 The register files' timing, power and layout are those of the kit's abstract
-and typical-only views, so figures that rest on them are estimates. No scan
-shift simulation was run on the chains, and the slice's timing was not read
-flat inside the engine.
+and typical-only views, so figures that rest on them are estimates. The
+slice's timing was not read flat inside the engine.
+
+The scan shift check (``make scan-shift-slice``) ran on the netlist of
+``slice-route-12`` that the sign-off tool extracted, with
+``build/pfe_slice/scan_chains.json``, and passed::
+
+    scan: PASS: 3 chains of up to 1434 flops, 96 output bits and 3224349 flop bits checked
