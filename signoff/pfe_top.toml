@@ -169,16 +169,16 @@ reason = "BIST fail bits, held from done until the next start"
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_slice*.rst_n", "u_drain.drain_valid", "u_drain.credit_return"]
+to     = ["u_slice*.rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n enters each slice's own synchronizer; the slice's drain and credit outputs drop with it while the top's drain registers are held in reset by the same rst_n"
+reason = "rst_n enters each slice's own synchronizer, which the slice's own run checks"
 
 # Scan data, live only while shifting
 [[crossing]]
 scheme = "static"
-from   = ["scan_in*", "u_ring.core_copy*", "u_ring.stage_out*"]
-to     = ["u_slice*.scan_in*", "scan_out*"]
-reason = "scan ports carry data only in shift, where clk and ring_clk come from the tester in step; scan_en holds them off in every other mode"
+from   = ["scan_in*"]
+to     = ["u_slice*.scan_in*"]
+reason = "scan inputs carry data only in shift; scan_en holds them off in every other mode"
 
 # ------------------------------------------------------------------------------
 # Scan
