@@ -172,7 +172,8 @@ route-top: $(call results,pfe_top)/3_place.odb
 	$(call orfs,pfe_top) PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/tools/reset_wires.tcl finish
 	cd $(BUILD)/pfe_top && PFE_DB=$(call results,pfe_top)/6_final.odb PFE_DEF=$(BUILD)/pfe_top/final.def \
 	  $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > final_def.log 2>&1 || (tail -20 final_def.log; false)
-	cp $(call results,pfe_top)/6_final.gds $(BUILD)/pfe_top/final.gds
+	klayout -zz -r $(PROJECT)/flow/merge_gds.py -rd top=$(call results,pfe_top)/6_final.gds \
+	  -rd blocks=$(BUILD)/pfe_slice/final.gds -rd out=$(BUILD)/pfe_top/final.gds
 	$(call scan_chains,pfe_top,$(call results,pfe_top)/6_final.odb,0,scan_chains.json)
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(BUILD)/pfe_top/final.def --stage routed
 
