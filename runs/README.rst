@@ -38,6 +38,13 @@ top-route-3     GDS            +83.3 f     0          -30,972 f    0         0  
 top-route-4     GDS            +85.2 s     0          +8.7 s       0         0      2,208 (12.4)  ``top_power_grid.rst``
 top-route-5     GDS            +89.5 f     0          +11.2 f      0         0      2,217 (12.5)  ``top_power_grid.rst``
 top-route-6     GDS            +47.4 s     0          +9.8 s       0         0      2,205 (12.4)  ``top_power_grid.rst``
+top-route-7     GDS            +40.1 f     0          +10.4 f      0         0      2,235 (12.6)  ``top_signoff.rst``
+top-route-8     GDS            +57.4 f     0          +8.8 f       0         0      2,270 (12.8)  ``top_signoff.rst``
+top-route-9     GDS            +53.5 f     0          +9.3 f       0         0      2,286 (12.9)  ``top_power_grid.rst``
+top-route-10    GDS            +60.3 f     0          +9.9 f       0         0      --            ``top_power_grid.rst``
+top-route-11    GDS            +36.5 f     0          +8.9 f       0         0      2,315 (13.0)  ``top_power_grid.rst``
+top-route-12    GDS            +36.5 f     0          +8.9 f       0         0      2,315 (13.0)  ``top_signoff.rst``
+top-route-13    GDS            +37.0 f     0          +8.5 f       0         0      2,316 (13.0)  ``top_signoff.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -47,3 +54,5 @@ report stopped on the layout's faults. ``slice-route-2`` to
 The top's area is its own cells with taps, and its utilization is taken
 over the core less the four slices and the two memories. ``top-route-1`` was
 stopped in detailed routing, and its figures are those of placement.
+``top-route-8`` to ``top-route-11`` were built in a scratch folder, and only
+their settings were taken over.

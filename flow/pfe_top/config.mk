@@ -22,8 +22,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_fast.lib
 
-# The routed slice's layout, merged into the engine's GDS
-export ADDITIONAL_GDS = $(PFE_SLICE_VIEWS)/../final.gds
+# The slices stay empty cells in the flow's GDS, and the routed slice's layout
+# is merged afterwards by merge_gds.py. The flow's own merge would add the
+# slice's copies of the standard cells to the kit's.
+export GDS_ALLOW_EMPTY = fake.*|pfe_slice
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -63,12 +65,19 @@ export PDN_TCL = $(FLOW_DIR)/pfe_top/pdn.tcl
 export PLACE_DENSITY   = 0.55
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# Sign-off asks for a buffer at every port: setup repair keeps them, and the
+# inputs that port buffering left bare get theirs after detailed placement
+export SKIP_BUFFER_REMOVAL   = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pfe_top/port_buffers.tcl
+
 # Four chains over the top's own flops, stitched after the first global
-# placement, with a lockup latch wherever a chain passes from clk to
-# ring_clk; the twelve slice chains pass through the slices
+# placement. A chain that holds ring_clk flops runs over them first and ends
+# on clk flops, the clock of scan_out, with a lockup latch between the two.
+# The twelve slice chains pass through the slices.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PFE_SCAN_CHAINS       = 12 13 14 15
 export PFE_SCAN_END_LOCKUP   = 0
+export PFE_SCAN_END_CLOCK    = clk
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -14,10 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Bumps stand on a 50 um pitch over the whole engine, VDD and VSS alternating
-# along each column and each row. M9 and M8 are sheets of 2 um straps, the
-# widest that the rules allow, in VDD and VSS pairs on a 6.25 um pitch, an
-# eighth of the bump pitch. Each bump column then has the same pair centred
-# under it, and two straps of each net lie wholly under every 16 um pad.
+# along each column and each row. M9 is a sheet of 2 um straps, the widest
+# that the rules allow, in VDD and VSS pairs on a 6.25 um pitch, an eighth of
+# the bump pitch. Each bump column then has the same pair centred under it,
+# and three straps of each net run under every 16 um pad.
 set bump_pitch   50.0
 set bump_first_x 25.0
 set bump_first_y 12.5
@@ -29,7 +29,8 @@ set pair_offset  [expr {($strap_gap + $strap_width) / 2}]
 set m9_offset    [expr {fmod($bump_first_x - $pair_offset, $strap_pitch)}]
 
 # Feed points for the sign-off's IR-drop analysis: five along each strap of
-# the bump's own net that lies under its pad, written as its power sources
+# the bump's own net whose centre line lies under its pad, written as its
+# power sources
 set die     [[ord::get_db_block] getDieArea]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set width   [expr {[$die dx] / double($dbu)}]
@@ -43,7 +44,7 @@ for {set x $bump_first_x} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
     set first [expr {$net eq "VDD" ? $x - $pair_offset : $x + $pair_offset}]
     for {set step -2} {$step <= 2} {incr step} {
       set strap [expr {$first + $step * $strap_pitch}]
-      if {abs($strap - $x) + $strap_width / 2 > $pad / 2} {
+      if {abs($strap - $x) > $pad / 2 || $strap + $strap_width / 2 > $width} {
         continue
       }
       for {set point -2} {$point <= 2} {incr point} {
@@ -65,23 +66,41 @@ close $bumps
 # ------------------------------------------------------------------------------
 
 # M7 straps serve the spine's rails through via stacks, and the slices' M6
-# pins where they cross them. The M8 and M9 sheets spread each bump's current
-# in both directions: with 1.6 um straps on the bump pitch alone the drop
-# reached 5% on VDD and 7% on VSS. The M7 pitch bounds the run of the thin
-# rails to each stack: at 10.8 um the rails beside the memories still
-# dropped 2%.
+# pins where they cross them. M8 and M9 spread each bump's current in both
+# directions: 1.6 um straps on the bump pitch alone dropped 5% on VDD and 7%
+# on VSS.
+#
+# The M7 straps stand in VDD and VSS pairs on a 2.7 um pitch, and one pair
+# straddles each slice's centre line. The drop analysis draws a slice's
+# current from its M6 pins at that line, where the first grid's straps, 1 to
+# 4 um away, left the pins' own run to them dropping up to 13 mV.
+set slice_width [expr {[[[ord::get_db] findMaster pfe_slice] getWidth] / double($dbu)}]
+set m7_gap      0.156
+set m7_pitch    2.7
+set m7_offset   [expr {fmod($slice_width / 2 - (0.544 + $m7_gap) / 2, $m7_pitch)}]
+if {$m7_offset < 1.0} {
+  set m7_offset [expr {$m7_offset + $m7_pitch}]
+}
+
+# M8 pairs at half the M9 pitch, of narrower straps with the same sheet
+# resistance, so that the M7 run from a slice's M6 pin to an M8 strap of its
+# net is at most 1.6 um
+set m8_width    0.96
+set m8_gap      0.6
+set m8_pitch    [expr {$strap_pitch / 2}]
+
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing 2.156      -pitch 5.4          -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing $m7_gap    -pitch $m7_pitch    -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width    -spacing $m8_gap    -pitch $m8_pitch    -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 
-# Cut pitches that keep the via arrays to the deck's spacing
+# Cut pitches that keep the via arrays to the deck's spacing of 45 nm
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -90,10 +109,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # Their supply pins are M6 straps, outside the M6 bands. The default V6
-# arrays stand 34 nm apart where the rules want 45 nm, so the cuts between the
-# M6 pins and the M7 straps are spread to two columns.
+# arrays stand 34 nm apart where the rules want 45 nm. Each slice draws about
+# 46 mA through these cuts, so the arrays are kept full at a 78 nm pitch.
 define_pdn_grid -name slices -macro -cells pfe_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -107,4 +126,4 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12  -spacing 0.96  -pitch 2.16 
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
