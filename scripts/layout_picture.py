@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/layout_picture.py -rd gds=IN.gds -rd lyp=KIT.lyp
-#         -rd png=OUT.png [-rd width=800]
+#         -rd png=OUT.png [-rd width=800] [-rd upto=M7]
 
 import pya
 
@@ -26,6 +26,12 @@ colours = {
     "M8 drawing": 0x756bb1,
     "M9 drawing": 0x636363,
 }
+# The power sheets on M8 and M9 would hide the floorplan, so a picture may stop below them
+highest = globals().get("upto", "M9")
+order = ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+colours = {name: colour for name, colour in colours.items()
+           if order.index(name.split()[0]) <= order.index(highest)}
+
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
