@@ -6,6 +6,10 @@
 include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.bumps.toml"]
 design  = "design.json"
 
+# The engine's GDS holds four slices: the DRC deck needs more than the
+# default time
+patience = 3
+
 [files]
 synth = "build/pfe_top/synth/pfe_top.v"
 def   = "build/pfe_top/final.def"
