@@ -7,7 +7,8 @@
 # numbers of the level (scan_in[N] to scan_out[N]); PFE_SCAN_END_LOCKUP = 1
 # puts a lockup latch at the end of every chain. A lockup also goes wherever a
 # chain passes from one clock to another. PFE_SCAN_END_CLOCK names the clock
-# port whose flops end every chain, the clock that times scan_out. Only scan flops (SDFH) are stitched,
+# port whose flops begin and end every chain, the clock that times the scan
+# ports. Only scan flops (SDFH) are stitched,
 # so flops kept plain by the swap stay off the chains.
 
 set block [ord::get_db_block]
@@ -230,20 +231,31 @@ foreach port $ports {
   }
   set order [concat [scan_walk $near $from_left $strip_dbu] [scan_walk $far [expr {!$from_left}] $strip_dbu]]
 
-  # Each clock keeps one run in the chain, the largest clock first, or the
-  # end clock last where one is named
-  set run_order $clocks
-  if {[info exists ::env(PFE_SCAN_END_CLOCK)] && $::env(PFE_SCAN_END_CLOCK) in $clocks} {
-    set run_order [concat [lsearch -all -inline -exact -not $clocks $::env(PFE_SCAN_END_CLOCK)] \
-                     [list $::env(PFE_SCAN_END_CLOCK)]]
-  }
+  # Each clock keeps one run in the chain, the largest clock first. A named
+  # end clock's flops both begin and end the chain, so that scan_in and
+  # scan_out meet flops of the clock that times them, and the other clocks'
+  # runs stand between the two halves of its run.
+  set end_clock [expr {[info exists ::env(PFE_SCAN_END_CLOCK)] ? $::env(PFE_SCAN_END_CLOCK) : ""}]
   set runs {}
-  foreach clock $run_order {
+  foreach clock $clocks {
+    if {$clock eq $end_clock} {
+      continue
+    }
     foreach flop $order {
       if {$clock_of([[lindex $flop 0] getName]) eq $clock} {
         lappend runs $flop
       }
     }
+  }
+  if {$end_clock in $clocks} {
+    set own {}
+    foreach flop $order {
+      if {$clock_of([[lindex $flop 0] getName]) eq $end_clock} {
+        lappend own $flop
+      }
+    }
+    set half [expr {[llength $own] / 2}]
+    set runs [concat [lrange $own 0 [expr {$half - 1}]] $runs [lrange $own $half end]]
   }
   set order $runs
 

@@ -45,6 +45,8 @@ top-route-10    GDS            +60.3 f     0          +9.9 f       0         0  
 top-route-11    GDS            +36.5 f     0          +8.9 f       0         0      2,315 (13.0)  ``top_power_grid.rst``
 top-route-12    GDS            +36.5 f     0          +8.9 f       0         0      2,315 (13.0)  ``top_signoff.rst``
 top-route-13    GDS            +37.0 f     0          +8.5 f       0         0      2,316 (13.0)  ``top_signoff.rst``
+top-route-14    GDS            -73.1 f     -183 f     +11.3 f      0         0      2,330 (13.1)  ``top_signoff.rst``
+top-route-15    GDS            +24.8 s     0          +11.2 s      0         0      2,333 (13.1)  ``top_signoff.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -54,5 +56,5 @@ report stopped on the layout's faults. ``slice-route-2`` to
 The top's area is its own cells with taps, and its utilization is taken
 over the core less the four slices and the two memories. ``top-route-1`` was
 stopped in detailed routing, and its figures are those of placement.
-``top-route-8`` to ``top-route-11`` were built in a scratch folder, and only
-their settings were taken over.
+``top-route-8`` to ``top-route-11`` and ``top-route-14`` were built in a
+scratch folder, and only the settings of the first four were taken over.

@@ -120,6 +120,10 @@ Setup WNS, flow (ps)  +40.1          +53.5         +60.3         +36.5
 Routing violations    0              0             0             0
 ====================  =============  ============  ============  ============
 
+The whole sign-off of ``top-route-15``, which has the grid of
+``top-route-11``, read 1.42% on VDD and 1.79% on VSS, 144 mW in all, against
+the limit of 1.9%.
+
 The M7 straps take two fifths of the M7 tracks in ``top-route-11``. The
 figures marked s are the sign-off's own, the others its analysis scripts run again
 on the scratch layouts.

@@ -71,9 +71,10 @@ export SKIP_BUFFER_REMOVAL   = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pfe_top/port_buffers.tcl
 
 # Four chains over the top's own flops, stitched after the first global
-# placement. A chain that holds ring_clk flops runs over them first and ends
-# on clk flops, the clock of scan_out, with a lockup latch between the two.
-# The twelve slice chains pass through the slices.
+# placement. Each begins and ends on clk flops, the clock that times the scan
+# ports, and a chain that holds ring_clk flops runs over them in between,
+# with a lockup latch at each change. The twelve slice chains pass through
+# the slices.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PFE_SCAN_CHAINS       = 12 13 14 15
 export PFE_SCAN_END_LOCKUP   = 0
