@@ -345,8 +345,11 @@ counters, the tracker's done bits and the fence-acceptance limit. Because
 cells are counted as placed, the value is chosen from the first trial
 placement's cell counts, so that the placed slice comes nearest 22,000 cells
 and the engine nearest 106,000, with room left for the clock tree and hold
-buffers. The value and the counts are set in the run record of the first
-trial placement, and the first full pass checks them.
+buffers. The first trial placement set it to 72 (Trial Placement and Sizing
+Parameter, in the run records), and the first full pass confirmed the
+choice: the routed slice holds 22,804 placed cells, 3.7% over 22,000, and
+the engine 4 x 22,804 + 16,401 = 107,617, 1.5% over 106,000 (runs
+slice-route-12 and top-route-15 in the run records).
 
 5 Memories
 ==========
@@ -722,4 +725,12 @@ Memory BIST            March C- on 18 macros, pass or fail per macro on the
 
 The message protocol and the retire pipeline are model-checked before their
 RTL is settled. The models, what they check and what they leave out are
-described in Cazorla-PFE Model Checking (``doc/model_checking.rst``).
+described in Cazorla-PFE Model Checking.
+
+13 RTL Freeze
+=============
+
+The RTL was frozen at commit 3009bf2, after the first full pass at both
+levels. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+

@@ -10,36 +10,46 @@ its group is durable in all four slices. Four copies of the hardened slice
 the fence tracker, the record builder, the register-ring node, an IEEE 1149.1
 TAP and the memory BIST controller.
 
-![Routed slice, metals M2 to M6](doc/images/pfe_slice.png)
+![The engine, metals M2 to M6](doc/images/pfe_top.png)
 
-The picture shows the routed slice (146.5 x 56.2 um) with its four register
-files and the M6 bands kept free for the top. It was made by
-`scripts/layout_picture.py` from run slice-route-11.
+The picture shows the routed engine (303.0 x 175.0 um) of run top-route-15:
+the spine of top logic and memories across the middle, two slices above and
+two mirrored below, and the 10 um channel between them. The M7 mesh links
+and the M8 and M9 grid are left out. It was drawn by
+`scripts/layout_picture.py`.
 
-**Status: not signed off.** The slice is routed to GDS and the top is placed.
-The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The slice signs off (SIGNOFF PASS, run
+slice-route-12). The top is routed to GDS and passes timing, LVS, IR and
+crossings in its own run, and is open on the DRC deck, the record of its
+figures and the reset path in the test modes. Every open item stands in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+3009bf2.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT. Each names the run that gave it;
-the runs are listed in `runs/README.rst`.
+Figures come from commit 0eb42d1, whose files built every run named here. Each names the run that gave it;
+the runs are listed in `runs/README.rst`, and "sign-off" means the whole
+run of the sign-off command on that layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1111 ps, 33 ps uncertainty, 5% OCV | slice +51.5 ps, every mode | slice-route-11, sign-off | met (slice) |
-| Hold at FF | 8 ps uncertainty | slice +10.6 ps | slice-route-11, sign-off | met (slice) |
-| Top placed timing at SS | within 5% of the period | -23.0 ps | trial-place-72 | placed only |
+| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +33.2 ps, top +24.8 ps | slice-route-12, top-route-15, sign-off | met |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.0 ps, top +11.2 ps | slice-route-12, top-route-15, sign-off | met |
+| Flat timing across the levels | every mode, both corners | func and bist +20.4 ps setup, +9.1 ps hold; shift and capture -307.4 ps | top-route-15, `make flat-timing` | open: reset path in the test modes |
+| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-15, sign-off | met |
 | Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload` | met |
 | Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency` | met |
-| Slice utilization | 52% | 50.8% | slice-route-11 | met (window 50 to 54%) |
-| SLVT share | at most 28% of cells | slice 0.4%, top 4.1% (placed) | slice-route-11, trial-place-72 | met |
-| Channels between slices | at most 12 um | 10.04 um | trial-place-72 | met |
-| Static IR drop, slice share | 0.5% | 0.30% VDD, 0.25% VSS | slice-route-11, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | not measured | | open: top not routed |
-| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 flops with end lockups | slice-route-11 | slice only |
-| Memory BIST | March C- on 18 macros from the TAP | pass on RTL and synthesized netlists | `make checks-rtl`, `bist-netlist` | final netlist open |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,752 | slice-route-11 | engine open |
-| DRC and LVS | clean | slice clean | slice-route-11, sign-off | slice only |
+| Slice utilization | 52% | 50.8% | slice-route-12 | met (check's window 50 to 54%) |
+| SLVT share | at most 28% of cells | slice 0.2%, top 1.1%, engine 0.3% | slice-route-12, top-route-15, `make target-vt` | met |
+| Channels between slices | at most 12 um | 10.04 um | top-route-15 | met |
+| Static IR drop, slice's share | 0.5% | 0.234% VDD, 0.220% VSS | slice-route-12, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.42% VDD, 1.79% VSS | top-route-13, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.07% VDD, 2.51% VSS | sum of the two rows above | met |
+| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-12, top-route-15, `make target-chains`, `make checks-netlist` | met |
+| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | top-route-15 and slice-route-12 netlists, `make checks-netlist` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,804 (+3.7%), engine 107,617 (+1.5%) | slice-route-12, top-route-15 | met |
+| DRC and LVS | clean | slice clean; top LVS clean, DRC seven rules open | slice-route-12, top-route-13 | open: top DRC |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS; top not yet | slice-route-12 | open |
 
 ## Building and testing
 
@@ -50,13 +60,15 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes the slice through global placement with its
 checks and the equivalence proof, checks the floorplan check's bad input,
-and runs the early constraint checks of both levels.
+and runs the early constraint checks of both levels (about ten minutes).
 
-Other targets: `make place-slice`, `make route-slice`, `make place-top`,
-`make model` (the protocol models, outside CI), `make checks-rtl` and
-`make checks-netlist` (reset, BIST and scan-shift simulations),
-`make targets` and `make flat-timing` (the targets that sign-off does not
-measure). `build/` is the build folder; everything in it is rebuilt from the
+`make signoff` rebuilds both levels from the committed files to GDS, runs
+the sign-off command on each, and then the project's own checks on the final
+netlists: the four-state reset check, BIST over the TAP, the scan shift
+through every chain, the targets that the command does not measure, and
+flat timing across the hierarchy. `make handoff` collects the views for
+chip integration. `make model` runs the protocol models (outside CI).
+`build/` is the build folder, and everything in it is rebuilt from the
 committed files.
 
 ## Tools
@@ -65,10 +77,10 @@ The project needs the sign-off command `signoff`, which judges every level
 (`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`); only its SIGNOFF PASS
 counts as signed off. Synthesis, layout, simulation and equivalence tools,
 their versions and the step each runs are listed in `tools/README.rst`. The
-layout runs OpenROAD-flow-scripts on the ASAP7 kit. The protocol models need
-the `rumur` package.
+layout runs OpenROAD-flow-scripts on the ASAP7 kit, and the protocol models
+need the `rumur` package.
 
 ## Documents
 
-The specification, interface and register map, review table, model
-checking and integration notes are in `doc/` (`doc/index.rst`).
+The specification, the interface and register map, the review table, the
+model checking and the integration notes are in `doc/`.
