@@ -140,12 +140,21 @@ lvs                   FAIL            PASS            PASS
 electrical            FAIL (1)        PASS            PASS
 ir, VDD / VSS         3.08% / 2.82%   PASS            1.42% / 1.79%
 constrained           PASS            FAIL (3)        PASS
-drc                   not finished    not finished    --
+drc                   not finished    not finished    FAIL (1 rule)
 slack                 PASS            PASS            PASS
 Setup WNS, SS (ps)    --              +41.0           +24.8
 Hold WNS, FF (ps)     --              --              +11.2
 ====================  ==============  ==============  ==============
 
 The worst setup path of ``top-route-15`` runs from ``wb_ready[1]`` into
-``u_slice1``. Checks marked -- had not reported when this record was
-written.
+``u_slice1``. Its whole run ended ``SIGNOFF FAIL pfe_top: 28 passed;
+failed: drc, record``. The deck ran on 112 of the die's 558 windows and
+found one rule beyond a stock block's::
+
+    fail rule/M5.W.3: 180 of 'M5 horizontal width may not be an even
+         integer multiple of its minimum width' at (249.05, 73.14) in
+         pfe_top and 177 more
+
+The places lie beside the record buffer's pin edge, on the VSS M7 strap at
+x = 249.10 um, where the stacked vias from the rails reach M7. The record
+check needs the first run recorded with ``--record``. Power was 143.6 mW.

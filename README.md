@@ -19,9 +19,12 @@ and the M8 and M9 grid are left out. It was drawn by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The slice signs off (SIGNOFF PASS, run
-slice-route-12). The top is routed to GDS and passes timing, LVS, IR and
-crossings in its own run, and is open on the DRC deck, the record of its
-figures and the reset path in the test modes. Every open item stands in
+slice-route-12). The top is routed to GDS (run top-route-15), and its whole
+sign-off passes 28 checks, timing, LVS, IR, crossings and levels among them.
+It fails the DRC deck (M5.W.3 at the record buffer's grid vias) and the
+record of its figures, which waits for a passing run. The project's flat
+timing fails in the shift and capture modes on the reset path through the
+slices. Every open item stands in
 `signoff/pending` with its figure and cause. The RTL is frozen at commit
 3009bf2.
 
@@ -43,13 +46,13 @@ run of the sign-off command on that layout.
 | SLVT share | at most 28% of cells | slice 0.2%, top 1.1%, engine 0.3% | slice-route-12, top-route-15, `make target-vt` | met |
 | Channels between slices | at most 12 um | 10.04 um | top-route-15 | met |
 | Static IR drop, slice's share | 0.5% | 0.234% VDD, 0.220% VSS | slice-route-12, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.42% VDD, 1.79% VSS | top-route-13, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.42% VDD, 1.79% VSS | top-route-15, sign-off | met |
 | Static IR drop, engine at 1.25 x power | at most 3% | 2.07% VDD, 2.51% VSS | sum of the two rows above | met |
 | Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-12, top-route-15, `make target-chains`, `make checks-netlist` | met |
 | Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | top-route-15 and slice-route-12 netlists, `make checks-netlist` | met |
 | Placed cells | slice 22,000, engine 106,000 | slice 22,804 (+3.7%), engine 107,617 (+1.5%) | slice-route-12, top-route-15 | met |
-| DRC and LVS | clean | slice clean; top LVS clean, DRC seven rules open | slice-route-12, top-route-13 | open: top DRC |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS; top not yet | slice-route-12 | open |
+| DRC and LVS | clean | slice clean; top LVS clean, DRC 180 markers of M5.W.3 | slice-route-12, top-route-15, sign-off | open: top DRC |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS; top FAIL on drc and record, 28 checks passed | slice-route-12, top-route-15 | open |
 
 ## Building and testing
 
