@@ -79,8 +79,50 @@ set fence_width   [micron [[$fence getMaster] getWidth]]
 set fence_height  [micron [[$fence getMaster] getHeight]]
 set record_height [micron [[$record getMaster] getHeight]]
 
-set record_x [expr {$east + 0.64 * $slice_width}]
-set fence_x  [expr {$record_x - $builder - $fence_width}]
+set record_width [micron [[$record getMaster] getWidth]]
+
+# Rows stop a halo short of each memory. Where a row's end fell under an M7
+# strap (top-route-15, the record buffer's west edge), the grid's via stack
+# there was cut to the rails' overlap and left M5 pads 336 nm wide, a width
+# that the rules bar (M5.W.3). The record buffer moves east, and the
+# fence-order table west of it, a site at a time until every row end beside
+# them is 0.1 um clear of the straps, allowing a site either way for the
+# rows' own grid.
+source [file join [file dirname [info script]] grid.tcl]
+set site     [micron [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_halo $::env(MACRO_ROWS_HALO_X)
+
+proc clear_of_straps {end} {
+  upvar site site slice_width slice_width
+  foreach edge [list [expr {$end - $site}] $end [expr {$end + $site}]] {
+    if {[pfe_m7_clearance $slice_width $edge] < 0.1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set start    [expr {$east + 0.64 * $slice_width}]
+set record_x ""
+for {set step 0} {$step <= 50 && $record_x eq ""} {incr step} {
+  set x [expr {$start + $step * $site}]
+  if {![clear_of_straps [expr {$x - $row_halo}]] || ![clear_of_straps [expr {$x + $record_width + $row_halo}]]} {
+    continue
+  }
+  for {set wider 0} {$wider <= 50} {incr wider} {
+    set left [expr {$x - $builder - $wider * $site - $fence_width}]
+    if {[clear_of_straps [expr {$left - $row_halo}]] && [clear_of_straps [expr {$left + $fence_width + $row_halo}]]} {
+      set record_x $x
+      set fence_x  $left
+      break
+    }
+  }
+}
+if {$record_x eq ""} {
+  utl::error FLW 973 "macros: no place for the memories within 50 sites whose row ends clear the M7 straps"
+}
+utl::info FLW 974 [format "macros: record buffer %.3f um east, builder %.3f um wide, to clear the M7 straps" \
+  [expr {$record_x - $start}] [expr {$record_x - $fence_x - $fence_width}]]
 
 place $fence  $fence_x  [expr {$spine + ($spine_height - $fence_height) / 2}]  MY
 place $record $record_x [expr {$spine + ($spine_height - $record_height) / 2}] R0

@@ -74,13 +74,11 @@ close $bumps
 # straddles each slice's centre line. The drop analysis draws a slice's
 # current from its M6 pins at that line, where the first grid's straps, 1 to
 # 4 um away, left the pins' own run to them dropping up to 13 mV.
+source [file join [file dirname [info script]] grid.tcl]
 set slice_width [expr {[[[ord::get_db] findMaster pfe_slice] getWidth] / double($dbu)}]
-set m7_gap      0.156
-set m7_pitch    2.7
-set m7_offset   [expr {fmod($slice_width / 2 - (0.544 + $m7_gap) / 2, $m7_pitch)}]
-if {$m7_offset < 1.0} {
-  set m7_offset [expr {$m7_offset + $m7_pitch}]
-}
+set m7_gap      $::pfe_m7_gap
+set m7_pitch    $::pfe_m7_pitch
+set m7_offset   [pfe_m7_offset $slice_width]
 
 # M8 pairs at half the M9 pitch, of narrower straps with the same sheet
 # resistance, so that the M7 run from a slice's M6 pin to an M8 strap of its
@@ -93,7 +91,7 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544        -spacing $m7_gap    -pitch $m7_pitch    -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $::pfe_m7_width -spacing $m7_gap    -pitch $m7_pitch    -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $m8_width    -spacing $m8_gap    -pitch $m8_pitch    -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 
