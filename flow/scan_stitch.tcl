@@ -274,6 +274,33 @@ foreach port $ports {
     lappend order $moved
   }
 
+  # Nor does a run of one clock end on a synchronizer's first stage, which
+  # would then feed the lockup latch at the change of clock as well as its
+  # second stage (top-route-16, u_crossing.u_quiet_ready_sync.stage1): the
+  # nearest flop of the run before it that is no first stage takes its place
+  for {set spot 0} {$spot < $last} {incr spot} {
+    set inst  [lindex $order $spot 0]
+    set clock $clock_of([$inst getName])
+    if {$clock eq $clock_of([[lindex $order [expr {$spot + 1}] 0] getName]) || ![string match $sync_first [$inst getName]]} {
+      continue
+    }
+    for {set other [expr {$spot - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $order $other 0]
+      if {$clock_of([$candidate getName]) ne $clock} {
+        set other -1
+        break
+      }
+      if {![string match $sync_first [$candidate getName]]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      utl::error FLW 977 "scan_stitch: the run of $clock before step $spot of chain $chain holds only first stages"
+    }
+    set moved [lindex $order $other]
+    set order [linsert [lreplace $order $other $other] $spot $moved]
+  }
+
   dict set orders $chain $order
 }
 
