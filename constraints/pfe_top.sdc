@@ -129,7 +129,16 @@ if {$::pfe_mode eq "flow"} {
 # ------------------------------------------------------------------------------
 
 # The resets are released through synchronizers in their own domains, so only their wires are bounded
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+# to a core period. In the shift and capture modes the synchronizers pass the reset pins straight
+# through (Specification, section 6.3), and a reset then reaches every register of the slices and
+# their gated port valids directly. The tester changes a reset pin only at the start of a pattern, a
+# whole 10 ns test cycle before the next clock pulse (Integration Notes, section 5), so that cycle
+# bounds the reset paths there; shift and capture pulses themselves are timed by the clocks.
+if {$::pfe_mode in {shift capture}} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+} else {
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+}
 set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
 
 # ring_out idles while ring_rst_n is held for many ring_clk cycles, and its 2 ns budget leaves no room under the 1111 ps bound

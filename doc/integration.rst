@@ -104,7 +104,13 @@ Mode         ``test_mode``  ``scan_en``  Use
 ===========  =============  ===========  ==================================================
 
 In test mode the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight
-through, so the tester holds both high unless a pattern tests them.
+through, so the tester holds both high unless a pattern tests them. A pattern
+changes a reset pin (and ``por_n``) only at its start, a whole 10 ns test cycle
+before the next pulse of ``clk``, ``ring_clk`` or ``tck``: a reset pin reaches
+every register of the slices and their gated port valids with no register
+between, and the shift and capture constraints bound these paths by that
+cycle, not by a core period. The capture pulses themselves run at the
+functional rates.
 
 6 Scan
 ======

@@ -122,7 +122,7 @@ output_ns = [0.0, 2.0]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n", "por_n"]
 modes  = ["capture"]
-reason = "scan capture bypasses the reset synchronizers and the tester drives each reset in step with its clock"
+reason = "scan capture bypasses the reset synchronizers, and the tester changes a reset a whole 10 ns test cycle before the next clock pulse"
 
 [[crossing]]
 scheme = "reset"
