@@ -100,10 +100,9 @@ if {[catch {
   # Parasitics and constraints
   # ----------------------------------------------------------------------------
 
-  foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-  }
-  read_spef $::env(FLAT_TOP_SPEF)
+  # One network a net, the slices' parts stitched under their instances by
+  # scripts/merge_spef.py
+  read_spef $::env(FLAT_SPEF)
 
   # The port budgets count from the mean arrival of propagated clocks
   set ::clock_tree_built 1
@@ -117,7 +116,7 @@ if {[catch {
 
   # The constraints set the port loads after the parasitics were read, and
   # the timer takes a later load only with the parasitics read again
-  read_spef $::env(FLAT_TOP_SPEF)
+  read_spef $::env(FLAT_SPEF)
 
   if {[info exists ::env(FLAT_FAULT_SDC)] && $::env(FLAT_FAULT_SDC) ne ""} {
     read_sdc $::env(FLAT_FAULT_SDC)

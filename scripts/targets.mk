@@ -88,9 +88,21 @@ FLAT_MODES   := func shift capture bist
 FLAT_CORNERS := SS FF
 FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
 
-.PHONY: $(FLAT_RUNS)
+.PHONY: $(FLAT_RUNS) flat-spef
 
 flat-timing: $(FLAT_RUNS)
+
+# One flat SPEF a corner: each slice copy's parasitics stitched to the top's
+# at the slice pins, so that every net that crosses a slice's edge is one
+# network
+$(TARGETS_OUT)/flat/engine_%.spef: FORCE
+	mkdir -p $(TARGETS_OUT)/flat
+	python3 $(PROJECT)/scripts/merge_spef.py --top $(TOP_SPEF_$*) --slice $(SLICE_SPEF_$*) \
+	  --instances $(SLICE_INSTANCES) -o $@.part
+	mv $@.part $@
+
+.PHONY: FORCE
+FORCE:
 
 # A run passes when sta ends with status 0, which the script gives only
 # after every line it prints has passed
@@ -100,7 +112,7 @@ define flat_run
 	@echo "flat timing, $(1) at $(2): $(TARGETS_OUT)/flat/$(3).log"
 	@cd $(TARGETS_OUT)/flat && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SLICES='$(SLICE_INSTANCES)' \
 	  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SLICE_NETLIST=$(SLICE_FINAL_V) FLAT_TOP_NETLIST=$(TOP_FINAL_V) \
-	  FLAT_SLICE_SPEF=$(SLICE_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) \
+	  FLAT_SPEF=$(TARGETS_OUT)/flat/engine_$(2).spef \
 	  FLAT_SDC=$(PROJECT)/constraints/pfe_top.$(1).sdc FLAT_REPORTS=$(TARGETS_OUT)/flat/$(3) \
 	  FLAT_FAULT_SDC=$(4) timeout $(FLAT_TIMEOUT) $(STA) -no_init -exit $(PROJECT)/scripts/check_flat_timing.tcl \
 	  > $(TARGETS_OUT)/flat/$(3).log 2>&1; \
@@ -109,7 +121,10 @@ define flat_run
 	test $$status = 0 || { echo "flat_$(3): sta ended with status $$status, see $(TARGETS_OUT)/flat/$(3).log"; false; }
 endef
 
-$(FLAT_RUNS): flat-%:
+# The flat SPEFs are made once, ahead of the runs that read them
+flat-spef: $(TARGETS_OUT)/flat/engine_SS.spef $(TARGETS_OUT)/flat/engine_FF.spef
+
+$(FLAT_RUNS): flat-%: | flat-spef
 	$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(subst -,_,$*))
 
 # ------------------------------------------------------------------------------
@@ -127,7 +142,7 @@ define rejects
 endef
 
 targets-faults: target-vt-fault target-floorplan-fault target-chains-fault target-cells-fault \
-                target-ir-fault flat-timing-fault
+                target-ir-fault flat-timing-fault flat-spef-fault
 
 target-vt-fault:
 	$(call rejects,vt,^slvt_share_slice: FAIL 30.0%,\
@@ -165,6 +180,17 @@ flat-timing-fault:
 	$(call rejects,flat,^clock_skew_u_slice3_func_FF: FAIL,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-fault-run)
 
-.PHONY: flat-fault-run
-flat-fault-run:
+# The slice's parasitics without the net of its port bc_addr[0]: the top's
+# net that reaches that pin cannot be stitched
+flat-spef-fault:
+	mkdir -p $(TARGETS_OUT)/faults
+	awk '/^\*D_NET/ {net = $$0; held = ""} {if (net != "") held = held $$0 "\n"; else print} \
+	  /^\*P bc_addr\[0\] / {drop = 1} /^\*END/ {if (!drop) printf "%s", held; net = ""; held = ""; drop = 0}' \
+	  $(SLICE_SPEF_FF) > $(TARGETS_OUT)/faults/slice_without_port.spef
+	$(call rejects,flat_spef,^merge_spef: FAIL top net .* a pin that the slice.s parasitics lack,\
+	  python3 $(PROJECT)/scripts/merge_spef.py --top $(TOP_SPEF_FF) --slice $(TARGETS_OUT)/faults/slice_without_port.spef \
+	  --instances $(SLICE_INSTANCES) -o $(TARGETS_OUT)/faults/engine_without_port.spef)
+
+.PHONY: flat-fault-run flat-spef-fault
+flat-fault-run: $(TARGETS_OUT)/flat/engine_FF.spef
 	$(call flat_run,func,FF,fault_func_FF,$(FAULTS)/flat_late_slice_clock.sdc)
