@@ -129,20 +129,26 @@ if {$::pfe_mode eq "flow"} {
 # ------------------------------------------------------------------------------
 
 # The resets are released through synchronizers in their own domains, so only their wires are bounded
-# to a core period. In the shift and capture modes the synchronizers pass the reset pins straight
-# through (Specification, section 6.3), and a reset then reaches every register of the slices and
-# their gated port valids directly. The tester changes a reset pin only at the start of a pattern, a
-# whole 10 ns test cycle before the next clock pulse (Integration Notes, section 5), so that cycle
-# bounds the reset paths there; shift and capture pulses themselves are timed by the clocks.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+
+# In the shift and capture modes the synchronizers pass the reset pins straight through
+# (Specification, section 6.3), and a reset pin then reaches every register of the slices and
+# their gated port valids with no register between, 1.27 ns from the pin to a slice register at
+# SS on top-route-15, which no core period can hold. The tester holds the reset pins high while
+# it shifts and in at-speed capture (Integration Notes, section 5), so both modes take them as
+# constants.
 if {$::pfe_mode in {shift capture}} {
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
-} else {
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n por_n}]
 }
 set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
 
-# ring_out idles while ring_rst_n is held for many ring_clk cycles, and its 2 ns budget leaves no room under the 1111 ps bound
-set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out*]
+# Layout leaves test_mode free, so ring_rst_n reaches ring_out through the ring synchronizer's
+# bypass, and the 2 ns budget on ring_out leaves no room under the 1111 ps bound. ring_out idles
+# while ring_rst_n is held for many ring_clk cycles. The sign-off modes have no such path: test_mode
+# is low in func and bist, and the reset pins are held high in shift and capture.
+if {$::pfe_mode eq "flow"} {
+  set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out*]
+}
 
 # ------------------------------------------------------------------------------
 # Clock crossings

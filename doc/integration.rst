@@ -104,13 +104,15 @@ Mode         ``test_mode``  ``scan_en``  Use
 ===========  =============  ===========  ==================================================
 
 In test mode the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight
-through, so the tester holds both high unless a pattern tests them. A pattern
-changes a reset pin (and ``por_n``) only at its start, a whole 10 ns test cycle
-before the next pulse of ``clk``, ``ring_clk`` or ``tck``: a reset pin reaches
-every register of the slices and their gated port valids with no register
-between, and the shift and capture constraints bound these paths by that
-cycle, not by a core period. The capture pulses themselves run at the
-functional rates.
+through, so that a pattern can drive the reset nets from the pins. The tester
+holds ``rst_n``, ``ring_rst_n`` and ``por_n`` high while it shifts and through
+at-speed capture, and the shift and capture constraints take them as
+constants: a reset pin reaches every register of the slices and their gated
+port valids with no register between, 1.27 ns from the pin at the slow corner,
+which no core period holds. A pattern that tests the reset logic drives a
+reset pin low only in a capture cycle at the 10 ns test period. No mode times
+these paths from the pins; the functional mode times the same reset nets from
+the synchronizers at 1111 ps.
 
 6 Scan
 ======

@@ -453,9 +453,10 @@ Mode         ``test_mode``  ``scan_en``  Clocks                       Use
 ===========  =============  ===========  ===========================  ==========================================
 
 In test mode the reset synchronizers pass the reset pins straight through, so
-that capture controls the resets. The tester changes a reset pin only at the
-start of a pattern, a whole 10 ns test cycle before the next clock pulse, and
-the shift and capture constraints bound the reset paths by that cycle. The clock gates take ``scan_en`` as their
+that a pattern can drive the reset nets. The tester holds the reset pins high
+while it shifts and through at-speed capture, and the shift and capture modes
+take them as constants; a pattern that tests the reset logic drives a reset
+pin low only in a capture cycle at the 10 ns test period. The clock gates take ``scan_en`` as their
 test enable. In capture their functional enables control the clock, and the
 clock-gating checks are timed in the capture mode.
 

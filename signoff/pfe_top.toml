@@ -116,13 +116,9 @@ output_ns = [0.0, 2.0]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Capture drives the resets from the tester with their clocks, past the
-# bypassed synchronizers
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n", "por_n"]
-modes  = ["capture"]
-reason = "scan capture bypasses the reset synchronizers, and the tester changes a reset a whole 10 ns test cycle before the next clock pulse"
+# The shift and capture modes hold the reset pins high (the tester's rule in
+# Integration Notes, section 5), so the reset pins cross into no register
+# there and need no entry of their own
 
 [[crossing]]
 scheme = "reset"
