@@ -47,6 +47,8 @@ top-route-12    GDS            +36.5 f     0          +8.9 f       0         0  
 top-route-13    GDS            +37.0 f     0          +8.5 f       0         0      2,316 (13.0)  ``top_signoff.rst``
 top-route-14    GDS            -73.1 f     -183 f     +11.3 f      0         0      2,330 (13.1)  ``top_signoff.rst``
 top-route-15    GDS            +24.8 s     0          +11.2 s      0         0      2,333 (13.1)  ``top_signoff.rst``
+top-route-16    GDS            +62.5 s     0          +11.3 s      0         0      2,332 (13.1)  ``top_closure.rst``
+top-route-17    GDS            +41.5 s     0          +8.8 s       0         0      2,311 (13.0)  ``top_closure.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -58,3 +60,7 @@ over the core less the four slices and the two memories. ``top-route-1`` was
 stopped in detailed routing, and its figures are those of placement.
 ``top-route-8`` to ``top-route-11`` and ``top-route-14`` were built in a
 scratch folder, and only the settings of the first four were taken over.
+``top-route-17`` was built in a scratch folder from the database of
+``top-route-16`` and copied into ``build/`` before the sign-off read it. Its
+global routing ended with 37 gcell edges over the adjusted capacity, every
+one with free tracks, and the detailed router with no violation.

@@ -12,47 +12,58 @@ TAP and the memory BIST controller.
 
 ![The engine, metals M2 to M6](doc/images/pfe_top.png)
 
-The picture shows the routed engine (303.0 x 175.0 um) of run top-route-15:
+The picture shows the routed engine (303.0 x 175.0 um) of run top-route-17:
 the spine of top logic and memories across the middle, two slices above and
 two mirrored below, and the 10 um channel between them. The M7 mesh links
 and the M8 and M9 grid are left out. It was drawn by
-`scripts/layout_picture.py`.
+`scripts/layout_picture.py` (`-rd upto=M6`).
 
-**Status: not signed off.** The slice signs off (SIGNOFF PASS, run
-slice-route-12). The top is routed to GDS (run top-route-15), and its whole
-sign-off passes 28 checks, timing, LVS, IR, crossings and levels among them.
-It fails the DRC deck (M5.W.3 at the record buffer's grid vias) and the
-record of its figures, which waits for a passing run. The project's flat
-timing fails in the shift and capture modes on the reset path through the
-slices. Every open item stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-3009bf2.
+**Status: signed off at both levels.** The slice's whole sign-off run gives
+SIGNOFF PASS (run slice-route-12), and so does the top's (run top-route-17,
+`SIGNOFF PASS pfe_top: 29 passed`), each with its figures recorded in
+`runs/signoff.csv`. The project's own checks pass on the final netlists:
+flat timing across the hierarchy in all four modes at both corners, the
+four-state reset check, BIST from the TAP, the scan shift through all 16
+chains, and the targets that the sign-off does not measure. The RTL is
+frozen at commit 3009bf2. Open items stand in `signoff/pending`: no
+sign-off check is open; the two rows there say that the locked cell limits
+(44,000 and 36,000) are twice the specification's, so the project's own cell
+check holds the specification's counts instead.
 
 ## Targets and results
 
-Figures come from commit 0eb42d1, whose files built every run named here. Each names the run that gave it;
-the runs are listed in `runs/README.rst`, and "sign-off" means the whole
-run of the sign-off command on that layout.
+The slice's figures come from commit 0eb42d1 and the top's from commit
+1bc737e, whose files built and judged every run named here. Each figure
+names the run that gave it; the runs are listed in `runs/README.rst`, and
+"sign-off" means the whole run of the sign-off command on that layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +33.2 ps, top +24.8 ps | slice-route-12, top-route-15, sign-off | met |
-| Hold at FF, every mode | 8 ps uncertainty | slice +9.0 ps, top +11.2 ps | slice-route-12, top-route-15, sign-off | met |
-| Flat timing across the levels | every mode, both corners | func and bist +20.4 ps setup, +9.1 ps hold; shift and capture -307.4 ps | top-route-15, `make flat-timing` | open: reset path in the test modes |
-| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-15, sign-off | met |
-| Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload` | met |
-| Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency` | met |
+| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +33.2 ps, top +41.5 ps | slice-route-12, top-route-17, sign-off | met |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.0 ps, top +8.8 ps | slice-route-12, top-route-17, sign-off | met |
+| Flat timing across the levels | every mode, both corners | setup +27.0 ps (func, capture, bist) and +916.8 ps (shift) at SS; hold +8.8 ps at FF; slices' registers within 15.3 ps of the top's mean clock arrival | top-route-17, `make flat-timing` | met |
+| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-17, sign-off | met |
+| Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload`, top-route-17 sign-off | met |
+| Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency`, top-route-17 sign-off | met |
 | Slice utilization | 52% | 50.8% | slice-route-12 | met (check's window 50 to 54%) |
-| SLVT share | at most 28% of cells | slice 0.2%, top 1.1%, engine 0.3% | slice-route-12, top-route-15, `make target-vt` | met |
-| Channels between slices | at most 12 um | 10.04 um | top-route-15 | met |
+| SLVT share | at most 28% of cells | slice 0.2%, top 4.0%, engine 0.8% | slice-route-12, top-route-17, `make target-vt` | met |
+| Channels between slices | at most 12 um | 10.04 um | top-route-17 | met |
 | Static IR drop, slice's share | 0.5% | 0.234% VDD, 0.220% VSS | slice-route-12, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.42% VDD, 1.79% VSS | top-route-15, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | 2.07% VDD, 2.51% VSS | sum of the two rows above | met |
-| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-12, top-route-15, `make target-chains`, `make checks-netlist` | met |
-| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | top-route-15 and slice-route-12 netlists, `make checks-netlist` | met |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,804 (+3.7%), engine 107,617 (+1.5%) | slice-route-12, top-route-15 | met |
-| DRC and LVS | clean | slice clean; top LVS clean, DRC 180 markers of M5.W.3 | slice-route-12, top-route-15, sign-off | open: top DRC |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS; top FAIL on drc and record, 28 checks passed | slice-route-12, top-route-15 | open |
+| Static IR drop, top's share | 1.9% | 1.43% VDD, 1.79% VSS | top-route-17, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.07% VDD, 2.51% VSS | sum of the two rows above, `make target-ir` | met |
+| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-12, top-route-17, `make target-chains`, `make checks-netlist` | met |
+| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | top-route-17 and slice-route-12 netlists, `make checks-netlist` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,804 (+3.7%), engine 107,598 (+1.5%) | slice-route-12, top-route-17, `make target-cells` | met |
+| DRC and LVS | clean | clean at both levels (the deck's default draw of windows) | slice-route-12, top-route-17, sign-off | met |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | slice-route-12, top-route-17 | met |
+
+The deck reads a drawn fifth of the top's 10 um windows (112 of 558); a
+second draw (`--seed 2`) on top-route-15 found only the grid-via fault that
+top-route-16 removed, and no other draw was run on top-route-17. In the shift
+and capture modes the reset pins are held high, the tester's rule in the
+Integration Notes (section 5): patterns that drive a reset pin low capture
+at the 10 ns test period, and no mode times those paths from the pins
+(`runs/top_closure.rst`, section 4).
 
 ## Building and testing
 
