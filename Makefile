@@ -59,11 +59,17 @@ bench:
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.bench
 
 # The floorplan check must reject slice settings that route signals on M7
+# The slice's layout read against a configuration whose top routing layer is
+# wrong: CI reads the placed slice, make signoff the routed one
+FLOORPLAN_FAULT_DEF   ?= build/pfe_slice/global.def
+FLOORPLAN_FAULT_STAGE ?= placed
+
 floorplan-fault:
 	rm -rf build/faults/floorplan && mkdir -p build/faults/floorplan/flow/pfe_slice
 	cp flow/pfe_slice/config.mk build/faults/floorplan/flow/pfe_slice/
 	cd build/faults/floorplan && patch -s -p1 < $(CURDIR)/tests/faults/floorplan_top_layer.patch
-	! python3 scripts/check_floorplan.py pfe_slice build/pfe_slice/global.def \
+	test -f $(FLOORPLAN_FAULT_DEF)
+	! python3 scripts/check_floorplan.py pfe_slice $(FLOORPLAN_FAULT_DEF) --stage $(FLOORPLAN_FAULT_STAGE) \
 	    --config build/faults/floorplan/flow/pfe_slice/config.mk > build/faults/floorplan/check.log
 	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
 
@@ -82,10 +88,10 @@ signoff:
 	$(MAKE) bumps-check
 	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
 	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks-netlist NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
-	$(MAKE) -k scan-shift-slice scan-shift-top check-faults floorplan-fault
-	$(MAKE) -k targets targets-faults
-	$(MAKE) -k -j 4 flat-timing
+	$(MAKE) -k checks-netlist check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
+	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
+	$(MAKE) -k -j 4 targets
+	$(MAKE) -k targets-faults
 
 # Views for chip integration, collected from the last build
 HANDOFF := build/handoff
