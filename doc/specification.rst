@@ -349,7 +349,8 @@ buffers. The first trial placement set it to 72 (Trial Placement and Sizing
 Parameter, in the run records), and the first full pass confirmed the
 choice: the routed slice holds 22,804 placed cells, 3.7% over 22,000, and
 the engine 4 x 22,804 + 16,401 = 107,617, 1.5% over 106,000 (runs
-slice-route-12 and top-route-15 in the run records).
+slice-route-12 and top-route-15 in the run records). The signed-off engine
+holds 4 x 22,804 + 16,382 = 107,598 (run top-route-17).
 
 5 Memories
 ==========

@@ -168,3 +168,35 @@ slices and memories), and the engine holds 107,598 placed cells. The
 project's netlist checks on ``top-route-17`` passed: the four-state reset
 check, BIST from the TAP with each fault reported on its own macro alone,
 and the shift of all 16 chains (3,738 output bits, 15,790,798 flop bits).
+
+7 Rebuild from a Clean Clone
+============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12`` ran in a clean clone of commit
+02ffd58 with an empty ``HOME`` and an empty ``build/``. It synthesized and
+laid out both levels in about seven minutes, and the final DEFs were equal,
+byte for byte, to those of ``slice-route-12`` and ``top-route-17`` (the
+GDS files differ in their time stamps alone). The placement also came out
+equal at four and at six threads. Both whole sign-off runs ended::
+
+    SIGNOFF PASS pfe_slice: 27 passed; not applicable: lock, frozen, antenna,
+                 rebuilt, levels, goals, faults
+    SIGNOFF PASS pfe_top: 29 passed; not applicable: lock, frozen, antenna,
+                 rebuilt, faults
+
+``lock`` is not applicable outside the project's own checkout, and
+``record`` passed: the figures lay within 2% of ``runs/signoff.csv``. The
+own-check step then failed on three faults of the Makefile, none of the
+design: it ran the scan shifts and the bad-input checks a second time on the
+synthesized netlists, and the floorplan check's bad input read a placed DEF
+that only CI writes. Commit d6fe37a mended them; on the same build the
+mended steps passed (the four-state reset check, BIST with each fault on its
+own macro, the scan shift of all 16 chains, every target and flat run as in
+section 5, every bad input failing as it must), and ``make handoff``
+collected the views.
+
+A second clean clone, of commit d6fe37a, then ran ``make signoff
+THREADS=8 SIGNOFF_JOBS=12`` end to end: 41 minutes 21 seconds, exit status
+0. It gave the same DEFs byte for byte, the same two SIGNOFF PASS lines, and
+passed every own check on the final netlists, each bad input failing as it
+must.

@@ -65,6 +65,19 @@ Integration Notes (section 5): patterns that drive a reset pin low capture
 at the 10 ns test period, and no mode times those paths from the pins
 (`runs/top_closure.rst`, section 4).
 
+## Known limits
+
+- The memories have typical timing views only. The sign-off derates them by
+  10% at both corners and notes every path that touches them as an estimate.
+- The DRC deck reads a drawn fifth of the top's windows (see above).
+- The reset pins' paths in the test modes are timed in no mode; patterns that
+  pulse a reset capture at the 10 ns test period.
+- A few mutants survive the bench, each on logic that cannot change a port
+  of the engine; `tests/README.rst` lists their four places and why.
+- The locked cell limits (44,000 and 36,000) are twice the specification's;
+  `signoff/pending` lists them, and `make target-cells` holds the
+  specification's counts.
+
 ## Building and testing
 
 The test command, which CI runs, is
@@ -80,8 +93,13 @@ and runs the early constraint checks of both levels (about ten minutes).
 the sign-off command on each, and then the project's own checks on the final
 netlists: the four-state reset check, BIST over the TAP, the scan shift
 through every chain, the targets that the command does not measure, and
-flat timing across the hierarchy. `make handoff` collects the views for
-chip integration. `make model` runs the protocol models (outside CI).
+flat timing across the hierarchy, with each check's bad input. From a clean
+clone of commit d6fe37a, `make signoff THREADS=8 SIGNOFF_JOBS=12` ran end to
+end in 41 minutes on 15 cores with exit status 0: it rebuilt both layouts
+bit for bit (final DEFs equal to those of slice-route-12 and top-route-17),
+both sign-off runs ended SIGNOFF PASS, and every own check passed
+(`runs/top_closure.rst`, section 7). `make handoff` collects
+the views for chip integration. `make model` runs the protocol models (outside CI).
 `build/` is the build folder, and everything in it is rebuilt from the
 committed files.
 
