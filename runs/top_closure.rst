@@ -24,6 +24,7 @@ Run                       Layout          Checks
 ``pfe_top.layout16``      top-route-16    every layout and timing check, no ``drc``
 ``pfe_top.timing17``      top-route-17    crossings and the timing checks
 ``pfe_top.drc17``         top-route-17    ``--only drc``, the default draw
+``pfe_top.drc17-seed2``   top-route-17    ``--only drc --seed 2 -j 3``
 ``pfe_top`` (whole)       top-route-17    every check, with ``--record``
 ========================  ==============  =================================================
 
@@ -49,7 +50,10 @@ beside them is 0.1 um clear of a strap. On ``top-route-16`` the record
 buffer stands 0.27 um further east and the record builder's gap is
 17.334 um in place of 17.28 um, and the DEF holds the full stacks alone.
 ``pfe_top.drc17`` read ``top-route-17`` with the default draw and found no
-rule beyond a stock block's.
+rule beyond a stock block's, and ``pfe_top.drc17-seed2`` passed on the
+second draw (30 minutes at three cores). The two draws overlap, since both
+favour the windows with most wires, and the rest of the 558 windows were not
+read.
 
 ``top_signoff.rst`` lists six more rules seen on ``top-route-13``
 (GCUT.AUX.1, M4.W.5, M4.S.2, V1.M2.EN.2, M2.A.1, M5.W.5). That list was read

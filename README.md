@@ -57,9 +57,10 @@ names the run that gave it; the runs are listed in `runs/README.rst`, and
 | DRC and LVS | clean | clean at both levels (the deck's default draw of windows) | slice-route-12, top-route-17, sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | slice-route-12, top-route-17 | met |
 
-The deck reads a drawn fifth of the top's 10 um windows (112 of 558); a
+The deck reads a drawn fifth of the top's 10 um windows (112 of 558). A
 second draw (`--seed 2`) on top-route-15 found only the grid-via fault that
-top-route-16 removed, and no other draw was run on top-route-17. In the shift
+top-route-16 removed, and the same second draw on top-route-17 passed; the
+other windows were not read. In the shift
 and capture modes the reset pins are held high, the tester's rule in the
 Integration Notes (section 5): patterns that drive a reset pin low capture
 at the 10 ns test period, and no mode times those paths from the pins
