@@ -25,6 +25,7 @@ Run                       Layout          Checks
 ``pfe_top.timing17``      top-route-17    crossings and the timing checks
 ``pfe_top.drc17``         top-route-17    ``--only drc``, the default draw
 ``pfe_top.drc17-seed2``   top-route-17    ``--only drc --seed 2 -j 3``
+``pfe_top.drc17-seed3``   top-route-17    ``--only drc --seed 3 -j 12``
 ``pfe_top`` (whole)       top-route-17    every check, with ``--record``
 ========================  ==============  =================================================
 
@@ -50,10 +51,10 @@ beside them is 0.1 um clear of a strap. On ``top-route-16`` the record
 buffer stands 0.27 um further east and the record builder's gap is
 17.334 um in place of 17.28 um, and the DEF holds the full stacks alone.
 ``pfe_top.drc17`` read ``top-route-17`` with the default draw and found no
-rule beyond a stock block's, and ``pfe_top.drc17-seed2`` passed on the
-second draw (30 minutes at three cores). The two draws overlap, since both
-favour the windows with most wires, and the rest of the 558 windows were not
-read.
+rule beyond a stock block's; ``pfe_top.drc17-seed2`` (30 minutes at three
+cores) and ``pfe_top.drc17-seed3`` (10 minutes at twelve) passed on two more
+draws. The draws overlap, since each favours the windows with most wires,
+and the rest of the 558 windows were not read.
 
 ``top_signoff.rst`` lists six more rules seen on ``top-route-13``
 (GCUT.AUX.1, M4.W.5, M4.S.2, V1.M2.EN.2, M2.A.1, M5.W.5). That list was read

@@ -59,8 +59,8 @@ names the run that gave it; the runs are listed in `runs/README.rst`, and
 
 The deck reads a drawn fifth of the top's 10 um windows (112 of 558). A
 second draw (`--seed 2`) on top-route-15 found only the grid-via fault that
-top-route-16 removed, and the same second draw on top-route-17 passed; the
-other windows were not read. In the shift
+top-route-16 removed; on top-route-17 the second and a third draw
+(`--seed 3`) passed as well. The other windows were not read. In the shift
 and capture modes the reset pins are held high, the tester's rule in the
 Integration Notes (section 5): patterns that drive a reset pin low capture
 at the 10 ns test period, and no mode times those paths from the pins
