@@ -25,10 +25,8 @@ SIGNOFF PASS (run slice-route-12), and so does the top's (run top-route-17,
 flat timing across the hierarchy in all four modes at both corners, the
 four-state reset check, BIST from the TAP, the scan shift through all 16
 chains, and the targets that the sign-off does not measure. The RTL is
-frozen at commit 3009bf2. Open items stand in `signoff/pending`: no
-sign-off check is open; the two rows there say that the locked cell limits
-(44,000 and 36,000) are twice the specification's, so the project's own cell
-check holds the specification's counts instead.
+frozen at commit 3009bf2. Open items stand in `signoff/pending`, which
+holds none.
 
 ## Targets and results
 
@@ -75,9 +73,6 @@ at the 10 ns test period, and no mode times those paths from the pins
   pulse a reset capture at the 10 ns test period.
 - A few mutants survive the bench, each on logic that cannot change a port
   of the engine; `tests/README.rst` lists their four places and why.
-- The locked cell limits (44,000 and 36,000) are twice the specification's;
-  `signoff/pending` lists them, and `make target-cells` holds the
-  specification's counts.
 
 ## Building and testing
 
