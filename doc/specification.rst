@@ -454,10 +454,14 @@ Mode         ``test_mode``  ``scan_en``  Clocks                       Use
 ===========  =============  ===========  ===========================  ==========================================
 
 In test mode the reset synchronizers pass the reset pins straight through, so
-that a pattern can drive the reset nets. The tester holds the reset pins high
-while it shifts and through at-speed capture, and the shift and capture modes
-take them as constants; a pattern that tests the reset logic drives a reset
-pin low only in a capture cycle at the 10 ns test period. The clock gates take ``scan_en`` as their
+that a pattern can drive the reset nets. A pattern that tests the reset logic
+pulses a reset pin only at the 10 ns test period, and the shift mode times
+each reset pin as a tester-driven input of the clock that it resets
+(``rst_n`` of ``clk``, ``ring_rst_n`` of ``ring_clk``, ``por_n`` of ``tck``),
+with a 2.0 ns budget. This covers recovery and removal at every register
+that the pin resets, the slices' included, and the paths to the slices'
+gated port valids. The tester holds the reset pins high through at-speed
+capture, which takes them as constants. The clock gates take ``scan_en`` as their
 test enable. In capture their functional enables control the clock, and the
 clock-gating checks are timed in the capture mode.
 
@@ -601,6 +605,30 @@ Utilization in the slice is the standard-cell area, taps included and fill
 excluded, over the core area less the macros. The spine's height is set by the
 record buffer, not by the top's cells, which fill only part of it.
 
+At RTL freeze the outline is derived again from the routed slice of run
+slice-route-12, whose standard cells with taps take 3,387 um2. The core keeps
+its height of 54 um (200 rows) and its margin of 1.08 um on every side, and
+its width is rounded to the 0.054 um site. The channel is the narrowest of at
+least 10 um that puts the centre lines of both slices of a row on the 2.7 um
+pitch of the top's M7 straps, which feed each slice at its centre line.
+
+=========================================================  ==============
+Step                                                       Figure
+=========================================================  ==============
+Standard cells with taps, slice-route-12                   3,387 um2
+Core less the macros, at 52% utilization                   6,513 um2
+Core area, with the four regfile macros (1,124 um2)        7,637 um2
+Core width at 54 um, rounded to 2,619 sites                141.426 um
+Slice outline, with the 1.08 um margin                     143.586 x 56.16 um
+Slice die area, within the 8,070 um2 goal                  8,064 um2
+Channel, 57 M7 pitches less a slice width                  10.314 um
+Engine width, two slices and the channel                   297.486 um
+Engine height, 6.48 um strip, two slices and the spine     174.96 um
+=========================================================  ==============
+
+The outline is set in the slice's layout settings, and the engine's is
+computed from it by the top's settings.
+
 8.2 Placement and Pins
 ----------------------
 
@@ -616,13 +644,13 @@ copies are placed as follows:
 * north-east in R180.
 
 Each copy then faces the spine, with its broadcast and drain ports at the
-spine's centre. The channel between the left and right slices is 10 um, within
-the specification's 12 um. A strip of top rows along the south edge holds the
+spine's centre. The channel between the left and right slices is 10.314 um,
+within the specification's 12 um. A strip of top rows along the south edge holds the
 mesh port buffers.
 
-The slice has about 240 pins on its 150 um north edge, one per 0.6 um. The
+The slice has about 240 pins on its 143.6 um north edge, one per 0.6 um. The
 engine has about 990 mesh pins (command, writeback, acknowledgment and record)
-on its 310 um south edge, and the ring, TAP, scan, clock, reset and
+on its 297.5 um south edge, and the ring, TAP, scan, clock, reset and
 ``test_mode`` pins on the west edge.
 
 The record buffer and fence-order table sit in the spine next to the record

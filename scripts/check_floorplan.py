@@ -32,7 +32,7 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 # hold buffers are still to come, which have added 3 to 6 points, so the
 # placed figure may be up to 6 points lower.
 UTILIZATION = 52.0
-UTILIZATION_WINDOW = {"placed": (-6.0, 2.0), "routed": (-2.0, 2.0)}
+UTILIZATION_WINDOW = {"placed": (-6.0, 2.0), "routed": (-1.0, 1.0)}
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = {"pfe_slice": "M6", "pfe_top": "M7"}

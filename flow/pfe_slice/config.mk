@@ -18,11 +18,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the first synthesis: 2,708 um2 of cells, 3,015 with the scan
-# flops and 3,467 with 15% growth to routing, which at 52% need 6,670 um2 of
-# core besides the four register files; the core is 54 um high, as the spine
-export DIE_AREA  = 0 0 146.502 56.16
-export CORE_AREA = 1.08 1.08 145.422 55.08
+# Outline at RTL freeze: 3,387 um2 of cells with taps on slice-route-12 at
+# 52% need 6,513 um2 of core besides the four register files (1,124 um2).
+# The core stays 54 um high, as the spine, so it is 2,619 sites wide.
+export DIE_AREA  = 0 0 143.586 56.16
+export CORE_AREA = 1.08 1.08 142.506 55.08
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6

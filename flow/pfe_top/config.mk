@@ -31,10 +31,23 @@ export GDS_ALLOW_EMPTY = fake.*|pfe_slice
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# A 6.48 um strip of rows for the mesh port buffers, two slices, the spine,
-# two slices; two slices and a 10.044 um channel wide
-export DIE_AREA  = 0 0 303.048 174.96
-export CORE_AREA = 0 0.27 303.048 174.96
+# A strip of rows for the mesh port buffers, two slices, the spine, two
+# slices; two slices and the channel wide. The spine is as tall as a slice.
+# The channel is the narrowest of 10 um or more that puts the centre lines
+# of both slices of a row on the M7 strap pitch (grid.tcl).
+export PFE_STRIP    = 6.48
+export PFE_M7_PITCH = 2.7
+
+PFE_SLICE_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/pfe_slice/config.mk)
+PFE_OUTLINE   := $(shell echo $(PFE_SLICE_DIE) | awk -v strip=$(PFE_STRIP) -v pitch=$(PFE_M7_PITCH) \
+  '{ width = $$3 - $$1; height = $$4 - $$2; site = 0.054; \
+     count = int((width + 10) / pitch); if (count * pitch < width + 10) count++; \
+     channel = int((count * pitch - width) / site + 0.5) * site; \
+     printf "%.3f %.3f %.3f", channel, 2 * width + channel, strip + 3 * height }')
+
+export PFE_CHANNEL = $(word 1,$(PFE_OUTLINE))
+export DIE_AREA    = 0 0 $(word 2,$(PFE_OUTLINE)) $(word 3,$(PFE_OUTLINE))
+export CORE_AREA   = 0 0.27 $(word 2,$(PFE_OUTLINE)) $(word 3,$(PFE_OUTLINE))
 
 # The core starts one row above the south edge: the mesh pins on M5 there
 # took the via stacks of a rail at the edge, which then dropped 48 mV

@@ -8,7 +8,7 @@
 # of the first VDD strap; the VSS strap's centre is a width and a gap east.
 set ::pfe_m7_width 0.544
 set ::pfe_m7_gap   0.156
-set ::pfe_m7_pitch 2.7
+set ::pfe_m7_pitch $::env(PFE_M7_PITCH)
 
 proc pfe_m7_offset {slice_width} {
   set offset [expr {fmod($slice_width / 2 - ($::pfe_m7_width + $::pfe_m7_gap) / 2, $::pfe_m7_pitch)}]

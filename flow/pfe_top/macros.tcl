@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# Strip height and channel width, in microns
-set strip   6.48
-set channel 10.044
+# Strip height and channel width from the outline, in microns
+set strip   $::env(PFE_STRIP)
+set channel $::env(PFE_CHANNEL)
 
 proc micron {value} {
   upvar dbu dbu
