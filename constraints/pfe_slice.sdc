@@ -104,6 +104,19 @@ port_budget input  400 [get_ports slice_id*]
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 
-# rst_n is released through the slice's own synchronizer, so only its wire is bounded
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Scan patterns that pulse rst_n do so at the 10 ns shift period, and
+# test_mode then passes it straight to every reset pin and to the gated port
+# valids. Shift times it as an input of clk, which covers recovery and
+# removal at each of those pins. The budget is the engine's 2.0 ns with
+# 0.5 ns for the top's wiring to the slice.
+if {$::pfe_mode eq "shift"} {
+  port_budget input 2500 [get_ports rst_n]
+} elseif {$::pfe_mode eq "flow"} {
+  # Layout repairs removal at the reset pins as shift times it, and bounds the wire as the functional mode does
+  set_input_delay {*}$::pfe_outside -min 0 [get_ports rst_n]
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+} else {
+  # rst_n is released through the slice's own synchronizer, so only its wire is bounded
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

@@ -128,24 +128,36 @@ if {$::pfe_mode eq "flow"} {
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 
-# The resets are released through synchronizers in their own domains, so only their wires are bounded
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
-
 # In the shift and capture modes the synchronizers pass the reset pins straight through
-# (Specification, section 6.3), and a reset pin then reaches every register of the slices and
-# their gated port valids with no register between, 1.27 ns from the pin to a slice register at
-# SS on top-route-15, which no core period can hold. The tester holds the reset pins high while
-# it shifts and in at-speed capture (Integration Notes, section 5), so both modes take them as
-# constants.
-if {$::pfe_mode in {shift capture}} {
+# (Specification, section 6.3), so a reset pin reaches every reset pin of its domain, the slices'
+# included, and the slices' gated port valids with no register between: 1.27 ns from rst_n to a
+# slice register at SS on top-route-15. Patterns that pulse a reset do so at the 10 ns shift
+# period, so the shift mode times each reset pin as a tester-driven input of the clock that it
+# resets, which covers recovery and removal at every one of those pins. At-speed capture holds
+# the reset pins high (Integration Notes, section 5), so it takes them as constants.
+if {$::pfe_mode eq "shift"} {
+  port_budget $::pfe_core input 2000 [get_ports rst_n]
+  port_budget $::pfe_ring input 2000 [get_ports ring_rst_n]
+  port_budget $::pfe_test input 2000 [get_ports por_n]
+} elseif {$::pfe_mode eq "flow"} {
+  # Layout repairs removal at the reset pins as shift times it, and bounds the wires as the functional mode does
+  set_input_delay {*}$::pfe_core -min 0 [get_ports rst_n]
+  set_input_delay {*}$::pfe_ring -min 0 [get_ports ring_rst_n]
+  set_input_delay {*}$::pfe_test -min 0 [get_ports por_n]
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+} else {
+  # The resets are released through synchronizers in their own domains, so only their wires are bounded
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
+}
+if {$::pfe_mode eq "capture"} {
   set_case_analysis 1 [get_ports {rst_n ring_rst_n por_n}]
 }
-set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
 
 # Layout leaves test_mode free, so ring_rst_n reaches ring_out through the ring synchronizer's
 # bypass, and the 2 ns budget on ring_out leaves no room under the 1111 ps bound. ring_out idles
 # while ring_rst_n is held for many ring_clk cycles. The sign-off modes have no such path: test_mode
-# is low in func and bist, and the reset pins are held high in shift and capture.
+# is low in func and bist, capture holds the reset pins high, and shift runs at 10 ns.
 if {$::pfe_mode eq "flow"} {
   set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out*]
 }
