@@ -116,6 +116,13 @@ name      = "ack_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.71]
 
+# Patterns may pulse the reset at the 10 ns shift period: the engine's 2.0 ns
+# and 0.5 ns of the top's wiring to the slice
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

@@ -112,6 +112,23 @@ name      = "ring_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Patterns may pulse a reset at the 10 ns shift period, against the clock
+# that it resets
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "por_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
