@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # checks.mk
-# Poppy runs of the reset, BIST and scan checks
+# Poppy runs of the reset, BIST, IDCODE and scan checks
 # ------------------------------------------------------------------------------
 
 # Included by the project's Makefile after tools.mk, whose PROJECT, BUILD,
@@ -22,11 +22,11 @@ SCAN_CHAINS_SLICE  ?= $(BUILD)/pfe_slice/scan_chains.json
 SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
-        scan-shift-slice scan-shift-top xcheck-fault bist-fault scan-shift-fault
+        idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault
 
-checks-rtl:     xcheck-rtl bist-rtl
+checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
-check-faults:   xcheck-fault bist-fault scan-shift-fault
+check-faults:   xcheck-fault bist-fault idcode-fault scan-shift-fault
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -143,6 +143,23 @@ bist-netlist:
 bist-fault:
 	$(call take_rtl,$(CHECKS)/bist_fault,$(PROJECT)/tests/faults/bist_top_bits_swapped.patch)
 	$(call catches,$(CHECKS)/bist_fault,bist,pfe_bist_tb,$(BIST_TB) +ram_fault=u_fence_ram.u_macro +expect_fail=16,macro 16 reports pass)
+
+# ------------------------------------------------------------------------------
+# IDCODE fields from the top's parameters
+# ------------------------------------------------------------------------------
+
+# The netlists are built with the default fields, which the testbench checks,
+# so this check runs on the RTL alone
+IDCODE_TB := $(PROJECT)/tests/idcode/pfe_idcode_tb.sv
+
+idcode-rtl:
+	$(call take_rtl,$(CHECKS)/idcode_rtl)
+	$(call passes,$(CHECKS)/idcode_rtl,idcode,pfe_idcode_tb,$(IDCODE_TB))
+
+# With the part and manufacturer fields swapped, the part field reads wrong
+idcode-fault:
+	$(call take_rtl,$(CHECKS)/idcode_fault,$(PROJECT)/tests/faults/idcode_fields_swapped.patch)
+	$(call catches,$(CHECKS)/idcode_fault,idcode,pfe_idcode_tb,$(IDCODE_TB),part field reads)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
