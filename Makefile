@@ -78,7 +78,8 @@ floorplan-fault:
 # ------------------------------------------------------------------------------
 
 # Every level from the committed files to GDS, the sign-off command on each,
-# then the project's own checks on the final netlists
+# then the project's own checks on the final netlists and the IDCODE fields
+# on the RTL
 FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
 FINAL_TOP   := build/signoff/pfe_top/layout/final.v
 
@@ -88,7 +89,7 @@ signoff:
 	$(MAKE) bumps-check
 	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
 	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks-netlist check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
+	$(MAKE) -k checks-netlist idcode-rtl check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
 	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
 	$(MAKE) -k -j 4 targets
 	$(MAKE) -k targets-faults

@@ -5,156 +5,385 @@ Cazorla-PFE Integration Notes
 1 Design
 ========
 
-Cazorla-PFE is delivered as one hard block, ``pfe_top``, that contains four
-copies of the hardened slice ``pfe_slice``. It is built in ASAP7 for a 900 MHz
-core clock and a 0.7 V nominal supply. The plan outline is 310 x 174 um, a
-plan figure that the first placement replaces. The function, budgets and
-floorplan are given in Cazorla-PFE Specification, and the ports, formats and
-registers in Cazorla-PFE Interface and Register Map.
+Cazorla-PFE is delivered to chip integration as one hard block, ``pfe_top``,
+which contains four copies of the hardened slice ``pfe_slice``. It is built in
+ASAP7 for a 900 MHz core clock and is timed from SS (0.63 V, 100 C) to FF
+(0.77 V, 0 C). The function, budgets and floorplan are given in Cazorla-PFE
+Specification, and the ports, formats and registers in Cazorla-PFE Interface
+and Register Map.
 
-2 Hand-off Views
-================
+2 Outline, Pins and Layers
+==========================
 
-``make`` builds all views from a clean checkout. The views are listed below.
+2.1 Outline
+-----------
 
-========================  ===========  ==========================  ==============================================
-View                      Level        Corner or mode              Content
-========================  ===========  ==========================  ==============================================
-GDS                       engine                                   Top merged with the four slices
-Netlist                   slice, top                               Final netlists, scan included
-LEF                       slice                                    Abstract, with the M6 bands shown free
-Liberty                   slice        SS, FF                      Timing view of the slice
-SPEF                      slice, top   SS maximum RC, FF minimum   Parasitics of the routed design
-                                       RC
-SDC                       slice, top   func, shift, capture, bist  Constraints, one file per level and mode
-Scan chain definitions    engine                                   Delivered with the netlist
-TAP and BIST map          engine                                   Cazorla-PFE Interface and Register Map,
-                                                                   section 8
-========================  ===========  ==========================  ==============================================
+The engine is a rectangle with a horizontal spine of top-level logic across
+its middle, two slices above it and two below. A strip of rows along the south
+edge holds the mesh port buffers. The sizes are listed below.
 
-3 Ports
+========================================  =====================
+Item                                      Size (um)
+========================================  =====================
+Engine                                    297.486 x 174.96
+Slice                                     143.586 x 56.16
+Slice core, inset 1.08 um on every side   141.426 x 54.00
+Channel between west and east slices      10.314
+South strip                               6.48
+Spine height, equal to a slice's          56.16
+========================================  =====================
+
+The slice is drawn once with all its pins on its north edge. Its four copies
+are placed as listed below, with each lower-left corner measured from the
+engine's south-west corner, so that every copy has its pins against the
+spine.
+
+=============  ==========  ==================  ===========
+Instance       Position    Lower-left (um)     Orientation
+=============  ==========  ==================  ===========
+``u_slice0``   south-west  0, 6.48             R0
+``u_slice1``   south-east  153.9, 6.48         MY
+``u_slice2``   north-west  0, 118.8            MX
+``u_slice3``   north-east  153.9, 118.8        R180
+=============  ==========  ==================  ===========
+
+2.2 Pins
+--------
+
+The engine's pins stand on two edges. The groups are listed below from west to
+east and from south to north. ``pfe_top.lef`` gives the exact place of each
+pin.
+
+=========================================  =====  =====  =================
+Pins                                       Edge   Layer  Span (um)
+=========================================  =====  =====  =================
+Writeback and acknowledgment links of      south  M5     3.0 to 95.2
+slices 0 and 2
+Command (``cmd_*``)                        south  M5     101.1 to 145.8
+Records (``rec_*``)                        south  M5     151.7 to 196.3
+Writeback and acknowledgment links of      south  M5     202.3 to 294.5
+slices 1 and 3
+Clocks, resets, ``test_mode``, scan,       west   M4     66.5 to 112.0
+ring and TAP
+=========================================  =====  =====  =================
+
+The west pins lie along the spine, next to the ring node and the TAP. The
+mesh links run from the slice pins on M7, over the south slices, to buffers in
+the south strip.
+
+2.3 Routing Layers
+------------------
+
+The slices route signals on M2 to M6, and the engine's top level on M2 to M7.
+M8 and M9 carry only power.
+
+The uncore's fabric passes over the engine, so a third of each slice's M6
+tracks is kept out of the slice's own wiring. These tracks form horizontal
+bands of 32 tracks (2.048 um) at the start of every 96 tracks (6.144 um),
+counted from the slice's south edge as drawn. ``pfe_slice.lef`` shows the
+bands as free and the rest of M6 as blocked. The slice's M6 supply straps lie
+between the bands. The engine's top level routes on M7 and may use the bands,
+so a chip wire that crosses the engine must keep to the tracks that
+``pfe_top.lef`` shows free.
+
+3 Power
 =======
 
-The ports are grouped by interface below, with their edge, clock and budget.
-The budgets count from the mean clock arrival at the engine's port registers.
-The engine is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
-10 fF load on each output. The chip must drive each input at least as strongly
-and load each output with no more than 10 fF.
+The engine has one supply domain, VDD and VSS. It is fed from bumps on a
+50 um pitch over the whole engine. The bump assumptions are listed below.
 
-==============  ====================================  =====  ========  ===============
-Group           Ports                                 Edge   Clock     Budget
-==============  ====================================  =====  ========  ===============
-Command         ``cmd_*``                             south  clk       500 ps
-Writeback       ``wb_*``                              south  clk       610 ps
-Acknowledgment  ``ack_*``                             south  clk       555 ps
-Record          ``rec_*``                             south  clk       500 ps
-Register ring   ``ring_in``, ``ring_out``             west   ring_clk  2.0 ns
-TAP             ``tck``, ``tms``, ``tdi``, ``tdo``    west   tck       5 ns
-Scan            ``scan_in``, ``scan_out``,            west   clk       2.0 ns
-                ``scan_en``
-Clocks, resets  ``clk``, ``ring_clk``, ``rst_n``,     west
-                ``ring_rst_n``, ``por_n``,
-                ``test_mode``
-==============  ====================================  =====  ========  ===============
+==================================  ===============================================
+Item                                Value
+==================================  ===============================================
+First bump column                   25 um from the west edge, then every 50 um
+First bump row                      12.5 um from the south edge, then every 50 um
+Bumps on this outline               24, in six columns and four rows
+Nets                                VDD at the first bump, then alternating along
+                                    every row and every column
+Pad footprint                       16 um
+M9 straps                           2.0 um wide, in VDD and VSS pairs 1.125 um
+                                    apart, on a 6.25 um pitch
+==================================  ===============================================
 
-Writeback link ``s`` and acknowledgment links ``3*s`` to ``3*s+2`` belong to
-slice ``s``. The mesh stop must return each acknowledgment on one of the
-three links of the slice that sent the request.
+A VDD and VSS pair of M9 straps is centred under every bump column, so the
+chip's bump grid must keep this offset from the engine's origin. The sign-off
+analysis feeds each bump's current into the straps of its net under its pad,
+with an ideal source at the bump.
 
-4 Clocks and Resets
-===================
+The engine keeps its static drop within 2.4% on VDD and on VSS from the bumps
+to its cells at the flush workload's power, which is 3% at 1.25 times that
+power. The slice takes 0.5% of it and the top level 1.9%. Drop in the bumps
+and the package is outside this budget.
 
-``clk`` runs at 900 MHz, ``ring_clk`` at 200 MHz and ``tck`` at up to 50 MHz.
-The three need no phase relation. In the shift mode ``clk`` and ``ring_clk``
-are driven at 100 MHz from their pins.
+4 Clocks, Ports and Resets
+==========================
 
-All three resets are active low and asserted asynchronously. Each must be held
-for at least two cycles of its own clock while that clock runs, so that the
-synchronous resets behind its synchronizer act. At power-up the resets are
+4.1 Clocks
+----------
+
+The engine has three clocks, listed below. They are asynchronous to one
+another in the functional, capture and BIST modes, and every crossing between
+them passes through a synchronizer or a handshake inside the engine.
+
+============  ============  ==========  ==========  ==========================================
+Clock         Port          Functional  Shift       Domain
+============  ============  ==========  ==========  ==========================================
+Core          ``clk``       1111 ps     10 ns       Slices, intake, tracker, records, BIST
+Ring          ``ring_clk``  5 ns        10 ns       Register-ring node and its registers
+Test          ``tck``       20 ns       20 ns       TAP
+============  ============  ==========  ==========  ==========================================
+
+The engine is timed with 33 ps of uncertainty for setup and 8 ps for hold on
+every clock, which must cover the jitter of the chip's clocks. The engine
+builds its own clock trees from the three pins.
+
+4.2 Port Budgets
+----------------
+
+Each budget counts from the mean arrival of its clock at the engine's own
+registers, so the engine's insertion delay is not charged to the port. The
+chip must balance its clock tree to that arrival. An input budget is the
+latest arrival of the input at the pin. An output budget is the time that
+the chip needs from the pin to its own register, so the engine delivers the
+output within the period less the budget and the uncertainty (468 ps for
+``wb_data``). Minimum delays are zero in both directions. The budgets are
+listed below.
+
+==============  =============================================  ==========  ======  ======  ================
+Interface       Ports                                          Clock       Input   Output  Modes
+==============  =============================================  ==========  ======  ======  ================
+Command         ``cmd_valid``, ``cmd_data``, ``cmd_ready``     clk         500 ps  500 ps  all
+Writeback       ``wb_ready``, ``wb_valid``, ``wb_data``        clk         610 ps  610 ps  all
+Acknowledgment  ``ack_valid``, ``ack_data``                    clk         555 ps          all
+Record          ``rec_ready``, ``rec_valid``, ``rec_data``,    clk         500 ps  500 ps  all
+                ``rec_addr``
+Register ring   ``ring_in``, ``ring_out``                      ring_clk    2.0 ns  2.0 ns  all
+TAP             ``tms``, ``tdi``, ``tdo``                      tck         5 ns    5 ns    all
+Scan            ``scan_in``, ``scan_out``                      clk         2.0 ns  2.0 ns  shift
+Scan enable     ``scan_en``                                    clk         2.0 ns          shift
+Core reset      ``rst_n``                                      clk         2.0 ns          shift
+Ring reset      ``ring_rst_n``                                 ring_clk    2.0 ns          shift
+TAP reset       ``por_n``                                      tck         2.0 ns          shift
+==============  =============================================  ==========  ======  ======  ================
+
+``tdo`` is launched on the falling edge of ``tck``. In the shift mode the
+functional ports keep their budgets against the 10 ns clocks. In the other
+modes the scan ports are timed for hold only, because the chains shift only
+in the shift mode. In the functional and BIST modes the reset pins are
+asynchronous, and only the wire from each pin to its synchronizer is bounded,
+at 1111 ps. ``test_mode`` is static in every mode.
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output
+with a 10 fF load. The chip must drive each input at least as strongly and
+load each output with no more than 10 fF.
+
+4.3 Reset Sequence
+------------------
+
+All three resets are active low and asserted asynchronously. Each is released
+through a synchronizer in its own domain and must be held low for at least
+two cycles of its own clock while that clock runs. At power-up the resets are
 applied in the order below:
 
 #. Hold ``por_n``, ``rst_n`` and ``ring_rst_n`` low with the clocks running.
 #. Release ``por_n`` and ``ring_rst_n``.
-#. If the longest acknowledgment delay of the mesh can reach 1024 core cycles,
-   write a larger ``QUIET_CYCLES`` over the ring.
+#. Where the mesh can take 1024 core cycles or more to return an
+   acknowledgment, write a larger ``QUIET_CYCLES`` over the ring.
 #. Release ``rst_n``. Commands are accepted once ``cmd_ready`` rises, and
    writebacks start after the quiet time.
 
-The quiet time must exceed the longest acknowledgment delay, because the
-slices drop acknowledgments only during it. ``QUIET_CYCLES`` survives
-``rst_n``, but ``ring_rst_n`` returns it to 1024, so it must be written again
-after a ring reset and before the next core reset. A core reset loses the
-commands, groups and records in flight, and software must issue them again.
-Only ``por_n`` and the TAP's own reset sequence reset the TAP.
+After a core reset each slice issues no writeback and drops every
+acknowledgment for ``QUIET_CYCLES`` core cycles (1024 after a ring reset), so
+that an acknowledgment of a writeback sent before the reset cannot retire a
+new line. The quiet time must therefore exceed the longest acknowledgment
+delay of the mesh. ``QUIET_CYCLES`` survives ``rst_n``, but ``ring_rst_n``
+returns it to 1024, so it must be written again after a ring reset and before
+the next core reset. A core reset loses the commands, groups and records in
+flight, and software must issue them again. The effect of each reset alone is
+given in Cazorla-PFE Interface and Register Map, section 7.
 
-5 Modes
-=======
+5 Test Modes
+============
 
-The engine is constrained and closed in the four modes below, with one SDC file
-per level and mode.
+The engine is constrained and closed in the four modes below. The tester
+must keep to the settings of each mode.
 
-===========  =============  ===========  ==================================================
-Mode         ``test_mode``  ``scan_en``  Use
-===========  =============  ===========  ==================================================
-``func``     0              0            Normal operation
-``shift``    1              1            Scan load and unload, ``clk`` and ``ring_clk``
-                                         at 100 MHz
-``capture``  1              0            Scan capture at the functional clock rates
-``bist``     0              0            Memory BIST under TAP control
-===========  =============  ===========  ==================================================
+===========  =============  ===========  ===========================  ============================================
+Mode         ``test_mode``  ``scan_en``  Clocks                       Reset pins
+===========  =============  ===========  ===========================  ============================================
+``func``     0              0            Functional                   Asynchronous, as in section 4.3
+``shift``    1              1            ``clk`` and ``ring_clk`` at  Each may be pulsed as an input of the clock
+                                         10 ns in step, ``tck`` at    that it resets, within 2.0 ns of that
+                                         20 ns                        clock's mean arrival
+``capture``  1              0            Functional                   ``rst_n``, ``ring_rst_n`` and ``por_n``
+                                                                      held high
+``bist``     0              0            Functional                   Asynchronous, as in section 4.3
+===========  =============  ===========  ===========================  ============================================
 
-In test mode the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight
-through, so that a pattern can drive the reset nets from the pins. The tester
-holds ``rst_n``, ``ring_rst_n`` and ``por_n`` high while it shifts and through
-at-speed capture, and the shift and capture constraints take them as
-constants: a reset pin reaches every register of the slices and their gated
-port valids with no register between, 1.27 ns from the pin at the slow corner,
-which no core period holds. A pattern that tests the reset logic drives a
-reset pin low only in a capture cycle at the 10 ns test period. No mode times
-these paths from the pins; the functional mode times the same reset nets from
-the synchronizers at 1111 ps.
+In test mode the reset synchronizers pass the reset pins straight through, so
+that a pattern can drive the reset nets. The shift mode times each reset pin
+as a tester-driven input of its own clock (``rst_n`` against ``clk``,
+``ring_rst_n`` against ``ring_clk``, ``por_n`` against ``tck``), so patterns
+may pulse a reset while shifting at 10 ns. At-speed capture holds all three
+reset pins high, because a reset pin then reaches the slices' registers and
+port valids with no register between, which no core period can hold.
 
-6 Scan
-======
+In the shift mode ``clk`` and ``ring_clk`` must rise together, because the
+chains cross between them through lockup latches and those paths are timed as
+synchronous. ``scan_en`` is timed only against the 10 ns shift period, so it
+may change only between two ``clk`` edges 10 ns apart, and the at-speed
+pulses of a capture come with ``scan_en`` held low. In the capture mode the
+paths between ``clk`` and ``ring_clk`` are timed as asynchronous, so a
+capture that pulses both clocks must mask the registers at the far end of a
+crossing. The clock gates take ``scan_en`` as their test enable, so in
+capture their functional enables control the clock.
+
+6 Scan and BIST
+===============
+
+6.1 Scan
+--------
 
 The engine has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 11 run through the slices, three per slice, and chains 12 to 15
-through the top. The chain definitions, with each chain's length, order and
-lockup latches, are delivered with the netlist. The kit's scan flop has only an
-inverted output, so a chain can invert its data, and patterns must take each
-chain's polarity from the netlist.
+Chains ``3*s`` to ``3*s+2`` run through slice ``s``, and chains 12 to 15
+through the top level's own flops. Within each level the longest chain is
+within 2% of the shortest. The TAP's flops are not scanned. A pattern is run
+as follows:
 
-7 TAP and BIST
-==============
+#. Set ``test_mode`` high and ``scan_en`` high, and run ``clk`` and
+   ``ring_clk`` together at 10 ns.
+#. Shift as many cycles as the longest chain has flops, loading every chain
+   at once.
+#. Set ``scan_en`` low and give the capture pulses at the functional rates.
+#. Set ``scan_en`` high and shift the response out while the next pattern
+   is shifted in.
 
-The TAP follows IEEE 1149.1 with the instructions of Cazorla-PFE Interface and
-Register Map, section 8. A BIST run is started and read as follows:
+A lockup latch sits at each change of clock within a chain and at the end of
+each slice chain, because the four slice copies share one chain order and the
+slice and top clock trees are skewed. The top's chains begin and end on
+``clk`` flops and pass through their ``ring_clk`` flops in between. The kit's
+scan flop (``SDFHx1``) has only an inverted output, so a chain can invert its
+data. The chain definition files (section 8) give each chain's order, length,
+lockup latches and inversions, from which a pattern tool predicts
+``scan_out``.
 
-#. Reset the TAP with ``por_n`` or five ``tck`` cycles with ``tms`` high. The
-   IDCODE register then reads 0x1F1E0001.
-#. Load ``BIST_START`` (1000) into the instruction register, shift a 1 into its
-   data register and pass Update-DR to start the run.
+6.2 Memory BIST
+---------------
+
+The TAP follows IEEE 1149.1 with the instructions of Cazorla-PFE Interface
+and Register Map, section 8. A BIST run is started and read as follows:
+
+#. Reset the TAP with ``por_n``, or with five ``tck`` cycles with ``tms``
+   high. Test-Logic-Reset selects ``IDCODE``.
+#. Load ``BIST_START`` (1000) into the instruction register, shift a 1 into
+   its data register and pass Update-DR to start the run.
 #. The engine closes its command port and completes the work that it has
-   accepted, then runs March C- on all 18 macros. An open group that has not
-   been fenced stays open, with its number and error flag kept.
-#. Load ``BIST_STATUS`` (1001) and read its 20 bits until done (bit 18) is set.
-#. Bits 17 to 0 are the fail flags per macro. The command port reopens when
-   done is set.
+   accepted, then runs March C- on all 18 macros at the core clock.
+#. Load ``BIST_STATUS`` (1001) and read its 20 bits until done (bit 18) is
+   set.
+#. Bits 17 to 0 are the fail flags of the macros. The command port reopens
+   when done is set.
 
-The March C- run itself takes about 2,600 core cycles, about 3 us, set by the
-256-word fence-order table. This is a plan figure, and the wait for accepted
-work to finish comes on top of it.
+The march itself takes about 2,600 core cycles, set by the ten operations on
+each of the fence-order table's 256 words. The wait for accepted work to
+finish comes on top of it. An open group that has not been fenced stays open
+through the run, with its number and error flag kept.
 
-8 Routing and Power
+7 Hand-off Views
+================
+
+``make handoff`` collects the views from the last build into
+``build/handoff/``. The files are listed below. The corners are SS (0.63 V,
+100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+
+=================================================  ===========  =================================================
+File                                               Level        Content
+=================================================  ===========  =================================================
+``pfe_top.gds``                                    engine       Layout with the four slices merged in
+``pfe_slice.gds``                                  slice        Layout of the slice
+``pfe_top.lef``                                    engine       Abstract of the engine
+``pfe_slice.lef``                                  slice        Abstract of the slice, with the M6 bands free
+``pfe_top_{SS,TT,FF}.lib``                         engine       Timing view, one per corner
+``pfe_slice_{SS,TT,FF}.lib``                       slice        Timing view, one per corner
+``pfe_top.v``, ``pfe_slice.v``                     both         Final netlists, scan included
+``pfe_top.pg.v``, ``pfe_slice.pg.v``               both         Final netlists with supply pins
+``pfe_top_{SS,TT,FF}.spef``                        engine       Parasitics of the routed top level
+``pfe_slice_{SS,TT,FF}.spef``                      slice        Parasitics of the routed slice
+``sdc/pfe_top.{func,shift,capture,bist}.sdc``      engine       Constraints, one file per mode
+``sdc/pfe_slice.{func,shift,capture,bist}.sdc``    slice        Constraints, one file per mode
+``pfe_top.chains.json``                            engine       Definitions of the 16 chains
+``pfe_slice.chains.json``                          slice        Definitions of the slice's three chains
+``registers.rst``                                  engine       Cazorla-PFE Interface and Register Map
+=================================================  ===========  =================================================
+
+Each SDC file stands alone. It is written by the timer from the mode's
+constraints and sources no other file.
+
+8 Chain Definition Files
+========================
+
+``pfe_top.chains.json`` and ``pfe_slice.chains.json`` each hold one JSON
+object with the keys below.
+
+=================  ============================================================
+Key                Value
+=================  ============================================================
+``design``         ``pfe_top`` or ``pfe_slice``
+``generated_by``   Path of the script that wrote the file
+``chains``         One object per chain, 16 in the engine (0 to 15) and 3 in
+                   the slice (0 to 2)
+=================  ============================================================
+
+Each chain object has the keys below. Positions count from 0 at the element
+nearest ``scan_in``.
+
+=================  ============================================================
+Key                Value
+=================  ============================================================
+``chain``          Chain number
+``scan_in``        Input port, such as ``scan_in[0]``
+``scan_out``       Output port, such as ``scan_out[0]``
+``length``         Number of scan flops, lockup latches not counted
+``runs``           Stretches of consecutive flops on one clock and edge, each
+                   with ``clock``, ``edge`` (``rising``) and the positions
+                   ``first`` and ``last`` in ``cells``
+``lockups``        Lockup latches, each with ``instance``, ``position`` in
+                   ``cells``, ``clock`` and ``transparent`` (``low``)
+``cells``          Every element from ``scan_in`` to ``scan_out`` in shift
+                   order, flops and lockup latches alike
+=================  ============================================================
+
+Each entry of ``cells`` has the keys below.
+
+=================  ============================================================
+Key                Value
+=================  ============================================================
+``instance``       Hierarchical instance name, ``/`` separated
+``kind``           ``flop`` or ``lockup``
+``inverts``        ``true`` where the data that leaves the element toward
+                   ``scan_out`` is the inverse of what it captured
+=================  ============================================================
+
+In the engine's file, chains ``3*s`` to ``3*s+2`` run through slice ``s``, so
+their cells are named through the slice instance (``u_slice0`` to
+``u_slice3``). Chains 12 to 15 run through the top level's own flops.
+
+9 IDCODE Parameters
 ===================
 
-Inside its outline the engine routes signals on M1 to M7 and uses M8 and M9
-for power. Over each slice a third of the M6 tracks is kept free, as
-horizontal bands that the slice abstract shows, and the top uses these bands
-and M7 for its wiring across the slices.
+The IDCODE register (Cazorla-PFE Interface and Register Map, section 8) takes
+its part number and manufacturer identity from two parameters of ``pfe_top``,
+which chip integration sets. They are listed below.
 
-The supply nets are VDD and VSS. They must be fed from bumps on a 50 um pitch
-over the whole engine, alternating VDD and VSS, with the bump columns over the
-engine's M9 straps. The engine keeps its static drop within 2.4% from the
-bumps to its cells at the flush workload's power, which is 3% at 1.25 times
-that power. Drop above the bumps is outside this budget.
+=========================  =====  =======  ============
+Parameter                  Width  Default  IDCODE bits
+=========================  =====  =======  ============
+``IDCODE_PART``            16     0xF1E0   [27:12]
+``IDCODE_MANUFACTURER``    11     0x000    [11:1]
+=========================  =====  =======  ============
+
+The chip must set ``IDCODE_MANUFACTURER``, because its default of zero is not
+a JEDEC code. The views of section 7 are built with the defaults. The fields
+are constants of the TAP's capture logic in the top level, so other values
+are set when ``pfe_top`` is synthesized, and the top level is then laid out
+and signed off again. The slice and its views do not change.

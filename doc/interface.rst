@@ -249,11 +249,26 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 ===============  =====  ======  ===================================================
 Instruction      Code   Length  Data register
 ===============  =====  ======  ===================================================
-``IDCODE``       0001   32      0x1F1E0001
+``IDCODE``       0001   32      Identity code, fields below
 ``BIST_START``   1000   1       Update-DR with 1 starts a BIST run
 ``BIST_STATUS``  1001   20      [17:0] fail per macro, [18] done, [19] running
 ``BYPASS``       1111   1       Bypass; every other code selects it too
 ===============  =====  ======  ===================================================
+
+The IDCODE register's fields are listed below. The part number and the
+manufacturer identity are parameters of ``pfe_top``, which chip integration
+sets. The version is fixed in ``pfe_pkg``. With the default parameters the
+register reads 0x1F1E0001, whose manufacturer field of zero is not a JEDEC
+code.
+
+=======  =====================  =======  ===============================================
+Bits     Field                  Default  Source
+=======  =====================  =======  ===============================================
+[31:28]  Version                0x1      ``TAP_VERSION`` in ``pfe_pkg``
+[27:12]  Part number            0xF1E0   Parameter ``IDCODE_PART``, 16 bits
+[11:1]   Manufacturer identity  0x000    Parameter ``IDCODE_MANUFACTURER``, 11 bits
+[0]      Fixed                  1
+=======  =====================  =======  ===============================================
 
 A BIST run first closes the command port (``cmd_ready`` low). Work already
 accepted goes on: writebacks are issued, acknowledgments are taken and records

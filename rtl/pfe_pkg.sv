@@ -21,9 +21,13 @@ package pfe_pkg;
 
   // Identity
   localparam logic [31:0] ENGINE_ID      = 32'h5046_4501;
-  localparam logic [31:0] TAP_IDCODE     = 32'h1F1E_0001;
   localparam logic [3:0]  RING_NODE      = 4'd2;
   localparam logic [15:0] QUIET_DEFAULT  = 16'd1024;
+
+  // IDCODE defaults
+  localparam logic [3:0]  TAP_VERSION      = 4'h1;
+  localparam logic [15:0] TAP_PART         = 16'hF1E0;
+  localparam logic [10:0] TAP_MANUFACTURER = 11'h000;
 
   // Command operations
   localparam logic [1:0] OP_FLUSH  = 2'b01;

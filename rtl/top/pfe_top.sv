@@ -5,6 +5,11 @@
 
 module pfe_top
   import pfe_pkg::*;
+#(
+  // IDCODE fields set by chip integration
+  parameter logic [15:0] IDCODE_PART         = TAP_PART,
+  parameter logic [10:0] IDCODE_MANUFACTURER = TAP_MANUFACTURER
+)
 (
   input  logic          clk,
   input  logic          rst_n,
@@ -579,7 +584,10 @@ module pfe_top
   // TAP and BIST
   // ---------------------------------------------------------------------------
 
-  pfe_top_tap u_tap (
+  pfe_top_tap #(
+    .IDCODE_PART         (IDCODE_PART),
+    .IDCODE_MANUFACTURER (IDCODE_MANUFACTURER)
+  ) u_tap (
     .tck              (tck),
     .reset_n          (tap_reset_n),
     .tms              (tms),

@@ -5,6 +5,10 @@
 
 module pfe_top_tap
   import pfe_pkg::*;
+#(
+  parameter logic [15:0] IDCODE_PART         = TAP_PART,
+  parameter logic [10:0] IDCODE_MANUFACTURER = TAP_MANUFACTURER
+)
 (
   input  logic               tck,
   input  logic               reset_n,
@@ -40,6 +44,8 @@ module pfe_top_tap
   } tap_state_t;
 
   localparam int STATUS_LENGTH = MACROS + 2;
+
+  localparam logic [31:0] IDCODE = {TAP_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
 
   tap_state_t               state;
   tap_state_t               state_next;
@@ -116,7 +122,7 @@ module pfe_top_tap
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:      data_shift <= TAP_IDCODE;
+        IR_IDCODE:      data_shift <= IDCODE;
         IR_BIST_STATUS: data_shift <= 32'({running_copy, done_copy, fail_copy});
         default:        data_shift <= '0;
       endcase
