@@ -236,12 +236,80 @@ define slice_view
 	  || (tail -30 views_$(1).log; false)
 endef
 
-views-slice: $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+SLICE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/pfe_slice/views/pfe_slice_$(corner).lib) \
+               $(BUILD)/pfe_slice/views/pfe_slice.lef
 
-$(BUILD)/pfe_slice/views/pfe_slice_slow.lib: $(SLICE_VIEWS_FROM) $(PROJECT)/flow/views.tcl \
-                                             $(PROJECT)/flow/abstract.tcl $(PROJECT)/constraints/pfe_slice.sdc
+views-slice: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: $(SLICE_VIEWS_FROM) $(PROJECT)/flow/views.tcl $(PROJECT)/flow/abstract.tcl \
+                  $(PROJECT)/constraints/pfe_slice.sdc
 	$(call slice_view,slow,$(SLICE_LIBS))
 	$(call slice_view,typical,$(SLICE_TYP))
 	$(call slice_view,fast,$(SLICE_FAST))
 	cd $(BUILD)/pfe_slice && PFE_DB=$(SLICE_VIEWS_FROM) \
 	  $(LAYPNR) -exit $(PROJECT)/flow/abstract.tcl > abstract.log 2>&1 || (tail -30 abstract.log; false)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The routed levels as the hand-off reads them. A level is routed again only
+# when its placement is newer than its GDS, and a failed route removes the
+# GDS, so that the next make routes again. The top merges the slice's GDS and
+# is timed with the slice's views, so it follows the routed slice.
+SLICE_GDS := $(BUILD)/pfe_slice/final.gds
+TOP_GDS   := $(BUILD)/pfe_top/final.gds
+
+$(BUILD)/pfe_slice/final.def $(SLICE_GDS) &: $(call results,pfe_slice)/3_place.odb
+	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk route-slice || { rm -f $(SLICE_GDS); false; }
+
+$(BUILD)/pfe_top/final.def $(TOP_GDS) &: $(SLICE_GDS) $(call results,pfe_top)/3_place.odb
+	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk route-top || { rm -f $(TOP_GDS); false; }
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+RCX_RULES       := $(KIT)/rcx_patterns.rules
+TOP_MEMORIES    := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib
+
+# Libraries of each corner. The memories have a typical view only, and the
+# top reads the slice's view of the same corner.
+SLICE_CORNER_SS := $(SLICE_LIBS)
+SLICE_CORNER_TT := $(SLICE_TYP)
+SLICE_CORNER_FF := $(SLICE_FAST)
+TOP_CORNER_SS   := $(SLOW_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_SS.lib
+TOP_CORNER_TT   := $(TYP_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_TT.lib
+TOP_CORNER_FF   := $(FAST_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_FF.lib
+
+# $(call handoff_script,level,script,log,variables)
+define handoff_script
+	mkdir -p $(HANDOFF) $(BUILD)/$(1)/handoff
+	cd $(BUILD)/$(1)/handoff && PFE_DB=$(call results,$(1))/6_final.odb $(4) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/$(2) > $(3).log 2>&1 \
+	  || (tail -30 $(3).log; false)
+endef
+
+# Netlists, one with supplies, from the routed databases
+$(HANDOFF)/pfe_slice.v $(HANDOFF)/pfe_slice.pg.v &: $(SLICE_GDS) $(PROJECT)/flow/handoff_netlists.tcl
+	$(call handoff_script,pfe_slice,handoff_netlists.tcl,netlists,PFE_LIBS='$(SLICE_LIBS)' \
+	  PFE_NETLIST=$(HANDOFF)/pfe_slice.v PFE_PG_NETLIST=$(HANDOFF)/pfe_slice.pg.v)
+
+$(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_top.pg.v &: $(TOP_GDS) $(PROJECT)/flow/handoff_netlists.tcl
+	$(call handoff_script,pfe_top,handoff_netlists.tcl,netlists,PFE_LIBS='$(TOP_LIBS)' \
+	  PFE_NETLIST=$(HANDOFF)/pfe_top.v PFE_PG_NETLIST=$(HANDOFF)/pfe_top.pg.v)
+
+# Parasitics of each corner, extracted with the kit's rules as the flow's
+# final stage does. The top's session also writes its timing view, from the
+# functional constraints without port drivers.
+$(HANDOFF)/pfe_slice_%.spef: $(SLICE_GDS) $(PROJECT)/flow/handoff_corner.tcl
+	$(call handoff_script,pfe_slice,handoff_corner.tcl,corner_$*,PFE_LIBS='$(SLICE_CORNER_$*)' \
+	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$@)
+
+$(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(TOP_GDS) $(HANDOFF)/pfe_slice_%.lib $(PROJECT)/flow/handoff_corner.tcl \
+                                                    $(PROJECT)/constraints/pfe_top.views.sdc $(PROJECT)/constraints/pfe_top.sdc
+	$(call handoff_script,pfe_top,handoff_corner.tcl,corner_$*,PFE_LIBS='$(TOP_CORNER_$*)' \
+	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_top_$*.spef \
+	  PFE_VIEW_SDC=$(PROJECT)/constraints/pfe_top.views.sdc PFE_LIBRARY=pfe_top_$* PFE_LIB=$(HANDOFF)/pfe_top_$*.lib)
+
+# Engine abstract with its supply straps as pins
+$(HANDOFF)/pfe_top.lef: $(TOP_GDS) $(PROJECT)/flow/handoff_abstract.tcl
+	$(call handoff_script,pfe_top,handoff_abstract.tcl,abstract,PFE_LEF=$@)
