@@ -74,7 +74,7 @@ floorplan-fault:
 	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
 
 # ------------------------------------------------------------------------------
-# Sign-off and hand-off
+# Sign-off
 # ------------------------------------------------------------------------------
 
 # Every level from the committed files to GDS, the sign-off command on each,
@@ -94,27 +94,245 @@ signoff:
 	$(MAKE) -k -j 4 targets
 	$(MAKE) -k targets-faults
 
-# Views for chip integration, collected from the last build
-HANDOFF := build/handoff
-
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp build/pfe_top/final.gds $(HANDOFF)/pfe_top.gds
-	cp build/pfe_slice/final.gds $(HANDOFF)/pfe_slice.gds
-	cp build/pfe_slice/views/pfe_slice.lef build/pfe_slice/views/pfe_slice_*.lib $(HANDOFF)/
-	cp $(FINAL_SLICE) $(HANDOFF)/pfe_slice.v
-	cp $(FINAL_TOP) $(HANDOFF)/pfe_top.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/pfe_slice/parasitics/$$corner.spef $(HANDOFF)/pfe_slice_$$corner.spef && \
-	  cp build/signoff/pfe_top/parasitics/$$corner.spef $(HANDOFF)/pfe_top_$$corner.spef || exit 1; \
-	done
-	cp constraints/pfe_slice.*.sdc constraints/pfe_slice.sdc constraints/pfe_top.*.sdc constraints/pfe_top.sdc $(HANDOFF)/sdc/
-	cp build/pfe_slice/scan_chains.json $(HANDOFF)/pfe_slice.chains.json
-	cp build/pfe_top/scan_chains.json $(HANDOFF)/pfe_top.chains.json
-	cp doc/interface.rst $(HANDOFF)/registers.rst
-
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml
 
 bumps-check:
 	grep '^sources' signoff/pfe_top.bumps.toml | cmp - $(BUMPS)
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Views for chip integration, each written again when the routed layout that
+# it comes from changes. The layout sessions that write most of them are in
+# tools/tools.mk, and build/handoff/ holds the views alone.
+HANDOFF_LEVELS := pfe_slice pfe_top
+HANDOFF_MODES  := func shift capture bist
+HANDOFF_VIEWS  := $(HANDOFF)/pfe_top.gds $(HANDOFF)/pfe_slice.gds $(HANDOFF)/pfe_slice.lef $(HANDOFF)/pfe_top.lef \
+                  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).pg.v \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
+                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level).$(mode).sdc) \
+                    $(HANDOFF)/$(level).chains.json) \
+                  $(HANDOFF)/registers.rst
+
+# The slice is routed first, because the top is synthesized with the routed
+# slice's views
+.NOTPARALLEL: handoff
+
+handoff: $(SLICE_GDS) $(TOP_GDS) $(HANDOFF_VIEWS)
+
+$(HANDOFF)/pfe_slice.gds: $(SLICE_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/pfe_top.gds: $(TOP_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/pfe_slice.lef: $(BUILD)/pfe_slice/views/pfe_slice.lef
+	mkdir -p $(@D) && cp $< $@
+
+# The slice's timing views under the hand-off's corner names
+$(HANDOFF)/pfe_slice_SS.lib: $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+$(HANDOFF)/pfe_slice_TT.lib: $(BUILD)/pfe_slice/views/pfe_slice_typical.lib
+$(HANDOFF)/pfe_slice_FF.lib: $(BUILD)/pfe_slice/views/pfe_slice_fast.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pfe_slice_$(corner).lib):
+	mkdir -p $(@D)
+	sed -e '1i /* $(basename $(@F)): the slice view $(<F), written by flow/views.tcl */' \
+	    -e 's/^library (pfe_slice_[a-z]*)/library ($(basename $(@F)))/' $< > $@.part
+	mv $@.part $@
+
+# Libraries of the kit and the memories at each corner
+KIT_CORNER_SS      := $(SLOW_LIBS)
+KIT_CORNER_TT      := $(TYP_LIBS)
+KIT_CORNER_FF      := $(FAST_LIBS)
+memories_pfe_slice := $(NLDM)/fakeregfile_128x64.lib
+memories_pfe_top   := $(TOP_MEMORIES)
+
+# The slow corner's libraries of a level, the slice's view from a hand-off folder
+# $(call slow_libs,level,folder)
+slow_libs = $(KIT_CORNER_SS) $(memories_$(1)) $(if $(filter pfe_top,$(1)),$(2)/pfe_slice_SS.lib)
+
+# Constraints of each mode, resolved on the final netlist with the slow
+# corner's parasitics. scripts/handoff_sdc.tcl gives the reason for sta.
+# $(call handoff_sdc,level,mode)
+define handoff_sdc
+	mkdir -p $(HANDOFF)/sdc $(BUILD)/$(1)/handoff
+	cd $(BUILD)/$(1)/handoff && SDC_LIBS='$(call slow_libs,$(1),$(HANDOFF))' SDC_NETLIST=$(HANDOFF)/$(1).v \
+	  SDC_LEVEL=$(1) SDC_SPEF=$(HANDOFF)/$(1)_SS.spef SDC_PROJECT=$(PROJECT)/constraints/$(1).$(2).sdc \
+	  SDC_OUT=$(HANDOFF)/sdc/$(1).$(2).sdc sta -no_init -threads $(THREADS) -exit $(PROJECT)/scripts/handoff_sdc.tcl \
+	  > sdc_$(2).log 2>&1 || (tail -5 sdc_$(2).log; false)
+endef
+
+$(HANDOFF)/sdc/pfe_slice.%.sdc: $(HANDOFF)/pfe_slice.v $(HANDOFF)/pfe_slice_SS.spef $(PROJECT)/constraints/pfe_slice.%.sdc \
+                                $(PROJECT)/constraints/pfe_slice.sdc $(PROJECT)/scripts/handoff_sdc.tcl
+	$(call handoff_sdc,pfe_slice,$*)
+
+$(HANDOFF)/sdc/pfe_top.%.sdc: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_top_SS.spef $(HANDOFF)/pfe_slice_SS.lib \
+                              $(PROJECT)/constraints/pfe_top.%.sdc $(PROJECT)/constraints/pfe_top.sdc \
+                              $(PROJECT)/scripts/handoff_sdc.tcl
+	$(call handoff_sdc,pfe_top,$*)
+
+# Chain definitions traced in the final netlists, held to the layout's own
+$(BUILD)/pfe_slice/scan_chains.json: $(SLICE_GDS)
+$(BUILD)/pfe_top/scan_chains.json: $(TOP_GDS)
+
+CHAIN_TRACE := python3 $(PROJECT)/scripts/handoff_chains.py
+
+$(HANDOFF)/pfe_slice.chains.json: $(HANDOFF)/pfe_slice.v $(BUILD)/pfe_slice/scan_chains.json \
+                                  $(PROJECT)/scripts/handoff_chains.py
+	$(CHAIN_TRACE) write --netlist $< --liberty $(SLICE_LIBS) \
+	  --layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
+
+$(HANDOFF)/pfe_top.chains.json: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_slice.v $(BUILD)/pfe_top/scan_chains.json \
+                                $(BUILD)/pfe_slice/scan_chains.json $(PROJECT)/scripts/handoff_chains.py
+	$(CHAIN_TRACE) write --netlist $< --block-netlist $(HANDOFF)/pfe_slice.v \
+	  --liberty $(SLOW_LIBS) $(TOP_MEMORIES) $(NLDM)/fakeregfile_128x64.lib \
+	  --layout-chains $(BUILD)/pfe_top/scan_chains.json --block-layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
+
+# The TAP and BIST register map stays in the interface document
+$(HANDOFF)/registers.rst: $(PROJECT)/doc/interface.rst
+	mkdir -p $(@D) && cp $< $@
+
+# ------------------------------------------------------------------------------
+# Hand-off read-back
+# ------------------------------------------------------------------------------
+
+# The checks open the views in HANDOFF_CHECK and never build one, so a
+# missing or broken view fails its check. They run past a failure, four
+# sessions at a time and each on one thread.
+HANDOFF_CHECK ?= $(HANDOFF)
+CHECK_OUT     ?= $(BUILD)/handoff_check
+
+GDS_CHECK    := check-handoff-gds
+LEF_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
+VIEW_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-views-$(level)-$(corner)))
+SDC_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),check-handoff-sdc-$(level)-$(mode)))
+CHAIN_CHECKS := $(foreach level,$(HANDOFF_LEVELS),check-handoff-chains-$(level))
+
+.PHONY: handoff-check handoff-check-faults handoff-sdc-fault handoff-chains-fault $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) \
+        $(SDC_CHECKS) $(CHAIN_CHECKS)
+
+# Named with handoff on one command line, the checks wait for the views
+handoff-check: | $(filter handoff,$(MAKECMDGOALS))
+	$(MAKE) --no-print-directory -k -j 4 -O $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS)
+
+# The hand-off's own Liberty files of each level at a corner
+views_pfe_slice = $(HANDOFF_CHECK)/pfe_slice_$(1).lib
+views_pfe_top   = $(HANDOFF_CHECK)/pfe_slice_$(1).lib $(HANDOFF_CHECK)/pfe_top_$(1).lib
+
+# A check passes when its session ends with status 0, which each script gives
+# only after every line that it prints has passed
+# $(call check_session,log,command)
+define check_session
+	mkdir -p $(CHECK_OUT)
+	cd $(CHECK_OUT) && { $(2); } > $(1).log 2>&1; status=$$?; \
+	grep -E '^(\S+: (PASS|FAIL) |  )' $(1).log; \
+	test $$status = 0 || { echo "$(1): ended with status $$status, see $(CHECK_OUT)/$(1).log"; false; }
+endef
+
+$(GDS_CHECK):
+	$(call check_session,gds,python3 $(PROJECT)/scripts/check_handoff_gds.py --top $(HANDOFF_CHECK)/pfe_top.gds \
+	  --block $(HANDOFF_CHECK)/pfe_slice.gds --top-netlist $(HANDOFF_CHECK)/pfe_top.v)
+
+# Abstracts and netlists with supplies, linked in openroad against the LEF
+KIT_LEFS  := $(CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x256.lef
+lefs_pfe_slice  := $(HANDOFF_CHECK)/pfe_slice.lef
+lefs_pfe_top    := $(HANDOFF_CHECK)/pfe_slice.lef $(HANDOFF_CHECK)/pfe_top.lef
+bands_pfe_slice := 1
+bands_pfe_top   := 0
+
+$(LEF_CHECKS): check-handoff-lef-%:
+	$(call check_session,lef_$*,LEF_LEVEL=$* LEF_LABEL=lef_$* LEF_KIT_LEFS='$(KIT_LEFS)' \
+	  LEF_HANDOFF_LEFS='$(lefs_$*)' LEF_BANDS=$(bands_$*) LEF_NETLIST=$(HANDOFF_CHECK)/$*.pg.v \
+	  openroad -no_init -threads 1 -exit $(PROJECT)/flow/check_handoff_lef.tcl)
+
+# Liberty, netlists and parasitics of each corner, in sta
+$(VIEW_CHECKS): check-handoff-views-%:
+	$(call check_session,views_$(subst -,_,$*),VIEWS_LEVEL=$(word 1,$(subst -, ,$*)) \
+	  VIEWS_LABEL=views_$(subst -,_,$*) \
+	  VIEWS_LIBS='$(KIT_CORNER_$(word 2,$(subst -, ,$*))) $(memories_$(word 1,$(subst -, ,$*)))' \
+	  VIEWS_HANDOFF_LIBS='$(call views_$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))' \
+	  VIEWS_NETLIST=$(HANDOFF_CHECK)/$(word 1,$(subst -, ,$*)).v \
+	  VIEWS_SPEF=$(HANDOFF_CHECK)/$(subst -,_,$*).spef \
+	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/check_handoff_views.tcl)
+
+# Each written SDC read back in sta with the slow corner's views, beside the
+# project's own SDC of that mode in a session of its own
+# $(call endpoints,level,sdc,project,out)
+endpoints = ENDPOINTS_LIBS='$(call slow_libs,$(1),$(HANDOFF_CHECK))' \
+            ENDPOINTS_NETLIST=$(HANDOFF_CHECK)/$(1).v ENDPOINTS_LEVEL=$(1) ENDPOINTS_SPEF=$(HANDOFF_CHECK)/$(1)_SS.spef \
+            ENDPOINTS_SDC=$(2) ENDPOINTS_PROJECT=$(3) ENDPOINTS_OUT=$(4) \
+            sta -no_init -threads 1 -exit $(PROJECT)/scripts/handoff_endpoints.tcl
+
+$(SDC_CHECKS): check-handoff-sdc-%:
+	$(call check_session,sdc_$(subst -,_,$*),$(call endpoints,$(word 1,$(subst -, ,$*)),$(HANDOFF_CHECK)/sdc/$(subst -,.,$*).sdc,0,sdc_$(subst -,_,$*).written) \
+	  && $(call endpoints,$(word 1,$(subst -, ,$*)),$(PROJECT)/constraints/$(subst -,.,$*).sdc,1,sdc_$(subst -,_,$*).project) \
+	  && python3 $(PROJECT)/scripts/check_handoff_sdc.py --name sdc_$(subst -,_,$*) \
+	       --written sdc_$(subst -,_,$*).written --project sdc_$(subst -,_,$*).project)
+
+$(CHAIN_CHECKS): check-handoff-chains-%:
+	$(call check_session,chains_$*,$(CHAIN_TRACE) check --chains $(HANDOFF_CHECK)/$*.chains.json \
+	  --netlist $(HANDOFF_CHECK)/$*.v $(if $(filter pfe_top,$*),--block-netlist $(HANDOFF_CHECK)/pfe_slice.v) \
+	  --liberty $(SLOW_LIBS) $(memories_pfe_slice) $(memories_pfe_top))
+
+# ------------------------------------------------------------------------------
+# Hand-off read-back on bad inputs
+# ------------------------------------------------------------------------------
+
+# The SDC comparison on a small design whose written SDC lacks the delays of
+# one input. The input's register loses both its checks, and the port loses
+# its arrivals.
+SDC_FAULT := $(PROJECT)/tests/faults/sdc_compare
+
+handoff-sdc-fault:
+	mkdir -p $(CHECK_OUT)/faults
+	cd $(CHECK_OUT)/faults && ENDPOINTS_LIBS='$(SLOW_LIBS)' ENDPOINTS_NETLIST=$(SDC_FAULT).v ENDPOINTS_LEVEL=sdc_compare \
+	  ENDPOINTS_SPEF= ENDPOINTS_SDC=$(SDC_FAULT)_dropped_input.sdc ENDPOINTS_PROJECT=0 ENDPOINTS_OUT=sdc_compare.written \
+	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/handoff_endpoints.tcl > sdc_compare_written.log 2>&1 \
+	  || { tail -5 sdc_compare_written.log; false; }
+	cd $(CHECK_OUT)/faults && ENDPOINTS_LIBS='$(SLOW_LIBS)' ENDPOINTS_NETLIST=$(SDC_FAULT).v ENDPOINTS_LEVEL=sdc_compare \
+	  ENDPOINTS_SPEF= ENDPOINTS_SDC=$(SDC_FAULT).sdc ENDPOINTS_PROJECT=1 ENDPOINTS_OUT=sdc_compare.project \
+	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/handoff_endpoints.tcl > sdc_compare_project.log 2>&1 \
+	  || { tail -5 sdc_compare_project.log; false; }
+	$(call rejects,handoff_sdc,^sdc_compare_endpoints: FAIL 2 checked endpoints lost,\
+	  python3 $(PROJECT)/scripts/check_handoff_sdc.py --name sdc_compare \
+	  --written $(CHECK_OUT)/faults/sdc_compare.written --project $(CHECK_OUT)/faults/sdc_compare.project)
+	grep '^sdc_compare_inputs: FAIL 4 input arrivals lost' $(TARGETS_OUT)/faults/handoff_sdc.log \
+	  || { echo "handoff_sdc: failed without 'sdc_compare_inputs: FAIL 4 input arrivals lost'"; false; }
+
+# The chain tracing against the layout's own chain file with two flops of
+# chain 0 swapped
+handoff-chains-fault:
+	mkdir -p $(CHECK_OUT)/faults
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); flops = data["chains"][0]["flops"]; \
+	  flops[2], flops[6] = flops[6], flops[2]; json.dump(data, open(sys.argv[2], "w"))' \
+	  $(BUILD)/pfe_slice/scan_chains.json $(CHECK_OUT)/faults/scan_chains_swapped.json
+	$(call rejects,handoff_chains,^FAULT: chain 0: flops differ from the layout,\
+	  $(CHAIN_TRACE) write --netlist $(HANDOFF)/pfe_slice.v --liberty $(SLICE_LIBS) \
+	  --layout-chains $(CHECK_OUT)/faults/scan_chains_swapped.json -o $(CHECK_OUT)/faults/pfe_slice.chains.json)
+
+# A copy of the hand-off with one view of each kind missing or damaged: no
+# slice GDS, no tdo pin in the engine abstract, no typical slice Liberty, the
+# engine's fast parasitics without the net of cmd_valid, and the slice's
+# chains without the fifth cell of chain 1. Each check must fail on its own.
+BROKEN := $(CHECK_OUT)/broken
+
+handoff-check-faults: handoff-sdc-fault handoff-chains-fault
+	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/sdc
+	for view in $(HANDOFF_VIEWS); do ln -s $$view $(BROKEN)/$${view#$(HANDOFF)/}; done
+	rm $(BROKEN)/pfe_slice.gds $(BROKEN)/pfe_slice_TT.lib $(BROKEN)/pfe_top.lef $(BROKEN)/pfe_top_FF.spef \
+	  $(BROKEN)/pfe_slice.chains.json
+	awk '/^  PIN tdo$$/ {skip = 1} !skip {print} /^  END tdo$$/ {skip = 0}' $(HANDOFF)/pfe_top.lef > $(BROKEN)/pfe_top.lef
+	awk '/^\*D_NET/ {net = $$0; held = ""} {if (net != "") held = held $$0 "\n"; else print} \
+	  /^\*P cmd_valid / {drop = 1} /^\*END/ {if (!drop) printf "%s", held; net = ""; held = ""; drop = 0}' \
+	  $(HANDOFF)/pfe_top_FF.spef > $(BROKEN)/pfe_top_FF.spef
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); del data["chains"][1]["cells"][4]; \
+	  json.dump(data, open(sys.argv[2], "w"))' $(HANDOFF)/pfe_slice.chains.json $(BROKEN)/pfe_slice.chains.json
+	$(call rejects,handoff_views,^views_pfe_top_FF_spef: FAIL 1 loaded nets unannotated,\
+	  $(MAKE) --no-print-directory -k $(GDS_CHECK) check-handoff-lef-pfe_top check-handoff-views-pfe_slice-TT \
+	  check-handoff-views-pfe_top-FF check-handoff-chains-pfe_slice HANDOFF_CHECK=$(BROKEN) CHECK_OUT=$(BROKEN)/logs)
+	for line in '^gds: FAIL cannot run' '^lef_pfe_top_pins: FAIL' '^views_pfe_slice_TT: FAIL cannot run: no Liberty file' \
+	            '^chains_pfe_slice: FAIL chain 1'; do \
+	  grep "$$line" $(TARGETS_OUT)/faults/handoff_views.log \
+	  || { echo "handoff_views: failed without '$$line'"; exit 1; }; \
+	done

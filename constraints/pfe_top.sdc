@@ -58,7 +58,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # Port drive and load
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driver, which would count into every arc
+if {![info exists ::pfe_no_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -64,3 +64,6 @@ scratch folder, and only the settings of the first four were taken over.
 ``top-route-16`` and copied into ``build/`` before the sign-off read it. Its
 global routing ended with 37 gcell edges over the adjusted capacity, every
 one with free tracks, and the detailed router with no violation.
+
+The hand-off views of ``slice-route-12`` and ``top-route-17``, and their
+read-back, are recorded in ``handoff_views.rst``.

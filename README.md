@@ -94,8 +94,10 @@ clone of commit d6fe37a, `make signoff THREADS=8 SIGNOFF_JOBS=12` ran end to
 end in 41 minutes on 15 cores with exit status 0: it rebuilt both layouts
 bit for bit (final DEFs equal to those of slice-route-12 and top-route-17),
 both sign-off runs ended SIGNOFF PASS, and every own check passed
-(`runs/top_closure.rst`, section 7). `make handoff` collects
-the views for chip integration. `make model` runs the protocol models (outside CI).
+(`runs/top_closure.rst`, section 7). `make handoff` writes the views
+for chip integration to `build/handoff/` from the routed layouts, and
+`make handoff-check` reads each view back. `make model` runs the protocol
+models (outside CI).
 `build/` is the build folder, and everything in it is rebuilt from the
 committed files.
 
