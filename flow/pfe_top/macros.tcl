@@ -126,3 +126,18 @@ utl::info FLW 974 [format "macros: record buffer %.3f um east, builder %.3f um w
 
 place $fence  $fence_x  [expr {$spine + ($spine_height - $fence_height) / 2}]  MY
 place $record $record_x [expr {$spine + ($spine_height - $record_height) / 2}] R0
+
+# ------------------------------------------------------------------------------
+# North row
+# ------------------------------------------------------------------------------
+
+# Only the channel's stretch of the top row is free of the slices, and the
+# grid's via stacks on its north rail took the M7 straps there 27 nm beyond
+# the die (top-route-19). The row goes once the macros stand, since the core
+# area follows the rows.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] >= [$die yMax]} {
+    utl::info FLW 978 "macros: row [$row getName] on the north edge removed"
+    odb::dbRow_destroy $row
+  }
+}
