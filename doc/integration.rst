@@ -82,9 +82,9 @@ tracks is kept out of the slice's own wiring. These tracks form horizontal
 bands of 32 tracks (2.048 um) at the start of every 96 tracks (6.144 um),
 counted from the slice's south edge as drawn. ``pfe_slice.lef`` shows the
 bands as free and the rest of M6 as blocked. The slice's M6 supply straps lie
-between the bands. The engine's top level routes on M7 and may use the bands,
-so a chip wire that crosses the engine must keep to the tracks that
-``pfe_top.lef`` shows free.
+between the bands. The engine's top level routes on M7 and may use the bands.
+Its abstract, ``pfe_top.lef``, blocks M1 to M9 over the whole outline, so no
+chip signal may be routed across the engine.
 
 3 Power
 =======
@@ -292,7 +292,7 @@ through the run, with its number and error flag kept.
 7 Hand-off Views
 ================
 
-``make handoff`` collects the views from the last build into
+``make handoff`` writes the views from the routed databases into
 ``build/handoff/``. The files are listed below. The corners are SS (0.63 V,
 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -317,7 +317,13 @@ File                                               Level        Content
 =================================================  ===========  =================================================
 
 Each SDC file stands alone. It is written by the timer from the mode's
-constraints and sources no other file.
+constraints and sources no other file, and it constrains the same endpoints
+as the project's own constraints of that mode. The kit has one set of
+extraction rules, so the three SPEF files of a level hold the same
+parasitics under their corner's name. The engine's timing views leave out
+the exceptions that name ``-through`` or ``-to`` points, so they can be
+tighter than the engine on those paths; flat timing with the netlists and
+parasitics is the reference.
 
 8 Chain Definition Files
 ========================

@@ -32,6 +32,8 @@ slice-route-9   GDS, views     +30.0 f     0          +10.3 f      0         0  
 slice-route-10  GDS, views     +30.1 f     0          +10.2 f      0         0      --            ``slice_ir_drop.rst``
 slice-route-11  GDS, views     +51.5 s     0          +10.6 s      0         0      3,389 (50.8)  ``slice_signoff.rst``
 slice-route-12  GDS, views     +33.2 s     0          +9.0 s       0         0      3,387 (50.8)  ``slice_signoff.rst``
+slice-route-13  GDS, views     +17.8 f     0          --           0         0      3,398 (52.2)  ``outline_closure.rst``
+slice-route-14  GDS, views     +60.1 s     0          +9.5 s       0         0      3,383 (51.9)  ``outline_closure.rst``
 top-route-1     placed         -1,704.4 f  -42,748 f  +44.7 f      --        --     --            ``top_constraints.rst``
 top-route-2     GDS            +99.8 s     0          -78.6 s      0         0      2,213 (12.4)  ``top_constraints.rst``
 top-route-3     GDS            +83.3 f     0          -30,972 f    0         0      --            ``top_constraints.rst``
@@ -49,6 +51,9 @@ top-route-14    GDS            -73.1 f     -183 f     +11.3 f      0         0  
 top-route-15    GDS            +24.8 s     0          +11.2 s      0         0      2,333 (13.1)  ``top_signoff.rst``
 top-route-16    GDS            +62.5 s     0          +11.3 s      0         0      2,332 (13.1)  ``top_closure.rst``
 top-route-17    GDS            +41.5 s     0          +8.8 s       0         0      2,311 (13.0)  ``top_closure.rst``
+top-route-18    GDS            +27.6 f     0          --           0         0      --            ``outline_closure.rst``
+top-route-19    GDS            +25.6 s     0          +10.4 s      0         0      --            ``outline_closure.rst``
+top-route-20    GDS            +60.1 s     0          +9.2 s       0         0      2,321 (13.3)  ``outline_closure.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final

@@ -16,16 +16,16 @@ pfe_slice,timed_endpoints,36130
 pfe_slice,wire_length_um,104126
 pfe_top,bench_flush_gbps,230.42
 pfe_top,bench_record_latency_cycles,10
-pfe_top,cell_area_um2,2224.12
-pfe_top,core_area_um2,52939.5
-pfe_top,die_area_um2,53021.3
+pfe_top,cell_area_um2,2234.41
+pfe_top,core_area_um2,51887.5
+pfe_top,die_area_um2,52048.2
 pfe_top,excepted_endpoints,1504
 pfe_top,exceptions,17
-pfe_top,hold_slack_ns,0.00875
+pfe_top,hold_slack_ns,0.009179
 pfe_top,max_delays_ns,1.111
 pfe_top,period_ns,1.111
-pfe_top,power_mw,143.582
-pfe_top,setup_slack_ns,0.041517
-pfe_top,synth_cells,9656
-pfe_top,timed_endpoints,25468
-pfe_top,wire_length_um,183756
+pfe_top,power_mw,143.742
+pfe_top,setup_slack_ns,0.060113
+pfe_top,synth_cells,10194
+pfe_top,timed_endpoints,25545
+pfe_top,wire_length_um,189511
