@@ -156,8 +156,8 @@ target-floorplan-fault:
 	$(call rejects,floorplan,^slice_utilization: FAIL,\
 	  python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) \
 	  --slice-config $(FAULTS)/slice_core_wide.mk --top $(TARGETS_OUT)/faults/channel/pfe_top/channel_wide.def)
-	grep '^channel_south: FAIL 14.04um' $(TARGETS_OUT)/faults/floorplan.log \
-	  || { echo "floorplan: failed without 'channel_south: FAIL 14.04um'"; false; }
+	grep '^channel_south: FAIL 14.31um' $(TARGETS_OUT)/faults/floorplan.log \
+	  || { echo "floorplan: failed without 'channel_south: FAIL 14.31um'"; false; }
 
 target-chains-fault:
 	$(call rejects,chains,no lockup latch: chain chain13: u_core_second \(clk\) to u_ring_second \(ring_clk\),\
