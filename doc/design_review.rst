@@ -8,7 +8,8 @@ Cazorla-PFE Design Review
 The plan for the engine was reviewed against the requirements by reviewers who
 had no part in it. They worked concrete cases through it and reported only the
 faults that they could show, each with its failing case. A second review of
-the specification later added four cases (DR-11 to DR-14). Each finding is
+the specification later added four cases (DR-11 to DR-14), and a read of the
+signed-off layouts and their constraints added two more (DR-15 and DR-16). Each finding is
 listed below with its severity, the fix now in Cazorla-PFE Specification and
 the testbench run or check that covers it. Testbench runs are named by their
 plusargs.
@@ -164,3 +165,24 @@ plusargs.
        enables control the clock in capture. The clock-gating checks are timed
        in the capture mode.
      - The capture-mode timing run
+   * - DR-15
+     - In the shift and capture modes the reset pins were held high, so no
+       mode timed the paths from ``rst_n``, ``ring_rst_n`` and ``por_n``
+       through the synchronizers' bypass (1,269 ps from ``rst_n`` to a slice
+       register at SS). A pattern that pulses a reset was untimed.
+     - Serious
+     - The shift mode times each reset pin as a tester-driven input of the
+       clock that it resets, with a 2.0 ns budget at the 10 ns test period,
+       which covers recovery and removal at every reset pin. Layout repairs
+       removal from the reset pins, which the slice's own synchronizer missed
+       by 40 ps. Capture holds the reset pins high.
+     - The shift-mode timing runs of both levels and flat timing
+   * - DR-16
+     - The DRC deck reads a drawn fifth of a layout's windows, and the slice
+       had been read on one draw only, so a fault in the other windows could
+       pass.
+     - Minor
+     - Five more draws of the slice and four of the engine were read on the
+       final layouts, each clean. The windows that no draw reached stay
+       unread and are listed as a known limit.
+     - ``signoff run --only drc --seed N`` on both levels

@@ -110,12 +110,61 @@ edge (to 174.987 um): the grid's via stacks on the north rail of the
 channel's top row. The top row is now removed once the macros stand, and
 ``top-route-20`` has no supply shape beyond the die.
 
-5 DRC Draws
+5 Flat Timing and Targets
+=========================
+
+``make targets`` read ``slice-route-14`` and ``top-route-20`` with the
+sign-off's parasitics, the slices' stitched in. Flat timing across the
+hierarchy passed in every mode at both corners, with every cell linked and
+every net annotated. The figures are listed below, in ps.
+
+=========  ===========  ==========  ===========  ==========
+Mode       Setup at SS  Hold at SS  Setup at FF  Hold at FF
+=========  ===========  ==========  ===========  ==========
+func       +60.1        +23.8       +233.7       +9.2
+shift      +923.6       +23.8       +1,025.5     +7.3
+capture    +60.1        +23.8       +233.7       +9.2
+bist       +60.1        +23.8       +233.7       +9.2
+=========  ===========  ==========  ===========  ==========
+
+The slices' registers lie within 14.1 ps of the top's mean clock arrival at
+either corner. The shift mode's hold at FF, 7.3 ps, is removal at the ring
+reset synchronizer's first flop from ``ring_rst_n``, which the new shift
+constraints time.
+The other targets passed: SLVT 1.5% in the slice, 3.6% in the top and 1.8%
+in the engine (at most 28%), 22,762 cells in the slice and 108,018 in the
+engine (22,000 and 106,000, within 5%), utilization 51.9%, channels
+10.31 um, chains within 0.00% and 0.16%, and the engine's drop at 1.25 times
+the workload's power 2.40% on VDD and 2.51% on VSS (at most 3%).
+
+6 DRC Draws
 ===========
 
-The deck reads a drawn fifth of each layout's windows in every run. Five
-more draws were read on each final layout, beside the whole run's default
-draw.
+The deck reads a drawn fifth of each layout's windows in every run: 36 of
+the slice's and 108 to 112 of the engine's. More draws were read on each
+final layout beside the whole run's default draw, each with an ``--out``
+of its own. The table lists them.
 
-6 Open Items
+==========  ===============  ============  ===============  =============
+Draw        slice-route-14   Time          top-route-20     Time
+==========  ===============  ============  ===============  =============
+default     pass             whole run     pass             whole run
+seed 2      pass             29 min, -j 1  pass             27 min, -j 3
+seed 3      pass             28 min, -j 1  pass             28 min, -j 3
+seed 4      pass             27 min, -j 1  pass             43 min, -j 2
+seed 5      pass             28 min, -j 1  pass             43 min, -j 2
+seed 6      pass             26 min, -j 1  not read
+==========  ===============  ============  ===============  =============
+
+Every draw found no rule beyond those a stock block breaks. The draws
+overlap, since each favours the windows with most wires, and the windows
+that no draw reached were not read. The engine's sixth draw was stopped to
+leave the cores to the release run.
+
+7 Open Items
 ============
+
+The register files and memories have typical timing views only, so every
+slack on a path through them is an estimate. The deck's windows that no
+draw reached were not read. The engine's timing views leave out exceptions
+with ``-through`` or ``-to`` points and were not compared with flat timing.
