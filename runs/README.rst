@@ -72,3 +72,6 @@ one with free tracks, and the detailed router with no violation.
 
 The hand-off views of ``slice-route-12`` and ``top-route-17``, and their
 read-back, are recorded in ``handoff_views.rst``.
+
+The release run of release 1.0, which rebuilt ``slice-route-14`` and
+``top-route-20`` from a clean clone, is recorded in ``release_1_0.rst``.

@@ -12,65 +12,69 @@ TAP and the memory BIST controller.
 
 ![The engine, metals M2 to M6](doc/images/pfe_top.png)
 
-The picture shows the routed engine (303.0 x 175.0 um) of run top-route-17:
-the spine of top logic and memories across the middle, two slices above and
-two mirrored below, and the 10 um channel between them. The M7 mesh links
-and the M8 and M9 grid are left out. It was drawn by
+The picture shows the release layout of the engine (297.5 x 175.0 um, run
+top-route-20): the spine of top logic and memories across the middle, two
+slices above and two mirrored below, and the 10.3 um channel between them.
+The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
 `scripts/layout_picture.py` (`-rd upto=M6`).
 
-**Status: signed off at both levels.** The slice's whole sign-off run gives
-SIGNOFF PASS (run slice-route-12), and so does the top's (run top-route-17,
-`SIGNOFF PASS pfe_top: 29 passed`), each with its figures recorded in
-`runs/signoff.csv`. The project's own checks pass on the final netlists:
-flat timing across the hierarchy in all four modes at both corners, the
-four-state reset check, BIST from the TAP, the scan shift through all 16
-chains, and the targets that the sign-off does not measure. The RTL is
-frozen at commit 3009bf2. Open items stand in `signoff/pending`, which
-holds none.
+**Status: release 1.0, signed off at both levels.** The slice's whole
+sign-off run gives SIGNOFF PASS on run slice-route-14, and the top's on run
+top-route-20, each with its figures recorded in `runs/signoff.csv`. The
+project's own checks pass on the final netlists: flat timing across the
+hierarchy in all four modes at both corners, the four-state reset check,
+BIST from the TAP, the scan shift through all 16 chains, and the targets
+that the sign-off does not measure. `signoff/pending` holds no open item.
 
 ## Targets and results
 
-The slice's figures come from commit 0eb42d1 and the top's from commit
-1bc737e, whose files built and judged every run named here. Each figure
-names the run that gave it; the runs are listed in `runs/README.rst`, and
-"sign-off" means the whole run of the sign-off command on that layout.
+Every figure below comes from the runs slice-route-14 and top-route-20,
+whose sign-off figures were recorded at commit c5f2f7a. The release run
+rebuilt both layouts bit for bit from release 1.0 (commit 3e8f986) and
+judged them again (see Release). Each figure names its run; the runs are
+listed in `runs/README.rst`, and "sign-off" means the whole run of the
+sign-off command on that layout. Paths through the register files and
+memories rest on their typical-only timing views, so the slacks and the
+power that include them are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +33.2 ps, top +41.5 ps | slice-route-12, top-route-17, sign-off | met |
-| Hold at FF, every mode | 8 ps uncertainty | slice +9.0 ps, top +8.8 ps | slice-route-12, top-route-17, sign-off | met |
-| Flat timing across the levels | every mode, both corners | setup +27.0 ps (func, capture, bist) and +916.8 ps (shift) at SS; hold +8.8 ps at FF; slices' registers within 15.3 ps of the top's mean clock arrival | top-route-17, `make flat-timing` | met |
-| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-17, sign-off | met |
-| Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload`, top-route-17 sign-off | met |
-| Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency`, top-route-17 sign-off | met |
-| Slice utilization | 52% | 50.8% | slice-route-12 | met (check's window 50 to 54%) |
-| SLVT share | at most 28% of cells | slice 0.2%, top 4.0%, engine 0.8% | slice-route-12, top-route-17, `make target-vt` | met |
-| Channels between slices | at most 12 um | 10.04 um | top-route-17 | met |
-| Static IR drop, slice's share | 0.5% | 0.234% VDD, 0.220% VSS | slice-route-12, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.43% VDD, 1.79% VSS | top-route-17, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | 2.07% VDD, 2.51% VSS | sum of the two rows above, `make target-ir` | met |
-| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-12, top-route-17, `make target-chains`, `make checks-netlist` | met |
-| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | top-route-17 and slice-route-12 netlists, `make checks-netlist` | met |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,804 (+3.7%), engine 107,598 (+1.5%) | slice-route-12, top-route-17, `make target-cells` | met |
-| DRC and LVS | clean | clean at both levels (the deck's default draw of windows) | slice-route-12, top-route-17, sign-off | met |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | slice-route-12, top-route-17 | met |
+| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps (estimates) | slice-route-14, top-route-20, sign-off | met |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps (estimates) | slice-route-14, top-route-20, sign-off | met |
+| Flat timing across the levels | every mode, both corners | setup +60.1 ps (func, capture, bist) and +923.6 ps (shift) at SS; hold +7.3 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | top-route-20, `make flat-timing` | met |
+| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-20, sign-off | met |
+| Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock, 10 ns period | slice-route-14, top-route-20, sign-off | met |
+| Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload`, top-route-20 sign-off | met |
+| Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency`, top-route-20 sign-off | met |
+| Slice utilization | 52% | 51.9% | slice-route-14, `make target-floorplan` | met (check's window 51 to 53%) |
+| Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | slice-route-14, sign-off goal | met |
+| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | slice-route-14, top-route-20, `make target-vt` | met |
+| Channels between slices | at most 12 um | 10.31 um | top-route-20, `make target-floorplan` | met |
+| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | slice-route-14, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | top-route-20, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | sum of the two rows above, `make target-ir` | met |
+| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-14, top-route-20, `make target-chains`, `make checks-netlist` | met |
+| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | final netlists, `make checks-netlist` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,762 (+3.5%), engine 108,018 (+1.9%) | slice-route-14, top-route-20, `make target-cells` | met |
+| Power | | slice 32.2 mW, engine 143.7 mW (estimates) | slice-route-14, top-route-20, sign-off | recorded |
+| DRC and LVS | clean | clean at both levels, on six draws of the slice's windows and five of the engine's | slice-route-14, top-route-20, sign-off | met |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | slice-route-14, top-route-20 | met |
 
-The deck reads a drawn fifth of the top's 10 um windows (112 of 558). A
-second draw (`--seed 2`) on top-route-15 found only the grid-via fault that
-top-route-16 removed; on top-route-17 the second and a third draw
-(`--seed 3`) passed as well. The other windows were not read. In the shift
-and capture modes the reset pins are held high, the tester's rule in the
-Integration Notes (section 5): patterns that drive a reset pin low capture
-at the 10 ns test period, and no mode times those paths from the pins
-(`runs/top_closure.rst`, section 4).
+The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
+the whole runs' default draws, five more draws of the slice
+(`--seed 2` to `6`) and four of the engine (`--seed 2` to `5`) passed; the
+windows that no draw reached were not read (`runs/outline_closure.rst`,
+section 6).
 
 ## Known limits
 
 - The memories have typical timing views only. The sign-off derates them by
   10% at both corners and notes every path that touches them as an estimate.
-- The DRC deck reads a drawn fifth of the top's windows (see above).
-- The reset pins' paths in the test modes are timed in no mode; patterns that
-  pulse a reset capture at the 10 ns test period.
+- The DRC deck reads drawn windows only (see above).
+- The engine's timing views leave out exceptions with `-through` or `-to`
+  points, so they can be tighter than the engine there; they were not
+  compared with flat timing.
+- The engine's abstract blocks M1 to M9 over its whole outline.
 - A few mutants survive the bench, each on logic that cannot change a port
   of the engine; `tests/README.rst` lists their four places and why.
 
@@ -88,18 +92,33 @@ and runs the early constraint checks of both levels (about ten minutes).
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on each, and then the project's own checks on the final
 netlists: the four-state reset check, BIST over the TAP, the scan shift
-through every chain, the targets that the command does not measure, and
-flat timing across the hierarchy, with each check's bad input. From a clean
-clone of commit d6fe37a, `make signoff THREADS=8 SIGNOFF_JOBS=12` ran end to
-end in 41 minutes on 15 cores with exit status 0: it rebuilt both layouts
-bit for bit (final DEFs equal to those of slice-route-12 and top-route-17),
-both sign-off runs ended SIGNOFF PASS, and every own check passed
-(`runs/top_closure.rst`, section 7). `make handoff` writes the views
-for chip integration to `build/handoff/` from the routed layouts, and
-`make handoff-check` reads each view back. `make model` runs the protocol
+through every chain, the IDCODE fields, the targets that the command does
+not measure, and flat timing across the hierarchy, with each check's bad
+input. `make handoff` writes the views for chip integration to
+`build/handoff/` from the routed layouts (Integration Notes, section 7),
+`make handoff-check` reads each view back, and `make handoff-check-faults`
+shows each read-back failing on a bad input. `make model` runs the protocol
 models (outside CI).
 `build/` is the build folder, and everything in it is rebuilt from the
 committed files.
+
+## Release
+
+Release 1.0 is commit 3e8f986, tagged `v1.0`. It holds the RTL, the
+constraints, the layout scripts and settings, the sign-off configurations,
+the testbench and the project's own checks, from which `make` rebuilds both
+signed-off layouts and every hand-off view. A clean clone of it, with an
+empty `HOME` and an empty build folder, ran
+`make signoff THREADS=8 SIGNOFF_JOBS=12` in 50 minutes with exit
+status 0. It rebuilt both layouts bit for bit (final DEFs equal to those of
+slice-route-14 and top-route-20), both whole sign-off runs ended SIGNOFF
+PASS, and every own check passed. `signoff run --release` then passed at
+both levels, and `make handoff handoff-check` wrote and read back every
+view. The run is recorded in `runs/release_1_0.rst`. To rebuild the release:
+
+    git clone REPOSITORY && cd REPOSITORY && git checkout v1.0
+    make signoff THREADS=8 SIGNOFF_JOBS=12
+    make handoff handoff-check
 
 ## Tools
 
