@@ -117,7 +117,19 @@ The shift mode has one input more per reset pin than in
 pins were timed there. ``make handoff-check-faults`` showed each read-back
 failing on its bad input.
 
-5 Differences from the README
+5 IDCODE Parameters
+===================
+
+The IDCODE's part and manufacturer fields became parameters of ``pfe_top``
+between ``top-route-19`` and ``top-route-20``. Synthesis of the top and the
+slice before and after that change, with the same slice views, gave
+netlists equal byte for byte, and the release run's ``rtl`` check proved the final netlist of
+``top-route-20`` equal to the RTL with the parameters at their defaults
+(``rtl  6 of 6 items passed`` in both the whole and the release run of
+``pfe_top``). ``make idcode-rtl`` read the IDCODE through the TAP with other
+values of both fields, as section 3 shows.
+
+6 Differences from the README
 =============================
 
 None. The release run's layouts are those of ``slice-route-14`` and
