@@ -90,7 +90,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes the slice through global placement with its
 checks and the equivalence proof, checks the floorplan check's bad input,
-and runs the early constraint checks of both levels (12 minutes from a
+and runs the early constraint checks of both levels (9 to 12 minutes from a
 clean clone).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
