@@ -189,6 +189,24 @@ $(HANDOFF)/pfe_top.chains.json: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_slice.v $(BU
 	  --liberty $(SLOW_LIBS) $(TOP_MEMORIES) $(NLDM)/fakeregfile_128x64.lib \
 	  --layout-chains $(BUILD)/pfe_top/scan_chains.json --block-layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
 
+# Engine abstract. The open layers follow the drawn shapes of the routed top
+# and, in each slice, of the slice's own layout, which the slice's abstract
+# does not show. Layouts are read as DEF.
+LAYOUT_TOP_LEFS   := $(CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x256.lef \
+                     $(BUILD)/pfe_slice/views/pfe_slice.lef
+LAYOUT_SLICE_LEFS := $(CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef
+LAYOUT_TOP_DEF    ?= $(BUILD)/pfe_top/final.def
+LAYOUT_SLICE_DEF  ?= $(BUILD)/pfe_slice/final.def
+ABSTRACT_SCRIPTS  := $(PROJECT)/flow/handoff_abstract.tcl $(PROJECT)/flow/abstract_shapes.tcl
+
+$(HANDOFF)/pfe_top.lef: $(LAYOUT_TOP_DEF) $(LAYOUT_SLICE_DEF) $(ABSTRACT_SCRIPTS)
+	mkdir -p $(@D) $(BUILD)/pfe_top/handoff
+	cd $(BUILD)/pfe_top/handoff && PFE_TOP_LEFS='$(LAYOUT_TOP_LEFS)' PFE_TOP_DEF=$(LAYOUT_TOP_DEF) \
+	  PFE_SLICE_LEFS='$(LAYOUT_SLICE_LEFS)' PFE_SLICE_DEF=$(LAYOUT_SLICE_DEF) PFE_LEF=$@ \
+	  openroad -no_init -threads $(THREADS) -exit $(PROJECT)/flow/handoff_abstract.tcl > abstract.log 2>&1 \
+	  || (tail -30 abstract.log; false)
+	grep FLW-096 $(BUILD)/pfe_top/handoff/abstract.log
+
 # The TAP and BIST register map stays in the interface document
 $(HANDOFF)/registers.rst: $(PROJECT)/doc/interface.rst
 	mkdir -p $(@D) && cp $< $@
@@ -240,11 +258,27 @@ lefs_pfe_slice  := $(HANDOFF_CHECK)/pfe_slice.lef
 lefs_pfe_top    := $(HANDOFF_CHECK)/pfe_slice.lef $(HANDOFF_CHECK)/pfe_top.lef
 bands_pfe_slice := 1
 bands_pfe_top   := 0
+layout_pfe_top  := LEF_TOP_LEFS='$(LAYOUT_TOP_LEFS)' LEF_TOP_DEF=$(LAYOUT_TOP_DEF) \
+                   LEF_SLICE_LEFS='$(LAYOUT_SLICE_LEFS)' LEF_SLICE_DEF=$(LAYOUT_SLICE_DEF)
 
 $(LEF_CHECKS): check-handoff-lef-%:
 	$(call check_session,lef_$*,LEF_LEVEL=$* LEF_LABEL=lef_$* LEF_KIT_LEFS='$(KIT_LEFS)' \
-	  LEF_HANDOFF_LEFS='$(lefs_$*)' LEF_BANDS=$(bands_$*) LEF_NETLIST=$(HANDOFF_CHECK)/$*.pg.v \
+	  LEF_HANDOFF_LEFS='$(lefs_$*)' LEF_BANDS=$(bands_$*) LEF_NETLIST=$(HANDOFF_CHECK)/$*.pg.v $(layout_$*) \
 	  openroad -no_init -threads 1 -exit $(PROJECT)/flow/check_handoff_lef.tcl)
+
+# Free M7 tracks over each region of the engine and the top's share of the
+# slices' M6 bands, with the abstract placed in a floorplan of its own
+.PHONY: handoff-tracks
+
+handoff-tracks:
+	mkdir -p $(CHECK_OUT)
+	cd $(CHECK_OUT) && TRACKS_TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef TRACKS_LEF=$(HANDOFF_CHECK)/pfe_top.lef \
+	  TRACKS_TOP_LEFS='$(LAYOUT_TOP_LEFS)' TRACKS_TOP_DEF=$(LAYOUT_TOP_DEF) \
+	  TRACKS_SLICE_LEFS='$(LAYOUT_SLICE_LEFS)' TRACKS_SLICE_DEF=$(LAYOUT_SLICE_DEF) TRACKS_OUT=$(CHECK_OUT)/abstract_tracks.rst \
+	  openroad -no_init -threads 1 -exit $(PROJECT)/flow/abstract_tracks.tcl > abstract_tracks.log 2>&1 \
+	  || (tail -20 abstract_tracks.log; false)
+	grep -E '^abstract: ' $(CHECK_OUT)/abstract_tracks.log
+	cat $(CHECK_OUT)/abstract_tracks.rst
 
 # Liberty, netlists and parasitics of each corner, in sta
 $(VIEW_CHECKS): check-handoff-views-%:
@@ -311,13 +345,36 @@ handoff-chains-fault:
 	  $(CHAIN_TRACE) write --netlist $(HANDOFF)/pfe_slice.v --liberty $(SLICE_LIBS) \
 	  --layout-chains $(CHECK_OUT)/faults/scan_chains_swapped.json -o $(CHECK_OUT)/faults/pfe_slice.chains.json)
 
+# The engine abstract's read-back on three damaged copies of the abstract,
+# each made by a program in tests/faults/: one M7 strap's obstruction
+# dropped, M7 blocked over the whole outline, and one VSS strap left out of
+# its pin
+ABSTRACT_FAULTS := obstruction_dropped outline_blocked strap_unpinned
+
+.PHONY: handoff-abstract-faults $(addprefix handoff-abstract-fault-,$(ABSTRACT_FAULTS))
+
+handoff-abstract-faults: $(addprefix handoff-abstract-fault-,$(ABSTRACT_FAULTS))
+
+abstract_fault_line_obstruction_dropped := ^lef_pfe_top_coverage: FAIL
+abstract_fault_line_outline_blocked     := ^lef_pfe_top_open_layers: FAIL
+abstract_fault_line_strap_unpinned      := ^lef_pfe_top_supply_pins: FAIL
+
+$(addprefix handoff-abstract-fault-,$(ABSTRACT_FAULTS)): handoff-abstract-fault-%:
+	rm -rf $(CHECK_OUT)/faults/abstract_$* && mkdir -p $(CHECK_OUT)/faults/abstract_$*
+	ln -s $(HANDOFF)/pfe_slice.lef $(HANDOFF)/pfe_top.pg.v $(CHECK_OUT)/faults/abstract_$*/
+	awk -f $(PROJECT)/tests/faults/abstract_$*.awk $(HANDOFF)/pfe_top.lef > $(CHECK_OUT)/faults/abstract_$*/pfe_top.lef
+	! cmp -s $(HANDOFF)/pfe_top.lef $(CHECK_OUT)/faults/abstract_$*/pfe_top.lef
+	$(call rejects,handoff_abstract_$*,$(abstract_fault_line_$*),\
+	  $(MAKE) --no-print-directory check-handoff-lef-pfe_top \
+	  HANDOFF_CHECK=$(CHECK_OUT)/faults/abstract_$* CHECK_OUT=$(CHECK_OUT)/faults/abstract_$*/logs)
+
 # A copy of the hand-off with one view of each kind missing or damaged: no
 # slice GDS, no tdo pin in the engine abstract, no typical slice Liberty, the
 # engine's fast parasitics without the net of cmd_valid, and the slice's
 # chains without the fifth cell of chain 1. Each check must fail on its own.
 BROKEN := $(CHECK_OUT)/broken
 
-handoff-check-faults: handoff-sdc-fault handoff-chains-fault
+handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-faults
 	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/sdc
 	for view in $(HANDOFF_VIEWS); do ln -s $$view $(BROKEN)/$${view#$(HANDOFF)/}; done
 	rm $(BROKEN)/pfe_slice.gds $(BROKEN)/pfe_slice_TT.lib $(BROKEN)/pfe_top.lef $(BROKEN)/pfe_top_FF.spef \

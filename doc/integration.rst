@@ -83,8 +83,87 @@ bands of 32 tracks (2.048 um) at the start of every 96 tracks (6.144 um),
 counted from the slice's south edge as drawn. ``pfe_slice.lef`` shows the
 bands as free and the rest of M6 as blocked. The slice's M6 supply straps lie
 between the bands. The engine's top level routes on M7 and may use the bands.
-Its abstract, ``pfe_top.lef``, blocks M1 to M9 over the whole outline, so no
-chip signal may be routed across the engine.
+
+The chip's fabric may cross the engine on M6 to M9. In ``pfe_top.lef`` these
+layers carry obstructions that follow the drawn shapes of the routed top and
+of the slice layout inside each slice, and the cut layers V6 to V8 carry one
+obstruction around the cuts of each via. M1 to M5 and the threshold-voltage
+layers are blocked over the whole outline, because the rails of every row,
+the cells and the routing of both levels fill them. The engine's ``VDD`` and
+``VSS`` pins are its M8 and M9 straps.
+
+Each drawn shape is grown before the shapes are merged, by the spacing that
+the kit's spacing table gives at the shape's own width and length less the
+layer's minimum spacing. The obstructions on M6 and M7 are written with the
+minimum width (0.032 um) as their design-rule width, so that a router keeps
+the minimum spacing from them and the growth supplies the rest. The growth
+on each open layer is listed below.
+
+=====  ==============================================  ===============  ============
+Layer  Shapes                                          Spacing (um)     Growth (um)
+=====  ==============================================  ===============  ============
+M6     Wires of minimum width                          0.032            0
+M6     Straps, grid patches and pads over 0.032 um     0.072            0.040
+M7     Wires of minimum width                          0.032            0
+M7     Straps (0.544 um) and pads over 0.032 um        0.072            0.040
+M8     Supply straps (0.96 um), written as pins        0.5              none
+M9     Supply straps (2.0 um), written as pins         1.0              none
+=====  ==============================================  ===============  ============
+
+The M8 and M9 spacings apply where a wire runs beside a strap for 1.8 um or
+more. The gaps between straps are 0.6 and 0.605 um on M8 and 1.125 um on M9,
+narrower than twice those spacings, so a chip wire can use these layers over
+the engine only in pieces that run beside a strap for less than 1.8 um, such
+as a via landing.
+
+2.4 Routing Resources
+---------------------
+
+The free tracks below were measured on the abstract of the layout of run
+top-route-20 by ``flow/abstract_tracks.tcl`` (``make handoff-tracks``), with
+the abstract placed as a macro in a floorplan of its own. A track is free
+where a wire of minimum width on it keeps the minimum spacing from every
+obstruction. The regions are the slice instances, the spine between the two
+rows of slices, the channel between the west and east slices of each row, and
+the strip of port buffers along the south edge.
+
+The M7 tracks of each region are listed below. A track is counted as free
+when it is free over the region's whole length. The free length counts every
+free piece, and most of the pieces on tracks that are not wholly free are
+short, at the ends of straps and between the top's own wires. The last column
+gives the tracks on which the top's own signal wires lie.
+
+==============  ======  ===========  ===========  ===============
+Region          Tracks  Free, whole  Free length  Top signal use
+==============  ======  ===========  ===========  ===============
+``u_slice0``      2244          678        37.8%              390
+``u_slice1``      2243          544        34.3%              523
+``u_slice2``      2244         1051        48.6%               17
+``u_slice3``      2243         1060        48.5%                7
+Spine             4648         1201        44.5%              994
+Channel, south     161           11        21.2%               61
+Channel, north     161           70        45.0%                2
+South strip       4648         1537        46.9%              683
+==============  ======  ===========  ===========  ===============
+
+The top's own M7 signal wires take 390 and 523 tracks over the south slices,
+994 over the spine and 61 of the 161 in the south channel, where the mesh
+links run from the slice pins to the south strip. Over the north slices they
+take 17 and 7, so the free tracks there are close to what the M7 supply
+straps alone leave.
+
+The slices keep a third of their M6 tracks free in bands (section 2.3). The
+share of these band tracks that the top's own wires take over each slice is
+listed below, by count of tracks touched and by length.
+
+============  ===========  ==========  ===============  ===============
+Slice         Band tracks  Top's use   Share of tracks  Share of length
+============  ===========  ==========  ===============  ===============
+``u_slice0``          301         272            90.4%             6.8%
+``u_slice1``          301         261            86.7%             5.9%
+``u_slice2``          301           6             2.0%             0.1%
+``u_slice3``          301           1             0.3%             0.0%
+============  ===========  ==========  ===============  ===============
 
 3 Power
 =======
@@ -301,7 +380,7 @@ File                                               Level        Content
 =================================================  ===========  =================================================
 ``pfe_top.gds``                                    engine       Layout with the four slices merged in
 ``pfe_slice.gds``                                  slice        Layout of the slice
-``pfe_top.lef``                                    engine       Abstract of the engine
+``pfe_top.lef``                                    engine       Abstract of the engine, open from M6 up
 ``pfe_slice.lef``                                  slice        Abstract of the slice, with the M6 bands free
 ``pfe_top_{SS,TT,FF}.lib``                         engine       Timing view, one per corner
 ``pfe_slice_{SS,TT,FF}.lib``                       slice        Timing view, one per corner

@@ -6,7 +6,9 @@
 # Run in openroad, one session per level, with the LEF_* variables that the
 # Makefile sets. Every routing layer up to the highest pin layer must be
 # blocked whole. With LEF_BANDS set, the highest one must keep free bands
-# for the top's wires instead.
+# for the top's wires instead. With LEF_TOP_DEF set, the open layers of the
+# engine must follow its drawn shapes (abstract_shapes.tcl), and its supply
+# pins must be its straps.
 
 set level   $::env(LEF_LEVEL)
 set label   $::env(LEF_LABEL)
@@ -169,6 +171,16 @@ if {[catch {
   if {!$pin_level} {
     error "$level has no pin shape on a routing layer"
   }
+  # Drawn shapes of the routed engine on its open layers
+  set open_layers {}
+  if {[info exists ::env(LEF_TOP_DEF)] && $::env(LEF_TOP_DEF) ne ""} {
+    source [file join [file dirname [info script]] abstract_shapes.tcl]
+    set top    [layout_block $::env(LEF_TOP_LEFS) $::env(LEF_TOP_DEF)]
+    set slice  [layout_block $::env(LEF_SLICE_LEFS) $::env(LEF_SLICE_DEF)]
+    set open_layers [open_layers $slice]
+    set engine [engine_shapes $top $slice $open_layers]
+  }
+
   set blocked [dict create]
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
@@ -181,7 +193,7 @@ if {[catch {
   set shares {}
   foreach layer [[ord::get_db_tech] getLayers] {
     set routing [$layer getRoutingLevel]
-    if {$routing < 1 || $routing > $pin_level} {
+    if {$routing < 1 || $routing > $pin_level || [$layer getName] in $open_layers} {
       continue
     }
     set boxes {}
@@ -203,6 +215,132 @@ if {[catch {
   result ${label}_obstructions [expr {![llength $short]}] "free share up to $pin_layer: $figure"
   foreach entry $short {
     puts "  not as required: $entry"
+  }
+
+  if {[llength $open_layers]} {
+
+    # --------------------------------------------------------------------------
+    # Open layers of the engine
+    # --------------------------------------------------------------------------
+
+    set tech [ord::get_db_tech]
+    set abstract_obstructions [dict create]
+    set abstract_pins [dict create]
+    set pin_shapes [dict create]
+    set rule_widths 0
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      dict lappend abstract_obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$layer getType] eq "ROUTING" && [$layer getName] in $open_layers
+          && [$box getDesignRuleWidth] != [$layer getWidth]} {
+        incr rule_widths
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set name [[$box getTechLayer] getName]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict lappend pin_shapes $name $rect
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            dict lappend abstract_pins [$mterm getName] [list $name {*}$rect]
+          }
+        }
+      }
+    }
+
+    # Supply pins: the straps above the highest signal layer, and no more
+    set strap_count 0
+    set differ {}
+    dict for {net by_layer} [dict get $engine straps] {
+      set expected {}
+      dict for {name boxes} $by_layer {
+        if {[[$tech findLayer $name] getRoutingLevel] > [dict get $engine signal_level]} {
+          foreach box $boxes {
+            lappend expected [list $name {*}$box]
+          }
+        }
+      }
+      set written [expr {[dict exists $abstract_pins $net] ? [dict get $abstract_pins $net] : {}}]
+      set expected [lsort -unique $expected]
+      set written  [lsort -unique $written]
+      incr strap_count [llength $expected]
+      foreach shape $expected {
+        if {$shape ni $written} {
+          lappend differ "$net strap not a pin shape: $shape"
+        }
+      }
+      foreach shape $written {
+        if {$shape ni $expected} {
+          lappend differ "$net pin shape not a strap: $shape"
+        }
+      }
+    }
+    result ${label}_supply_pins [expr {$strap_count && ![llength $differ]}] \
+      "$strap_count straps above the signal layers, [llength $differ] differ from the supply pins"
+    foreach entry [lrange $differ 0 4] {
+      puts "  $entry"
+    }
+
+    # Every drawn shape, grown by its spacing, under an obstruction or a pin
+    set shape_count 0
+    set drawn_layers {}
+    set missing {}
+    foreach name $open_layers {
+      if {![dict exists $engine shapes $name]} {
+        continue
+      }
+      lappend drawn_layers $name
+      set layer [$tech findLayer $name]
+      set pins_here [expr {[dict exists $pin_shapes $name] ? [dict get $pin_shapes $name] : {}}]
+      set required {}
+      foreach box [dict get $engine shapes $name] {
+        incr shape_count
+        if {![within $box $pins_here]} {
+          lappend required [grown $layer $box]
+        }
+      }
+      set cover [concat $pins_here [expr {[dict exists $abstract_obstructions $name] ? [dict get $abstract_obstructions $name] : {}}]]
+      foreach box [set_boxes [odb::subtractSet [box_set $required] [box_set $cover]]] {
+        lappend missing [list $name {*}[lmap value $box {expr {$value / double($dbu)}}]]
+      }
+    }
+    result ${label}_coverage [expr {$shape_count && ![llength $missing]}] \
+      "$shape_count drawn shapes on [join $drawn_layers { }], [llength $missing] pieces uncovered"
+    foreach entry [lrange $missing 0 4] {
+      puts "  uncovered: $entry"
+    }
+
+    # Open layers keep free room, and carry the minimum design-rule width
+    set whole {}
+    set figures {}
+    foreach name $open_layers {
+      set layer [$tech findLayer $name]
+      if {[$layer getType] ne "ROUTING" || ![dict exists $engine shapes $name]} {
+        continue
+      }
+      set boxes {}
+      foreach box [concat [expr {[dict exists $pin_shapes $name] ? [dict get $pin_shapes $name] : {}}] \
+                          [expr {[dict exists $abstract_obstructions $name] ? [dict get $abstract_obstructions $name] : {}}]] {
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {max($x0, 0)}] [expr {max($y0, 0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+      }
+      set taken 0.0
+      foreach box [set_boxes [box_set $boxes]] {
+        lassign $box x0 y0 x1 y1
+        set taken [expr {$taken + double($x1 - $x0) * ($y1 - $y0)}]
+      }
+      set free [expr {100.0 * (1.0 - $taken / $area)}]
+      lappend figures [format "%s %.0f%%" $name $free]
+      if {$free <= 0.0} {
+        lappend whole $name
+      }
+    }
+    result ${label}_open_layers [expr {[llength $figures] && ![llength $whole] && !$rule_widths}] \
+      "free share [join $figures {, }], $rule_widths obstructions without the minimum design-rule width"
+    foreach name $whole {
+      puts "  blocked whole: $name"
+    }
   }
 
 } message]} {
