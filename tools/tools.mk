@@ -310,6 +310,3 @@ $(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(TOP_GDS) $(HANDOFF)/pfe_sl
 	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_top_$*.spef \
 	  PFE_VIEW_SDC=$(PROJECT)/constraints/pfe_top.views.sdc PFE_LIBRARY=pfe_top_$* PFE_LIB=$(HANDOFF)/pfe_top_$*.lib)
 
-# Engine abstract with its supply straps as pins
-$(HANDOFF)/pfe_top.lef: $(TOP_GDS) $(PROJECT)/flow/handoff_abstract.tcl
-	$(call handoff_script,pfe_top,handoff_abstract.tcl,abstract,PFE_LEF=$@)
