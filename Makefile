@@ -7,12 +7,13 @@ SIGNOFF_JOBS ?= 4
 CI           := build/ci
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/checks.mk
 include scripts/targets.mk
 include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top bench \
-        early-slice early-top floorplan-fault signoff handoff bumps-check
+        early-slice early-top floorplan-fault signoff handoff bumps-check targets-eco eco-compare-fault
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -79,9 +80,11 @@ floorplan-fault:
 
 # Every level from the committed files to GDS, the sign-off command on each,
 # then the project's own checks on the final netlists and the IDCODE fields
-# on the RTL
+# on the RTL. The release 1.1 ECO follows on the routed 1.0 top, with its own
+# sign-off and the same checks on its final netlist.
 FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
 FINAL_TOP   := build/signoff/pfe_top/layout/final.v
+FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
 
 signoff:
 	$(MAKE) -j1 route-slice
@@ -93,6 +96,36 @@ signoff:
 	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
 	$(MAKE) -k -j 4 targets
 	$(MAKE) -k targets-faults
+	$(MAKE) eco
+	-signoff run signoff/pfe_top_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k checks-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
+	$(MAKE) -k -j 4 targets-eco
+
+# The ECO's comparison must refuse a patched netlist with a register that the
+# routed engine lacks, and one with nothing to patch
+ECO_FAULTS := $(BUILD)/faults/eco
+
+eco-compare-fault: $(ECO)/frozen.v $(ECO_SYNTH)/pfe_top.v
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	sed -f tests/faults/eco_new_register.sed $(ECO_SYNTH)/pfe_top.v > $(ECO_FAULTS)/new_register.v
+	! python3 scripts/eco_compare.py --routed $(ECO)/frozen.v --patched $(ECO_FAULTS)/new_register.v \
+	    --liberty $(TOP_LIBS) --hold scan_en=0 --inserted 'scan_out*' --expect-changes \
+	    --patch $(ECO_FAULTS)/new_register.json > $(ECO_FAULTS)/new_register.log 2>&1
+	grep -q "FAIL the patched netlist has registers or pins that the routed one lacks" $(ECO_FAULTS)/new_register.log
+	! python3 scripts/eco_compare.py --routed $(ECO)/frozen.v --patched $(TOP_SYNTH)/pfe_top.v \
+	    --liberty $(TOP_LIBS) --hold scan_en=0 --inserted 'scan_out*' --expect-changes \
+	    --patch $(ECO_FAULTS)/unchanged.json > $(ECO_FAULTS)/unchanged.log 2>&1
+	grep -q "FAIL the netlists compute the same functions" $(ECO_FAULTS)/unchanged.log
+	@echo "eco-compare-fault: both bad inputs failed"
+
+# The targets that the sign-off does not measure, on the ECO's engine
+ECO_SIGNOFF := $(BUILD)/signoff/pfe_top_eco
+
+targets-eco:
+	$(MAKE) -k targets TARGETS_OUT=$(BUILD)/targets-eco TOP_DEF=$(ECO_WORK)/final.def \
+	  TOP_REPORT=$(ECO_SIGNOFF)/report.json TOP_CHAINS=$(ECO_WORK)/scan_chains.json \
+	  TOP_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	  TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef
 
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml

@@ -343,13 +343,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config")
     parser.add_argument("--stage", choices=sorted(UTILIZATION_WINDOW), default="placed")
+    parser.add_argument("--slice-lef", help="the slice's abstract, by default beside the DEF's level folder")
     arguments = parser.parse_args()
 
     config = arguments.config or os.path.join(ROOT, "flow", arguments.level, "config.mk")
     settings = read_settings(os.path.join(ROOT, "flow", "common.mk"), config)
     lefs = sorted(glob.glob(os.path.join(KIT, "lef", "*.lef")))
-    abstract = os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)), "..", "pfe_slice", "views", "pfe_slice.lef")
-    if arguments.level == "pfe_top" and os.path.exists(abstract):
+    abstract = arguments.slice_lef or \
+        os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)), "..", "pfe_slice", "views", "pfe_slice.lef")
+    if arguments.level == "pfe_top":
+        if not os.path.exists(abstract):
+            sys.exit(f"check_floorplan: FAIL no slice abstract {abstract}")
         lefs.append(abstract)
     lef = read_lef(lefs)
     design = read_def(arguments.def_file)
