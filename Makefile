@@ -12,17 +12,19 @@ include tools/checks.mk
 include scripts/targets.mk
 include murphi/model.mk
 
-.PHONY: ci ci-layout-early ci-early function-slice function-top bench \
-        early-slice early-top floorplan-fault signoff handoff bumps-check targets-eco eco-compare-fault
+.PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench \
+        early-slice early-top floorplan-fault signoff handoff bumps-check eco-source eco-inputs \
+        targets-eco eco-compare-fault
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks run beside the slice's placement and the early checks.
-# The layout steps run with -j1, since the flow's stages must not overlap.
+# The function checks, the release 1.1 ECO's among them, run beside the
+# slice's placement and the early checks. The layout steps run with -j1,
+# since the flow's stages must not overlap.
 ci:
-	$(MAKE) -j 3 function-slice function-top ci-layout-early
+	$(MAKE) -j 3 function-slice function-top function-top-eco ci-layout-early
 
 ci-layout-early:
 	$(MAKE) -j1 ci-early
@@ -34,6 +36,10 @@ function-slice:
 function-top:
 	signoff run signoff/pfe_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.function
+
+function-top-eco: eco-source
+	signoff run signoff/pfe_top_eco.toml --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_eco.function
 
 # Slice through global placement with its checks and equivalence proof, then
 # the early constraint checks of both levels
@@ -73,6 +79,37 @@ floorplan-fault:
 	! python3 scripts/check_floorplan.py pfe_slice $(FLOORPLAN_FAULT_DEF) --stage $(FLOORPLAN_FAULT_STAGE) \
 	    --config build/faults/floorplan/flow/pfe_slice/config.mk > build/faults/floorplan/check.log
 	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO sources
+# ------------------------------------------------------------------------------
+
+# The ECO's patches are applied to a copy in $(ECO), which tools/eco.mk
+# names, so that the released sources still rebuild the released layout
+ECO_SOURCE  := $(ECO)/src
+ECO_TREES   := rtl tb tests model
+ECO_PATCHES := eco/pfe_top_rtl.patch eco/pfe_top_bench.patch
+
+eco-source: $(ECO)/design.json
+
+# The checksums are written again only when the content of an input changes,
+# so the copy follows content and not the files' dates
+$(ECO)/inputs.sha256: eco-inputs
+	@mkdir -p $(@D)
+	@find $(ECO_TREES) $(ECO_PATCHES) design.json scripts/eco_design.py -name __pycache__ -prune -o -type f -print \
+	  | LC_ALL=C sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A patch that does not apply exactly fails the target and leaves no
+# build/eco/src
+$(ECO)/design.json: $(ECO)/inputs.sha256
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).part $@ && mkdir -p $(ECO_SOURCE).part
+	cp -r $(ECO_TREES) $(ECO_SOURCE).part/
+	for patch in $(ECO_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE).part -i $(PROJECT)/$$patch || exit 1; \
+	done
+	mv $(ECO_SOURCE).part $(ECO_SOURCE)
+	python3 scripts/eco_design.py --design design.json --source build/eco/src --out $@
 
 # ------------------------------------------------------------------------------
 # Sign-off
