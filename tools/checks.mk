@@ -22,7 +22,8 @@ SCAN_CHAINS_SLICE  ?= $(BUILD)/pfe_slice/scan_chains.json
 SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
-        idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault
+        idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault \
+        checks-eco check-faults-eco idcode-version-fault
 
 checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
@@ -32,8 +33,13 @@ check-faults:   xcheck-fault bist-fault idcode-fault scan-shift-fault
 # Sources
 # ------------------------------------------------------------------------------
 
-RTL_FILES    := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(sort $(wildcard $(PROJECT)/tb/models/*.sv))
-MACRO_MODELS := $(sort $(wildcard $(PROJECT)/tb/models/fake*.sv))
+# RTL and tests come from the project, or from the ECO's patched copy of its
+# rtl, tb and tests folders
+CHECK_SOURCE ?= $(PROJECT)
+
+RTL_FILES    := $(patsubst $(PROJECT)/rtl/%,$(CHECK_SOURCE)/rtl/%,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)) \
+                $(sort $(wildcard $(CHECK_SOURCE)/tb/models/*.sv))
+MACRO_MODELS := $(sort $(wildcard $(CHECK_SOURCE)/tb/models/fake*.sv))
 
 # The kit's models are RVT only, so the netlists are read with every cell
 # renamed to its RVT twin. The three Vt flavours of a cell share one function.
@@ -58,8 +64,8 @@ endef
 # $(call take_rtl,folder,fault patch)
 define take_rtl
 	rm -rf $(1) && mkdir -p $(1)
-	$(if $(2),cp -r $(PROJECT)/rtl $(1)/rtl && patch -s -d $(1) -p1 < $(2))
-	printf '%s\n' $(if $(2),$(subst $(PROJECT)/rtl/,$(1)/rtl/,$(RTL_FILES)),$(RTL_FILES)) > $(1)/files.f
+	$(if $(2),cp -r $(CHECK_SOURCE)/rtl $(1)/rtl && patch -s -d $(1) -p1 < $(2))
+	printf '%s\n' $(if $(2),$(subst $(CHECK_SOURCE)/rtl/,$(1)/rtl/,$(RTL_FILES)),$(RTL_FILES)) > $(1)/files.f
 endef
 
 # ------------------------------------------------------------------------------
@@ -89,7 +95,7 @@ catches = if $(call poppy_run,$(1),$(2),$(3),$(4)); then echo "$(2): passed a ba
 # Control outputs known after every reset
 # ------------------------------------------------------------------------------
 
-RESET_TB := $(PROJECT)/tests/reset/pfe_reset_tb.sv
+RESET_TB := $(CHECK_SOURCE)/tests/reset/pfe_reset_tb.sv
 
 xcheck-rtl:
 	$(call take_rtl,$(CHECKS)/xcheck_rtl)
@@ -107,7 +113,7 @@ xcheck-fault:
 # BIST over the TAP
 # ------------------------------------------------------------------------------
 
-BIST_TB := $(PROJECT)/tests/bist/pfe_bist_tb.sv
+BIST_TB := $(CHECK_SOURCE)/tests/bist/pfe_bist_tb.sv
 
 # One macro of each type, and every slice and regfile use once:
 # instance path suffix and macro number
@@ -150,7 +156,7 @@ bist-fault:
 
 # The netlists are built with the default fields, which the testbench checks,
 # so this check runs on the RTL alone
-IDCODE_TB := $(PROJECT)/tests/idcode/pfe_idcode_tb.sv
+IDCODE_TB := $(CHECK_SOURCE)/tests/idcode/pfe_idcode_tb.sv
 
 idcode-rtl:
 	$(call take_rtl,$(CHECKS)/idcode_rtl)
@@ -165,7 +171,7 @@ idcode-fault:
 # Scan shift through every chain
 # ------------------------------------------------------------------------------
 
-SCAN_TB    := $(PROJECT)/tests/scan/pfe_scan_tb.sv
+SCAN_TB    := $(CHECK_SOURCE)/tests/scan/pfe_scan_tb.sv
 SCAN_TABLE := python3 $(PROJECT)/scripts/scan_chains.py
 SLICES     := u_slice0 u_slice1 u_slice2 u_slice3
 
@@ -186,3 +192,28 @@ scan-shift-fault:
 	$(SCAN_TABLE) $(SCAN_CHAINS_SLICE) $(CHECKS)/scan_fault/scan_table.svh \
 	  --fault $(PROJECT)/tests/faults/scan_swapped_flops.json
 	$(call catches,$(CHECKS)/scan_fault,scan,pfe_scan_tb,$(SCAN_TB) +incdir+. $(POPPY_NETLIST),wrong bits)
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------------------
+
+# The same checks with the ECO's patched RTL and tests, on the ECO's final
+# netlist of the top, unless NETLIST_TOP is given. The ECO leaves the slice and
+# every chain as released, so NETLIST_SLICE and the chain files are given as
+# for the released netlists.
+ECO_NETLIST_TOP  = $(if $(filter command line,$(origin NETLIST_TOP)),$(NETLIST_TOP),$(ECO)/pfe_top/final.v)
+ECO_CHECKS      ?= $(BUILD)/checks_eco
+
+checks-eco: eco-source
+	$(MAKE) --no-print-directory -k checks-netlist idcode-rtl CHECK_SOURCE=$(ECO_SOURCE) \
+	  CHECKS=$(ECO_CHECKS) NETLIST_TOP=$(ECO_NETLIST_TOP)
+
+# The released bad inputs against the ECO's copy, and the released IDCODE
+# version against the ECO's IDCODE check
+check-faults-eco: eco-source
+	$(MAKE) --no-print-directory -k check-faults idcode-version-fault CHECK_SOURCE=$(ECO_SOURCE) \
+	  CHECKS=$(ECO_CHECKS)/faults
+
+idcode-version-fault:
+	$(call take_rtl,$(CHECKS)/idcode_version_fault,$(PROJECT)/tests/faults/eco_tap_version_released.patch)
+	$(call catches,$(CHECKS)/idcode_version_fault,idcode,pfe_idcode_tb,$(IDCODE_TB),version field reads)

@@ -7,7 +7,9 @@
 # routed 1.0 top, which tools.mk builds, and from the patched copy of the
 # sources in $(ECO)/src, which the Makefile's eco-source target writes.
 
-ECO         := $(BUILD)/eco
+# The ECO's sign-off configuration names build/eco, so this folder does not
+# follow BUILD
+ECO         := $(PROJECT)/build/eco
 ECO_SYNTH   := $(ECO)/synth
 ECO_WORK    := $(ECO)/pfe_top
 ECO_RESULTS := $(ECO_WORK)/results/asap7/pfe_top/base
