@@ -201,16 +201,6 @@ $(HANDOFF)/pfe_top.gds: $(TOP_GDS)
 $(HANDOFF)/pfe_slice.lef: $(BUILD)/pfe_slice/views/pfe_slice.lef
 	mkdir -p $(@D) && cp $< $@
 
-# The slice's timing views under the hand-off's corner names
-$(HANDOFF)/pfe_slice_SS.lib: $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
-$(HANDOFF)/pfe_slice_TT.lib: $(BUILD)/pfe_slice/views/pfe_slice_typical.lib
-$(HANDOFF)/pfe_slice_FF.lib: $(BUILD)/pfe_slice/views/pfe_slice_fast.lib
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pfe_slice_$(corner).lib):
-	mkdir -p $(@D)
-	sed -e '1i /* $(basename $(@F)): the slice view $(<F), written by flow/views.tcl */' \
-	    -e 's/^library (pfe_slice_[a-z]*)/library ($(basename $(@F)))/' $< > $@.part
-	mv $@.part $@
-
 # Libraries of the kit and the memories at each corner
 KIT_CORNER_SS      := $(SLOW_LIBS)
 KIT_CORNER_TT      := $(TYP_LIBS)
@@ -291,18 +281,20 @@ $(HANDOFF)/registers.rst: $(PROJECT)/doc/interface.rst
 HANDOFF_CHECK ?= $(HANDOFF)
 CHECK_OUT     ?= $(BUILD)/handoff_check
 
-GDS_CHECK    := check-handoff-gds
-LEF_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
-VIEW_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-views-$(level)-$(corner)))
-SDC_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),check-handoff-sdc-$(level)-$(mode)))
-CHAIN_CHECKS := $(foreach level,$(HANDOFF_LEVELS),check-handoff-chains-$(level))
+GDS_CHECK     := check-handoff-gds
+LEF_CHECKS    := $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
+VIEW_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-views-$(level)-$(corner)))
+SDC_CHECKS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),check-handoff-sdc-$(level)-$(mode)))
+CHAIN_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),check-handoff-chains-$(level))
+TIMING_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-timing-$(level)-$(corner)))
 
-.PHONY: handoff-check handoff-check-faults handoff-sdc-fault handoff-chains-fault $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) \
-        $(SDC_CHECKS) $(CHAIN_CHECKS)
+.PHONY: handoff-check handoff-check-faults handoff-sdc-fault handoff-chains-fault handoff-timing-fault $(GDS_CHECK) \
+        $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS) $(TIMING_CHECKS)
 
 # Named with handoff on one command line, the checks wait for the views
 handoff-check: | $(filter handoff,$(MAKECMDGOALS))
-	$(MAKE) --no-print-directory -k -j 4 -O $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS)
+	$(MAKE) --no-print-directory -k -j 4 -O $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS) \
+	  $(TIMING_CHECKS)
 
 # The hand-off's own Liberty files of each level at a corner
 views_pfe_slice = $(HANDOFF_CHECK)/pfe_slice_$(1).lib
@@ -379,6 +371,33 @@ $(CHAIN_CHECKS): check-handoff-chains-%:
 	  --netlist $(HANDOFF_CHECK)/$*.v $(if $(filter pfe_top,$*),--block-netlist $(HANDOFF_CHECK)/pfe_slice.v) \
 	  --liberty $(SLOW_LIBS) $(memories_pfe_slice) $(memories_pfe_top))
 
+# Each level's timing view against flat timing of its netlist and parasitics
+# (the engine's with the slice's stitched in), under the level's functional
+# constraints, which are the views' mode. The flat engine takes about seven
+# minutes.
+netlists_pfe_slice := $(HANDOFF_CHECK)/pfe_slice.v
+netlists_pfe_top   := $(HANDOFF_CHECK)/pfe_slice.v $(HANDOFF_CHECK)/pfe_top.v
+
+# $(call view_timing,libraries,netlists,design,parasitics,constraints,side,out)
+view_timing = TIMING_LIBS='$(1)' TIMING_NETLISTS='$(2)' TIMING_DESIGN=$(3) TIMING_SPEF='$(4)' \
+              TIMING_SDC='$(5)' TIMING_SIDE=$(6) TIMING_OUT=$(7) \
+              sta -no_init -threads 1 -exit $(PROJECT)/scripts/view_timing.tcl
+
+# $(call compare_views,level,corner,label)
+define compare_views
+	$(call check_session,$(3),mkdir -p $(3) \
+	  $(if $(filter pfe_top,$(1)),&& python3 $(PROJECT)/scripts/merge_spef.py --top $(HANDOFF_CHECK)/pfe_top_$(2).spef \
+	       --slice $(HANDOFF_CHECK)/pfe_slice_$(2).spef --instances $(SLICE_INSTANCES) -o $(3)/flat.spef) \
+	  && python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(HANDOFF_CHECK)/$(1)_$(2).lib --cell $(1) \
+	       --module $(1)_view -o $(3)/wrapper.v \
+	  && $(call view_timing,$(KIT_CORNER_$(2)) $(MEMORY_LIBS),$(netlists_$(1)),$(1),$(if $(filter pfe_top,$(1)),$(3)/flat.spef,$(HANDOFF_CHECK)/pfe_slice_$(2).spef),$(PROJECT)/constraints/$(1).func.sdc,flat,$(3)/flat.txt) \
+	  && $(call view_timing,$(KIT_CORNER_$(2)) $(MEMORY_LIBS) $(HANDOFF_CHECK)/$(1)_$(2).lib,$(3)/wrapper.v,$(1)_view,,$(PROJECT)/constraints/$(1).func.sdc,view,$(3)/view.txt) \
+	  && python3 $(PROJECT)/scripts/compare_view_timing.py --name $(3) --flat $(3)/flat.txt --view $(3)/view.txt)
+endef
+
+$(TIMING_CHECKS): check-handoff-timing-%:
+	$(call compare_views,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),timing_$(subst -,_,$*))
+
 # ------------------------------------------------------------------------------
 # Hand-off read-back on bad inputs
 # ------------------------------------------------------------------------------
@@ -438,13 +457,32 @@ $(addprefix handoff-abstract-fault-,$(ABSTRACT_FAULTS)): handoff-abstract-fault-
 	  $(MAKE) --no-print-directory check-handoff-lef-pfe_top \
 	  HANDOFF_CHECK=$(CHECK_OUT)/faults/abstract_$* CHECK_OUT=$(CHECK_OUT)/faults/abstract_$*/logs)
 
+# The view comparison on the same small design, against a view of it whose
+# setup at port a is 40 ps short and which has no hold check at port b
+TIMING_FAULT      := $(CHECK_OUT)/faults/view_compare
+TIMING_FAULT_VIEW := $(PROJECT)/tests/faults/view_compare_optimistic.lib
+
+handoff-timing-fault:
+	mkdir -p $(TIMING_FAULT)
+	python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(TIMING_FAULT_VIEW) --cell sdc_compare \
+	  --module sdc_compare_view -o $(TIMING_FAULT)/wrapper.v
+	$(call view_timing,$(SLOW_LIBS),$(SDC_FAULT).v,sdc_compare,,$(SDC_FAULT).sdc,flat,$(TIMING_FAULT)/flat.txt) \
+	  > $(TIMING_FAULT)/flat.log 2>&1 || { tail -5 $(TIMING_FAULT)/flat.log; false; }
+	$(call view_timing,$(SLOW_LIBS) $(TIMING_FAULT_VIEW),$(TIMING_FAULT)/wrapper.v,sdc_compare_view,,$(SDC_FAULT).sdc,view,$(TIMING_FAULT)/view.txt) \
+	  > $(TIMING_FAULT)/view.log 2>&1 || { tail -5 $(TIMING_FAULT)/view.log; false; }
+	$(call rejects,handoff_timing,^view_compare_optimism: FAIL \+40.0ps with 1 checks over the limit,\
+	  python3 $(PROJECT)/scripts/compare_view_timing.py --name view_compare \
+	  --flat $(TIMING_FAULT)/flat.txt --view $(TIMING_FAULT)/view.txt)
+	grep '^view_compare_arcs: FAIL 1 checks timed on one side only' $(TARGETS_OUT)/faults/handoff_timing.log \
+	  || { echo "handoff_timing: failed without 'view_compare_arcs: FAIL 1 checks timed on one side only'"; false; }
+
 # A copy of the hand-off with one view of each kind missing or damaged: no
 # slice GDS, no tdo pin in the engine abstract, no typical slice Liberty, the
 # engine's fast parasitics without the net of cmd_valid, and the slice's
 # chains without the fifth cell of chain 1. Each check must fail on its own.
 BROKEN := $(CHECK_OUT)/broken
 
-handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-faults
+handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-faults handoff-timing-fault
 	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/sdc
 	for view in $(HANDOFF_VIEWS); do ln -s $$view $(BROKEN)/$${view#$(HANDOFF)/}; done
 	rm $(BROKEN)/pfe_slice.gds $(BROKEN)/pfe_slice_TT.lib $(BROKEN)/pfe_top.lef $(BROKEN)/pfe_top_FF.spef \

@@ -399,10 +399,129 @@ Each SDC file stands alone. It is written by the timer from the mode's
 constraints and sources no other file, and it constrains the same endpoints
 as the project's own constraints of that mode. The kit has one set of
 extraction rules, so the three SPEF files of a level hold the same
-parasitics under their corner's name. The engine's timing views leave out
-the exceptions that name ``-through`` or ``-to`` points, so they can be
-tighter than the engine on those paths; flat timing with the netlists and
-parasitics is the reference.
+parasitics under their corner's name. The timing views are described in
+section 7.1.
+
+7.1 Timing Views
+----------------
+
+Each timing view holds one cell with every port of its level. It is written
+from the routed layout and the corner's parasitics in the functional mode,
+with ``test_mode`` and ``scan_en`` low and without port drivers. An input's
+setup and hold checks are tables over the transitions at the clock pin and
+at the input. Each clock-to-output arc is a table over the clock pin's
+transition and the load, and it is given twice, as the late delay and as the
+early delay in the group that has an ``sdf_cond``. The checks hold the
+engine's 5% OCV derate, while the delay arcs are written without derating.
+The chip therefore applies its own 5% cell-delay derate to the views and no
+derate to their checks. The views carry no port budget, so the chip times
+them with its own port delays, counted from the clock edge at the engine's
+clock pins.
+
+The views cover the functional mode, in which the chip runs. The capture and
+BIST modes run the functional clocks with the same port budgets, but the
+views were compared with flat timing in the functional mode only. The shift
+mode's scan timing is not in the views. ``scan_in`` has no setup check,
+because the functional mode leaves it out, and ``scan_en`` and ``test_mode``
+have no arcs. The chip times the shift mode with the netlist, the SPEF and
+``sdc/pfe_top.shift.sdc``.
+
+7.2 Exceptions in the Timing Views
+----------------------------------
+
+The exceptions of the functional constraints that can bound a path from or
+to a port are listed below, with the way in which the views hold each one.
+The slice's own constraints add only the bound on its ``rst_n``, which
+reaches the slice from the engine's ``rst_n`` pin.
+
+==========================================  ==============================  ==============================================
+Exception                                   Ports                           In the views
+==========================================  ==============================  ==============================================
+``test_mode`` and ``scan_en`` held at 0     ``test_mode``, ``scan_en``      Held, so the pins have no arcs and must be
+                                                                            static
+No setup from ``scan_in``                   ``scan_in``                     Held, so ``scan_in`` has a hold check only
+No setup to ``scan_out``                    ``scan_out``                    Not held, because the clock-to-output arcs
+                                                                            stay for hold. The chip's functional
+                                                                            constraints must leave out the setup at
+                                                                            ``scan_out``, as ``sdc/pfe_top.func.sdc``
+                                                                            does.
+1111 ps from each reset pin, without        ``rst_n``, ``ring_rst_n``,      Held. The reset pins' checks are written with
+clock latency (the slice's ``rst_n``        ``por_n``                       ideal clocks, so under the same bound the
+as well)                                                                    chip reads the wire and the recovery time
+                                                                            without the insertion delay.
+No hold from the reset pins                 ``rst_n``, ``ring_rst_n``,      Held, so the reset pins have no hold check
+                                            ``por_n``
+1111 ps and no hold between ``clk`` and     none                            Not needed, because no path from or to a port
+``ring_clk``, and between ``clk`` and                                       crosses between clocks
+``tck``
+==========================================  ==============================  ==============================================
+
+A maximum delay given with ``-from`` alone also ends wherever a constant
+stops the path. In the functional mode ``test_mode`` stops each reset pin at
+a gate of its synchronizer's test bypass, which ``ring_rst_n`` reaches 118 ps
+after the pin at SS. Such an end has no check, so no view can hold it, and
+the comparison of section 7.3 leaves it out on both sides.
+
+7.3 Comparison with Flat Timing
+-------------------------------
+
+Each view is compared with flat timing of its routed level under the same
+constraints (``constraints/pfe_top.func.sdc`` for the engine), with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. The
+flat side reads the hand-off netlists and the corner's parasitics, with the
+slice's parasitics joined to the engine's under each slice instance. The
+view side times a netlist that holds one instance of the view. Port delays
+count from the clock edge at the clock pins on both sides, because that
+netlist has no register from which the mean arrival could be taken. The
+setup and hold slacks of every port are compared, which at an input give its
+setup and hold checks and at an output its late and early clock-to-output
+delays. A difference is the view's slack less the flat slack, so a positive
+one means that the view is optimistic. A view fails when it is optimistic by
+more than 5 ps at any port, when a port or a timed check is found on one
+side only, or when a path from or to a port crosses between clocks. Ports
+that neither side times, such as inputs that reach no register and outputs
+tied to a constant, are counted but not compared.
+
+The differences of the engine's views are listed below by port group, in ps.
+Each entry gives the most pessimistic and the most optimistic port of the
+group, and a negative figure means that the view is pessimistic.
+
+===========================================  =====  ===============  ===============  ===============
+Ports                                        Check  SS               TT               FF
+===========================================  =====  ===============  ===============  ===============
+``cmd_valid``, ``cmd_data``                  setup  -10.0 to 0.0     -6.8 to 0.0      -5.5 to 0.0
+``cmd_valid``, ``cmd_data``                  hold   -20.2 to +1.2    -14.4 to +1.8    -9.9 to +1.7
+``cmd_ready``                                late   -0.8             -0.5             +0.5
+``cmd_ready``                                early  +0.2             -0.1             -0.2
+``wb_ready``                                 setup  -0.5 to -0.1     -0.5 to 0.0      -0.5 to 0.0
+``wb_ready``                                 hold   -0.1 to +0.3     -0.2 to +0.2     -0.1 to +0.3
+``wb_valid``, ``wb_data``                    late   -1.7 to -0.8     -1.3 to 0.0      -0.9 to +0.4
+``wb_valid``, ``wb_data``                    early  -0.4 to +0.8     -0.4 to +0.9     -0.4 to +0.6
+``ack_valid``, ``ack_data``                  setup  -2.4 to +0.3     -2.1 to +0.3     -2.0 to +0.3
+``ack_valid``, ``ack_data``                  hold   -0.3 to +2.1     -0.5 to +2.1     -0.3 to +1.9
+``rec_ready``                                setup  0.0              -0.1             -0.7
+``rec_ready``                                hold   -0.3             -0.3             -0.1
+``rec_valid``, ``rec_data``, ``rec_addr``    late   -1.2 to -0.5     -0.8 to -0.3     -0.4 to -0.1
+``rec_valid``, ``rec_data``, ``rec_addr``    early  -0.3 to +0.2     -0.4 to +0.5     -0.4 to +0.2
+``ring_in``                                  setup  -1.8 to -0.1     -1.8 to -0.1     -1.4 to -0.1
+``ring_in``                                  hold   -0.2 to +1.2     0.0 to +1.2      0.0 to +1.1
+``ring_out``                                 late   +0.1 to +0.5     +0.2 to +0.3     +0.3 to +0.4
+``ring_out``                                 early  0.0 to +0.2      -0.1 to +0.1     -0.1 to 0.0
+``tms``, ``tdi``                             setup  -0.9 to -0.6     -0.7 to -0.5     -0.5 to -0.4
+``tms``, ``tdi``                             hold   -0.3 to +0.5     +0.3 to +0.5     +0.4
+``tdo``                                      late   -0.4             -0.3             -0.1
+``tdo``                                      early  -0.4             -0.2             -0.1
+``scan_in``                                  hold   -0.3 to +1.0     -0.3 to +0.9     -0.1 to +0.9
+``scan_out``                                 early  -0.4 to +0.1     -0.4 to 0.0      -0.4 to 0.0
+``rst_n``, ``ring_rst_n``, ``por_n``         setup  -17.9 to -8.2    -9.9 to -4.8     -7.1 to -3.3
+===========================================  =====  ===============  ===============  ===============
+
+No check of the engine's views is optimistic by more than 2.1 ps. The reset
+pins are pessimistic by up to 17.9 ps, mostly because their checks are taken
+with ideal clocks, whose transition is zero at every synchronizer. The
+slice's views were compared in the same way with the routed slice under
+``constraints/pfe_slice.func.sdc``. None of their checks is optimistic by
+more than 0.9 ps, and their ``rst_n`` is pessimistic by up to 17.6 ps.
 
 8 Chain Definition Files
 ========================

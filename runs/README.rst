@@ -71,7 +71,10 @@ global routing ended with 37 gcell edges over the adjusted capacity, every
 one with free tracks, and the detailed router with no violation.
 
 The hand-off views of ``slice-route-12`` and ``top-route-17``, and their
-read-back, are recorded in ``handoff_views.rst``.
+read-back, are recorded in ``handoff_views.rst``. The comparison of the
+timing views of ``slice-route-14`` and ``top-route-20`` with flat timing, and
+the correction of the reset pins' checks, are recorded in
+``views_timing.rst``.
 
 The release run of release 1.0, which rebuilt ``slice-route-14`` and
 ``top-route-20`` from a clean clone, is recorded in ``release_1_0.rst``.
