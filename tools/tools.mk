@@ -298,11 +298,16 @@ $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_top.pg.v &: $(TOP_GDS) $(PROJECT)/flow/hando
 	  PFE_NETLIST=$(HANDOFF)/pfe_top.v PFE_PG_NETLIST=$(HANDOFF)/pfe_top.pg.v)
 
 # Parasitics of each corner, extracted with the kit's rules as the flow's
-# final stage does. The top's session also writes its timing view, from the
-# functional constraints without port drivers.
-$(HANDOFF)/pfe_slice_%.spef: $(SLICE_GDS) $(PROJECT)/flow/handoff_corner.tcl
+# final stage does. The same session writes the level's timing view, from
+# the functional constraints without port drivers. The slice's hand-off view
+# is written here, not copied from the one that the top was laid out with,
+# because its reset pin's checks are taken with ideal clocks.
+$(HANDOFF)/pfe_slice_%.spef $(HANDOFF)/pfe_slice_%.lib: $(SLICE_GDS) $(PROJECT)/flow/handoff_corner.tcl \
+                                                        $(PROJECT)/constraints/pfe_slice.views.sdc \
+                                                        $(PROJECT)/constraints/pfe_slice.sdc
 	$(call handoff_script,pfe_slice,handoff_corner.tcl,corner_$*,PFE_LIBS='$(SLICE_CORNER_$*)' \
-	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$@)
+	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_slice_$*.spef \
+	  PFE_VIEW_SDC=$(PROJECT)/constraints/pfe_slice.views.sdc PFE_LIBRARY=pfe_slice_$* PFE_LIB=$(HANDOFF)/pfe_slice_$*.lib)
 
 $(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(TOP_GDS) $(HANDOFF)/pfe_slice_%.lib $(PROJECT)/flow/handoff_corner.tcl \
                                                     $(PROJECT)/constraints/pfe_top.views.sdc $(PROJECT)/constraints/pfe_top.sdc
