@@ -12,7 +12,7 @@ include tools/checks.mk
 include scripts/targets.mk
 include murphi/model.mk
 
-.PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench \
+.PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench handoff-views \
         early-slice early-top floorplan-fault signoff handoff bumps-check eco-source eco-inputs \
         targets-eco eco-compare-fault
 
@@ -155,6 +155,29 @@ eco-compare-fault: $(ECO)/frozen.v $(ECO_SYNTH)/pfe_top.v
 	grep -q "FAIL the netlists compute the same functions" $(ECO_FAULTS)/unchanged.log
 	@echo "eco-compare-fault: both bad inputs failed"
 
+# Slack at the registers that the ECO changed, in the functional mode at
+# both corners, on release 1.0's sign-off layout and on the ECO's
+ENDPOINT_RUNS := $(foreach layout,pfe_top pfe_top_eco,$(foreach corner,SS FF,$(ECO)/endpoints/$(layout)_$(corner).txt))
+ENDPOINT_LIBS_SS := $(TOP_LIBS) $(NLDM)/fakeregfile_128x64.lib
+ENDPOINT_LIBS_FF := $(FAST_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib \
+                    $(BUILD)/pfe_slice/views/pfe_slice_fast.lib $(NLDM)/fakeregfile_128x64.lib
+
+.PHONY: eco-endpoints
+
+eco-endpoints: $(ENDPOINT_RUNS)
+	for run in $(ENDPOINT_RUNS); do echo "$$run"; cat $$run; done
+
+$(ENDPOINT_RUNS): $(ECO)/endpoints/%.txt: $(ECO)/compare.log
+	mkdir -p $(@D)
+	grep '^  changed ' $(ECO)/compare.log | awk '{print $$2}' > $(@D)/pins.txt
+	layout=$$(echo $* | sed 's/_[SF][SF]$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+	cd $(@D) && ENDPOINT_LIBS="$$(test $$corner = SS && echo '$(ENDPOINT_LIBS_SS)' || echo '$(ENDPOINT_LIBS_FF)')" \
+	  ENDPOINT_DB=$(BUILD)/signoff/$$layout/layout/final.odb ENDPOINT_SPEF=$(BUILD)/signoff/$$layout/parasitics/$$corner.spef \
+	  ENDPOINT_SDC=$(PROJECT)/constraints/pfe_top.func.sdc ENDPOINT_LIST=$(@D)/pins.txt \
+	  openroad -no_init -threads 1 -exit $(PROJECT)/scripts/eco_endpoints.tcl > $*.log 2>&1 || (tail -20 $*.log; false)
+	grep '^endpoint' $(@D)/$*.log > $@
+	! grep -q FAIL $@
+
 # The targets that the sign-off does not measure, on the ECO's engine
 ECO_SIGNOFF := $(BUILD)/signoff/pfe_top_eco
 
@@ -186,16 +209,21 @@ HANDOFF_VIEWS  := $(HANDOFF)/pfe_top.gds $(HANDOFF)/pfe_slice.gds $(HANDOFF)/pfe
                     $(HANDOFF)/$(level).chains.json) \
                   $(HANDOFF)/registers.rst
 
+# The ECO's patched sources are written first, so that its rules see them.
 # The slice is routed first, because the top is synthesized with the routed
-# slice's views
-.NOTPARALLEL: handoff
+# slice's views.
+.NOTPARALLEL: handoff-views
 
-handoff: $(SLICE_GDS) $(TOP_GDS) $(HANDOFF_VIEWS)
+handoff:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(SLICE_GDS) $(HANDOFF_TOP_GDS) $(HANDOFF_VIEWS)
 
 $(HANDOFF)/pfe_slice.gds: $(SLICE_GDS)
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF)/pfe_top.gds: $(TOP_GDS)
+$(HANDOFF)/pfe_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF)/pfe_slice.lef: $(BUILD)/pfe_slice/views/pfe_slice.lef
@@ -243,11 +271,11 @@ $(HANDOFF)/pfe_slice.chains.json: $(HANDOFF)/pfe_slice.v $(BUILD)/pfe_slice/scan
 	$(CHAIN_TRACE) write --netlist $< --liberty $(SLICE_LIBS) \
 	  --layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
 
-$(HANDOFF)/pfe_top.chains.json: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_slice.v $(BUILD)/pfe_top/scan_chains.json \
+$(HANDOFF)/pfe_top.chains.json: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_slice.v $(HANDOFF_TOP_WORK)/scan_chains.json \
                                 $(BUILD)/pfe_slice/scan_chains.json $(PROJECT)/scripts/handoff_chains.py
 	$(CHAIN_TRACE) write --netlist $< --block-netlist $(HANDOFF)/pfe_slice.v \
 	  --liberty $(SLOW_LIBS) $(TOP_MEMORIES) $(NLDM)/fakeregfile_128x64.lib \
-	  --layout-chains $(BUILD)/pfe_top/scan_chains.json --block-layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
+	  --layout-chains $(HANDOFF_TOP_WORK)/scan_chains.json --block-layout-chains $(BUILD)/pfe_slice/scan_chains.json -o $@
 
 # Engine abstract. The open layers follow the drawn shapes of the routed top
 # and, in each slice, of the slice's own layout, which the slice's abstract
@@ -255,7 +283,7 @@ $(HANDOFF)/pfe_top.chains.json: $(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_slice.v $(BU
 LAYOUT_TOP_LEFS   := $(CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x256.lef \
                      $(BUILD)/pfe_slice/views/pfe_slice.lef
 LAYOUT_SLICE_LEFS := $(CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef
-LAYOUT_TOP_DEF    ?= $(BUILD)/pfe_top/final.def
+LAYOUT_TOP_DEF    ?= $(HANDOFF_TOP_WORK)/final.def
 LAYOUT_SLICE_DEF  ?= $(BUILD)/pfe_slice/final.def
 ABSTRACT_SCRIPTS  := $(PROJECT)/flow/handoff_abstract.tcl $(PROJECT)/flow/abstract_shapes.tcl
 

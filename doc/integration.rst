@@ -591,3 +591,27 @@ a JEDEC code. The views of section 7 are built with the defaults. The fields
 are constants of the TAP's capture logic in the top level, so other values
 are set when ``pfe_top`` is synthesized, and the top level is then laid out
 and signed off again. The slice and its views do not change.
+
+10 Release 1.1 Changes
+======================
+
+Release 1.1 changes the engine's identity on the register ring and the TAP,
+and nothing else. No port, pin, register, scan chain, macro, clock or
+constraint changes, and the slice is the released one. The changes are
+listed below.
+
+===================  ============  ============  ======================================
+Item                 Release 1.0   Release 1.1   Reference
+===================  ============  ============  ======================================
+Ring node            2             6             Interface and Register Map, section 6
+``ID`` register      0x50464501    0x50464502    Interface and Register Map, section 6
+IDCODE version       0x1           0x2           Interface and Register Map, section 8
+IDCODE, defaults     0x1F1E0001    0x2F1E0001    Section 9
+===================  ============  ============  ======================================
+
+Packets for node 2 now pass the engine unchanged, as those of any other node
+do. The change was made as an ECO on the routed release 1.0 layout, so every
+cell of the engine keeps its place and the pins, outline, clock tree and
+chains are those of release 1.0. The views of section 7 are written from
+the ECO's layout.
+

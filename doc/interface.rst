@@ -177,12 +177,14 @@ Word    Bits 7:0
 2 to 5  Data, least significant byte first
 ======  ============================================================
 
-The engine is ring node 2. A packet for node 2 with done clear is served: done
-is set, a read replaces the four data words with the register's value, and a
-write updates the register after its last word. An unknown address, or a write
-to a read-only register, sets error and changes nothing, and the data words of
-such a packet pass unchanged. Packets for other
-nodes, packets with done set, and words outside a packet pass unchanged. A
+The engine is ring node 6 from release 1.1, and was node 2 in release 1.0
+(``RING_NODE`` in ``pfe_pkg``). A packet for the engine's node with done
+clear is served: done is set, a read replaces the four data words with the
+register's value, and a write updates the register after its last word. An
+unknown address, or a write to a read-only register, sets error and changes
+nothing, and the data words of such a packet pass unchanged. Packets for
+other nodes, packets with done set, and words outside a packet pass
+unchanged. A
 start word ends any packet in progress, and a cut-off write changes nothing.
 
 The registers are listed below. All are 32 bits.
@@ -190,7 +192,7 @@ The registers are listed below. All are 32 bits.
 =======  ================  ======  ===========  ===========================================
 Address  Name              Access  Reset        Function
 =======  ================  ======  ===========  ===========================================
-0x00     ``ID``            RO      0x50464501   Engine identity
+0x00     ``ID``            RO      0x50464502   Engine identity (0x50464501 in release 1.0)
 0x04     ``SCRATCH``       RW      0            No effect
 0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset
 0x0C     ``STATUS``        RO      --           [0] core out of reset, [1] BIST running,
@@ -257,14 +259,15 @@ Instruction      Code   Length  Data register
 
 The IDCODE register's fields are listed below. The part number and the
 manufacturer identity are parameters of ``pfe_top``, which chip integration
-sets. The version is fixed in ``pfe_pkg``. With the default parameters the
-register reads 0x1F1E0001, whose manufacturer field of zero is not a JEDEC
+sets. The version is fixed in ``pfe_pkg``: 2 from release 1.1, and 1 in
+release 1.0. With the default parameters the register reads 0x2F1E0001
+(0x1F1E0001 in release 1.0), whose manufacturer field of zero is not a JEDEC
 code.
 
 =======  =====================  =======  ===============================================
 Bits     Field                  Default  Source
 =======  =====================  =======  ===============================================
-[31:28]  Version                0x1      ``TAP_VERSION`` in ``pfe_pkg``
+[31:28]  Version                0x2      ``TAP_VERSION`` in ``pfe_pkg``
 [27:12]  Part number            0xF1E0   Parameter ``IDCODE_PART``, 16 bits
 [11:1]   Manufacturer identity  0x000    Parameter ``IDCODE_MANUFACTURER``, 11 bits
 [0]      Fixed                  1
