@@ -93,6 +93,8 @@ $(ECO_WORK)/final.def $(ECO_WORK)/final.gds &: $(ECO_RESULTS)/6_1_fill.odb $(SLI
 	  --slice-lef $(BUILD)/pfe_slice/views/pfe_slice.lef
 	mv $(ECO_WORK)/final.def.part $(ECO_WORK)/final.def
 
+$(ECO_WORK)/scan_chains.json: $(ECO_WORK)/final.gds
+
 # The final netlist that the project's own checks read
 $(ECO_WORK)/final.v: $(ECO_WORK)/final.def $(PROJECT)/flow/handoff_netlists.tcl
 	cd $(ECO_WORK) && PFE_DB=$(ECO_RESULTS)/6_final.odb PFE_LIBS='$(TOP_LIBS)' PFE_NETLIST=$@ \

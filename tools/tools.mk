@@ -280,10 +280,17 @@ TOP_CORNER_SS   := $(SLOW_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_SS.lib
 TOP_CORNER_TT   := $(TYP_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_TT.lib
 TOP_CORNER_FF   := $(FAST_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_FF.lib
 
+# Release 1.1 issues the engine's views from the ECO's layout (tools/eco.mk),
+# and the slice's from the released slice
+HANDOFF_TOP_WORK := $(PROJECT)/build/eco/pfe_top
+HANDOFF_TOP_DB   := $(HANDOFF_TOP_WORK)/results/asap7/pfe_top/base/6_final.odb
+HANDOFF_TOP_GDS  := $(HANDOFF_TOP_WORK)/final.gds
+handoff_db        = $(if $(filter pfe_top,$(1)),$(HANDOFF_TOP_DB),$(call results,$(1))/6_final.odb)
+
 # $(call handoff_script,level,script,log,variables)
 define handoff_script
 	mkdir -p $(HANDOFF) $(BUILD)/$(1)/handoff
-	cd $(BUILD)/$(1)/handoff && PFE_DB=$(call results,$(1))/6_final.odb $(4) \
+	cd $(BUILD)/$(1)/handoff && PFE_DB=$(call handoff_db,$(1)) $(4) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/$(2) > $(3).log 2>&1 \
 	  || (tail -30 $(3).log; false)
 endef
@@ -293,7 +300,7 @@ $(HANDOFF)/pfe_slice.v $(HANDOFF)/pfe_slice.pg.v &: $(SLICE_GDS) $(PROJECT)/flow
 	$(call handoff_script,pfe_slice,handoff_netlists.tcl,netlists,PFE_LIBS='$(SLICE_LIBS)' \
 	  PFE_NETLIST=$(HANDOFF)/pfe_slice.v PFE_PG_NETLIST=$(HANDOFF)/pfe_slice.pg.v)
 
-$(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_top.pg.v &: $(TOP_GDS) $(PROJECT)/flow/handoff_netlists.tcl
+$(HANDOFF)/pfe_top.v $(HANDOFF)/pfe_top.pg.v &: $(HANDOFF_TOP_GDS) $(PROJECT)/flow/handoff_netlists.tcl
 	$(call handoff_script,pfe_top,handoff_netlists.tcl,netlists,PFE_LIBS='$(TOP_LIBS)' \
 	  PFE_NETLIST=$(HANDOFF)/pfe_top.v PFE_PG_NETLIST=$(HANDOFF)/pfe_top.pg.v)
 
@@ -309,7 +316,7 @@ $(HANDOFF)/pfe_slice_%.spef $(HANDOFF)/pfe_slice_%.lib: $(SLICE_GDS) $(PROJECT)/
 	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_slice_$*.spef \
 	  PFE_VIEW_SDC=$(PROJECT)/constraints/pfe_slice.views.sdc PFE_LIBRARY=pfe_slice_$* PFE_LIB=$(HANDOFF)/pfe_slice_$*.lib)
 
-$(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(TOP_GDS) $(HANDOFF)/pfe_slice_%.lib $(PROJECT)/flow/handoff_corner.tcl \
+$(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(HANDOFF_TOP_GDS) $(HANDOFF)/pfe_slice_%.lib $(PROJECT)/flow/handoff_corner.tcl \
                                                     $(PROJECT)/constraints/pfe_top.views.sdc $(PROJECT)/constraints/pfe_top.sdc
 	$(call handoff_script,pfe_top,handoff_corner.tcl,corner_$*,PFE_LIBS='$(TOP_CORNER_$*)' \
 	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_top_$*.spef \
