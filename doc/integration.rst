@@ -119,8 +119,8 @@ as a via landing.
 2.4 Routing Resources
 ---------------------
 
-The free tracks below were measured on the abstract of the layout of run
-top-route-20 by ``flow/abstract_tracks.tcl`` (``make handoff-tracks``), with
+The free tracks below were measured on the abstract of release 1.1's layout
+(run top-eco-1) by ``flow/abstract_tracks.tcl`` (``make handoff-tracks``), with
 the abstract placed as a macro in a floorplan of its own. A track is free
 where a wire of minimum width on it keeps the minimum spacing from every
 obstruction. The regions are the slice instances, the spine between the two
@@ -140,14 +140,14 @@ Region          Tracks  Free, whole  Free length  Top signal use
 ``u_slice1``      2243          544        34.3%              523
 ``u_slice2``      2244         1051        48.6%               17
 ``u_slice3``      2243         1060        48.5%                7
-Spine             4648         1201        44.5%              994
+Spine             4648         1200        44.5%              995
 Channel, south     161           11        21.2%               61
 Channel, north     161           70        45.0%                2
-South strip       4648         1537        46.9%              683
+South strip       4648         1536        46.9%              684
 ==============  ======  ===========  ===========  ===============
 
 The top's own M7 signal wires take 390 and 523 tracks over the south slices,
-994 over the spine and 61 of the 161 in the south channel, where the mesh
+995 over the spine and 61 of the 161 in the south channel, where the mesh
 links run from the slice pins to the south strip. Over the north slices they
 take 17 and 7, so the free tracks there are close to what the M7 supply
 straps alone leave.

@@ -6,7 +6,7 @@
 
 """Report the utilization and channel targets from check_floorplan.py.
 
-Usage: check_floorplan_targets.py --slice DEF --top DEF [--slice-config MK]
+Usage: check_floorplan_targets.py --slice DEF --top DEF [--slice-config MK] [--slice-lef LEF]
 
 check_floorplan.py measures both and judges them against the specification.
 This script runs it on the routed slice and on the top, and prints only the
@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--slice", required=True, help="routed slice DEF")
     parser.add_argument("--top", required=True, help="top DEF")
     parser.add_argument("--slice-config", help="slice layout settings, if not the project's")
+    parser.add_argument("--slice-lef", help="the slice's abstract, for a top DEF outside the level's folder")
     arguments = parser.parse_args()
     passed = True
 
@@ -60,7 +61,7 @@ def main():
         passed = result("slice_utilization", "FAIL", "cannot read", "no utilization line")
 
     # Channels between the left and right slices, above and below the spine
-    lines = run_floorplan("pfe_top", arguments.top) or []
+    lines = run_floorplan("pfe_top", arguments.top, *(["--slice-lef", arguments.slice_lef] if arguments.slice_lef else [])) or []
     channels = {}
     for line in lines:
         match = re.match(r"(PASS|FAIL)\s+channel\s+(\w+) slices (-?[\d.]+) um apart, at most ([\d.]+)", line)

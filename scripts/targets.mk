@@ -65,7 +65,8 @@ target-vt:
 	python3 $(PROJECT)/scripts/check_vt_mix.py --slice $(SLICE_DEF) --top $(TOP_DEF)
 
 target-floorplan:
-	python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) --top $(TOP_DEF)
+	python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) --top $(TOP_DEF) \
+	  --slice-lef $(BUILD)/pfe_slice/views/pfe_slice.lef
 
 target-chains:
 	python3 $(PROJECT)/scripts/check_chains.py \
