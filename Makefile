@@ -136,7 +136,7 @@ signoff:
 	$(MAKE) eco
 	-signoff run signoff/pfe_top_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
-	$(MAKE) -k -j 4 targets-eco
+	$(MAKE) -k -j 4 targets-eco eco-endpoints
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch

@@ -29,3 +29,18 @@ pfe_top,setup_slack_ns,0.060113
 pfe_top,synth_cells,10194
 pfe_top,timed_endpoints,25545
 pfe_top,wire_length_um,189511
+pfe_top_eco,bench_flush_gbps,230.42
+pfe_top_eco,bench_record_latency_cycles,10
+pfe_top_eco,cell_area_um2,2233.23
+pfe_top_eco,core_area_um2,51887.5
+pfe_top_eco,die_area_um2,52048.2
+pfe_top_eco,excepted_endpoints,1504
+pfe_top_eco,exceptions,17
+pfe_top_eco,hold_slack_ns,0.009222
+pfe_top_eco,max_delays_ns,1.111
+pfe_top_eco,period_ns,1.111
+pfe_top_eco,power_mw,143.743
+pfe_top_eco,setup_slack_ns,0.059515
+pfe_top_eco,synth_cells,9789
+pfe_top_eco,timed_endpoints,25545
+pfe_top_eco,wire_length_um,190008
