@@ -9,7 +9,8 @@ The plan for the engine was reviewed against the requirements by reviewers who
 had no part in it. They worked concrete cases through it and reported only the
 faults that they could show, each with its failing case. A second review of
 the specification later added four cases (DR-11 to DR-14), and a read of the
-signed-off layouts and their constraints added two more (DR-15 and DR-16). Each finding is
+signed-off layouts and their constraints added two more (DR-15 and DR-16),
+and a read of the release 1.0 hand-off views two more (DR-17 and DR-18). Each finding is
 listed below with its severity, the fix now in Cazorla-PFE Specification and
 the testbench run or check that covers it. Testbench runs are named by their
 plusargs.
@@ -186,3 +187,25 @@ plusargs.
        final layouts, each clean. The windows that no draw reached stay
        unread and are listed as a known limit.
      - ``signoff run --only drc --seed N`` on both levels
+   * - DR-17
+     - The uncore's fabric is to pass over the engine, but the engine's
+       abstract blocked M1 to M9 over its whole outline, so a chip router
+       could take no track across it.
+     - Serious
+     - The abstract's obstructions on M6 and M7, and on V6 to V8, follow the
+       drawn shapes of the top and the slices, grown by the kit's spacing
+       table, and M8 and M9 carry only the supply straps, written as the
+       supply pins. Integration Notes, section 2.4, gives the free tracks.
+     - ``make handoff-check`` (abstract coverage, open layers, supply pins)
+       and its three bad abstracts
+   * - DR-18
+     - Each reset pin is bounded only by a maximum delay that ignores clock
+       latency, and the written timing views subtracted the clock tree's
+       insertion delay from that bound anyway. The engine's view of
+       ``rst_n`` was 254 ps optimistic at SS, the slice's 147 ps.
+     - Serious
+     - The views take the reset pins' checks from an ideal-clock model
+       written in the same session. Each view is compared with flat timing
+       at SS, TT and FF, and no arc is optimistic by more than 2.1 ps.
+     - ``make handoff-check`` (view against flat timing) and
+       ``make handoff-timing-fault``

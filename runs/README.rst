@@ -54,6 +54,7 @@ top-route-17    GDS            +41.5 s     0          +8.8 s       0         0  
 top-route-18    GDS            +27.6 f     0          --           0         0      --            ``outline_closure.rst``
 top-route-19    GDS            +25.6 s     0          +10.4 s      0         0      --            ``outline_closure.rst``
 top-route-20    GDS            +60.1 s     0          +9.2 s       0         0      2,321 (13.3)  ``outline_closure.rst``
+top-eco-1       GDS, ECO       +59.5 s     0          +9.2 s       --        0      2,320 (13.3)  ``eco_1_1.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -78,3 +79,11 @@ the correction of the reset pins' checks, are recorded in
 
 The release run of release 1.0, which rebuilt ``slice-route-14`` and
 ``top-route-20`` from a clean clone, is recorded in ``release_1_0.rst``.
+
+``top-eco-1`` is the release 1.1 ECO on the database of ``top-route-20``,
+recorded in ``eco_1_1.rst``. Its global routing was incremental, over the
+194 nets that the patch touched, and reports no overflow figure. Its
+timing was judged on the final layout only, and its views, which the
+hand-off now writes from it, are compared with flat timing in
+``views_timing.rst``. The release run of release 1.1 is recorded in
+``release_1_1.rst``.

@@ -89,7 +89,24 @@ which ``test_mode`` holds, and where the maximum delay ends without a check
 view can hold such an end, so the inputs' slacks are now taken over the ends
 that have a capturing clock.
 
-4 Not Checked
+4 Release 1.1 Views
+===================
+
+The engine's views of release 1.1 are written from the ECO's layout,
+``top-eco-1``, and the slice's from ``slice-route-14``. The same comparison,
+run by ``make handoff-check`` (12 min 6 s, four sessions side by side), gave
+these figures:
+
+=====  ================  ================
+Level  Corner            Most optimistic
+=====  ================  ================
+top    SS, TT, FF        +2.1, +2.1, +1.9 ps
+slice  SS, TT, FF        +0.8, +0.7, +0.9 ps
+=====  ================  ================
+
+Every read-back line of ``make handoff-check`` passed (103 lines).
+
+5 Not Checked
 =============
 
 Only the functional mode was compared, which is the views' mode. The
