@@ -75,7 +75,10 @@ incremental global routing and detailed routing, whose violations fell from
 29 to 0 in six passes in 2.7 seconds. Fill then closes the gaps (305 cells),
 and the flow's own final stages extract the parasitics and write the GDS.
 The scan chains that the layout traces are equal to release 1.0's, file for
-file.
+file (``make eco`` compares them). The hand-off's chain definitions, traced
+in the ECO's final netlists, equal those traced by the layout, and their
+chains equal those of the release 1.0 hand-off from the release run of
+``runs/release_1_0.rst``.
 
 4 Sign-off
 ==========
