@@ -12,59 +12,69 @@ TAP and the memory BIST controller.
 
 ![The engine, metals M2 to M6](doc/images/pfe_top.png)
 
-The picture shows the release layout of the engine (297.5 x 175.0 um, run
-top-route-20): the spine of top logic and memories across the middle, two
+The picture shows the release 1.1 layout of the engine (297.5 x 175.0 um,
+run top-eco-1): the spine of top logic and memories across the middle, two
 slices above and two mirrored below, and the 10.3 um channel between them.
 The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
 `scripts/layout_picture.py` (`-rd upto=M6`).
 
-**Status: release 1.0, signed off at both levels.** The slice's whole
-sign-off run gives SIGNOFF PASS on run slice-route-14, and the top's on run
-top-route-20, each with its figures recorded in `runs/signoff.csv`. The
-project's own checks pass on the final netlists: flat timing across the
-hierarchy in all four modes at both corners, the four-state reset check,
-BIST from the TAP, the scan shift through all 16 chains, and the targets
-that the sign-off does not measure. `signoff/pending` holds no open item.
+**Status: release 1.1, signed off.** Release 1.1 moves the engine to ring
+node 6, sets its `ID` register to 0x50464502 and its IDCODE version to 2
+(default IDCODE 0x2F1E0001), and changes nothing else. The change was made
+as a functional ECO on the routed release 1.0 engine (`eco/`,
+`tools/eco.mk`, `runs/eco_1_1.rst`): 52 cells added and 68 removed, no start
+cell moved, 274 nets rerouted. Three whole sign-off runs give SIGNOFF PASS,
+each with its figures recorded in `runs/signoff.csv`: the slice on run
+slice-route-14, the release 1.0 top on run top-route-20, and the ECO's
+engine on run top-eco-1 with its frozen table and goals
+(`signoff/pfe_top_eco.toml`). The project's own checks pass on both final
+engine netlists: flat timing across the hierarchy in all four modes at both
+corners, the four-state reset check, BIST from the TAP, the scan shift
+through all 16 chains, and the targets that the sign-off does not measure.
+The hand-off views of release 1.1 come from the ECO's layout, with an
+abstract that chip wires can cross and timing views compared with flat
+timing. `signoff/pending` holds no open item.
 
 ## Targets and results
 
-Every figure below comes from the runs slice-route-14 and top-route-20,
-whose sign-off figures were recorded at commit c5f2f7a. The release run
-rebuilt both layouts bit for bit from release 1.0 (commit 3e8f986) and
-judged them again (see Release). Each figure names its run; the runs are
-listed in `runs/README.rst`, and "sign-off" means the whole run of the
-sign-off command on that layout. Paths through the register files and
-memories rest on their typical-only timing views, so the slacks and the
-power that include them are estimates.
+Every figure below comes from the runs slice-route-14, top-route-20 (release
+1.0) and top-eco-1 (release 1.1), whose sign-off figures were recorded at
+commit f155b23; the release 1.1 run rebuilt them from that commit (see
+Release). Each figure names its run; the runs are listed in
+`runs/README.rst`, and "sign-off" means the whole run of the sign-off
+command on that layout. Paths through the register files and memories rest
+on their typical-only timing views, so the slacks and the power that include
+them are estimates.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps (estimates) | slice-route-14, top-route-20, sign-off | met |
-| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps (estimates) | slice-route-14, top-route-20, sign-off | met |
-| Flat timing across the levels | every mode, both corners | setup +60.1 ps (func, capture, bist) and +923.6 ps (shift) at SS; hold +7.3 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | top-route-20, `make flat-timing` | met |
-| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | top-route-20, sign-off | met |
-| Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock, 10 ns period | slice-route-14, top-route-20, sign-off | met |
-| Throughput | at least 230 GB/s | 230.42 GB/s | testbench `+test=workload`, top-route-20 sign-off | met |
-| Last acknowledgment to record | at most 12 cycles | 10 cycles | testbench `+test=latency`, top-route-20 sign-off | met |
-| Slice utilization | 52% | 51.9% | slice-route-14, `make target-floorplan` | met (check's window 51 to 53%) |
-| Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | slice-route-14, sign-off goal | met |
-| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | slice-route-14, top-route-20, `make target-vt` | met |
-| Channels between slices | at most 12 um | 10.31 um | top-route-20, `make target-floorplan` | met |
-| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | slice-route-14, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | top-route-20, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | sum of the two rows above, `make target-ir` | met |
-| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%), no crossing without a lockup, 16 chains shifted on the final netlists | slice-route-14, top-route-20, `make target-chains`, `make checks-netlist` | met |
-| Memory BIST | March C- on 18 macros from the TAP | pass, and exactly the faulted macros fail | final netlists, `make checks-netlist` | met |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,762 (+3.5%), engine 108,018 (+1.9%) | slice-route-14, top-route-20, `make target-cells` | met |
-| Power | | slice 32.2 mW, engine 143.7 mW (estimates) | slice-route-14, top-route-20, sign-off | recorded |
-| DRC and LVS | clean | clean at both levels, on six draws of the slice's windows and five of the engine's | slice-route-14, top-route-20, sign-off | met |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | slice-route-14, top-route-20 | met |
+| Target | Specification | Release 1.0 | Release 1.1 | Run | State |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | same | met (estimates) |
+| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | top-route-20, top-eco-1, `make flat-timing`, `make targets-eco` | met |
+| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | same | sign-off | met |
+| Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock | same | sign-off | met |
+| Throughput | at least 230 GB/s | 230.42 GB/s | 230.42 GB/s | testbench `+test=workload`, sign-off | met |
+| Last acknowledgment to record | at most 12 cycles | 10 cycles | 10 cycles | testbench `+test=latency`, sign-off | met |
+| Slice utilization | 52% | 51.9% | slice unchanged | slice-route-14, `make target-floorplan` | met (window 51 to 53%) |
+| Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | unchanged | slice-route-14, sign-off goal | met |
+| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | same | `make target-vt` | met |
+| Channels between slices | at most 12 um | 10.31 um | 10.31 um | `make target-floorplan` | met |
+| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | unchanged | slice-route-14, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | 1.67% VDD, 1.80% VSS | top-route-20, top-eco-1, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | 2.40% VDD, 2.51% VSS | `make target-ir` | met |
+| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%) | unchanged, definitions equal file for file; 16 chains shifted | `make target-chains`, `make checks-eco` | met |
+| Memory BIST | March C- on 18 macros from the TAP | pass, faulted macros fail | pass, IDCODE 0x2F1E0001 read first | `make checks-netlist`, `make checks-eco` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | `make target-cells` | met |
+| ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | top-eco-1, sign-off goals | met |
+| Power | | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | sign-off | recorded (estimates) |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, default draw | sign-off | met |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice-route-14, top-route-20, top-eco-1 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
-the whole runs' default draws, five more draws of the slice
-(`--seed 2` to `6`) and four of the engine (`--seed 2` to `5`) passed; the
-windows that no draw reached were not read (`runs/outline_closure.rst`,
-section 6).
+the whole runs' default draws, five more draws of the slice (`--seed 2` to
+`6`) and four of the release 1.0 engine (`--seed 2` to `5`) passed. The
+ECO's engine was read on the default draw only. The windows that no draw
+reached were not read (`runs/outline_closure.rst`, section 6).
 
 ## Known limits
 
@@ -74,10 +84,19 @@ limits stay open:
 - The memories have typical timing views only. The sign-off derates them by
   10% at both corners and notes every path that touches them as an estimate.
 - The DRC deck reads drawn windows only (see above).
-- The engine's timing views leave out exceptions with `-through` or `-to`
-  points, so they can be tighter than the engine there; they were not
-  compared with flat timing.
-- The engine's abstract blocks M1 to M9 over its whole outline.
+- The top's own M7 signal wires, the mesh links to the south strip, take 390
+  and 523 of the 2,244 M7 tracks over the two south slices, 995 of 4,648
+  over the spine and 61 of 161 in the south channel (Integration Notes,
+  section 2.4). The released top was not rerouted to free them.
+- The engine's abstract blocks M1 to M5 over the whole outline, and M8 and
+  M9 leave chip wires only short pieces between the straps.
+- The timing views cover the functional mode and were compared with flat
+  timing in that mode only. Their port delays count from the clock edge at
+  the clock pins, not from the mean register arrival that the budgets use.
+- The slice's own timing view that the top's layout and sign-off read
+  (`build/pfe_slice/views`) still has the optimistic reset check that the
+  hand-off views no longer have (147 ps at SS on `rst_n`). Flat timing of
+  the engine, which passes, times the real path.
 - A few mutants survive the bench, each on logic that cannot change a port
   of the engine; `tests/README.rst` lists their four places and why.
 
@@ -88,50 +107,65 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, takes the slice through global placement with its
-checks and the equivalence proof, checks the floorplan check's bad input,
-and runs the early constraint checks of both levels (9 to 12 minutes from a
-clean clone).
+checks at both levels and the lock, design and bench checks of the release
+1.1 ECO on its patched sources, takes the slice through global placement
+with its checks and the equivalence proof, checks the floorplan check's bad
+input, and runs the early constraint checks of both levels. A clean clone of
+commit f155b23 with an empty `HOME` ran it in 10 minutes 21 seconds.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on each, and then the project's own checks on the final
 netlists: the four-state reset check, BIST over the TAP, the scan shift
 through every chain, the IDCODE fields, the targets that the command does
 not measure, and flat timing across the hierarchy, with each check's bad
-input. `make handoff` writes the views for chip integration to
-`build/handoff/` from the routed layouts (Integration Notes, section 7),
-`make handoff-check` reads each view back, and `make handoff-check-faults`
-shows each read-back failing on a bad input. `make model` runs the protocol
-models (outside CI).
-`build/` is the build folder, and everything in it is rebuilt from the
-committed files.
+input. It then makes the release 1.1 ECO on the routed top (`make eco`:
+the patched sources in `build/eco/src`, their synthesis, the comparison
+with the routed netlist, the layout patch and the flow's final stages), runs
+the sign-off command on it (`signoff/pfe_top_eco.toml`), and the same own
+checks on its final netlist with the patched tests; `make check-faults-eco`
+shows those checks failing on their bad inputs. `make handoff` writes
+the views for chip integration to `build/handoff/`, the engine's from the
+ECO's layout and the slice's from the released slice (Integration Notes,
+section 7), `make handoff-check` reads each view back and compares the
+timing views with flat timing, and `make handoff-check-faults` shows each
+read-back failing on a bad input. `make model` runs the protocol models
+(outside CI). `build/` is the build folder, and everything in it is rebuilt
+from the committed files.
 
 ## Release
 
-Release 1.0 is commit 3e8f986, tagged `v1.0`. It holds the RTL, the
-constraints, the layout scripts and settings, the sign-off configurations,
-the testbench and the project's own checks, from which `make` rebuilds both
-signed-off layouts and every hand-off view. A clean clone of it, with an
-empty `HOME` and an empty build folder, ran
-`make signoff THREADS=8 SIGNOFF_JOBS=12` in 50 minutes with exit
-status 0. It rebuilt both layouts bit for bit (final DEFs equal to those of
-slice-route-14 and top-route-20), both whole sign-off runs ended SIGNOFF
-PASS, and every own check passed. `signoff run --release` then passed at
-both levels, and `make handoff handoff-check` wrote and read back every
-view. The run is recorded in `runs/release_1_0.rst`. To rebuild the release:
+Release 1.1 is tagged `v1.1`. It adds the ECO's source patches, scripts,
+sign-off configuration and records to release 1.0, and the corrected
+hand-off views. A clean clone of commit f155b23, the last commit that
+changed a source, script or setting, was built with an empty `HOME` and an
+empty build folder. `make signoff THREADS=8 SIGNOFF_JOBS=12` ran in 71
+minutes with exit status 0: it rebuilt both release 1.0 layouts and the
+ECO's layout bit for bit (final DEFs equal to those of slice-route-14,
+top-route-20 and top-eco-1), the three whole sign-off runs ended SIGNOFF
+PASS, and every own check passed on both engine netlists. `signoff run
+--release` then passed on the ECO's configuration, and
+`make handoff handoff-check` wrote and read back every view. The run is
+recorded in `runs/release_1_1.rst`.
 
-    git clone REPOSITORY && cd REPOSITORY && git checkout v1.0
+Release 1.0 is commit 3e8f986, tagged `v1.0`, and still rebuilds its two
+signed-off layouts bit for bit; its run is recorded in
+`runs/release_1_0.rst`. Release 1.1 leaves every source of those layouts as
+it was, so `make` on either tag rebuilds them.
+To rebuild a release:
+
+    git clone REPOSITORY && cd REPOSITORY && git checkout v1.1
     make signoff THREADS=8 SIGNOFF_JOBS=12
     make handoff handoff-check
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every level
-(`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`); only its SIGNOFF PASS
-counts as signed off. Synthesis, layout, simulation and equivalence tools,
-their versions and the step each runs are listed in `tools/README.rst`. The
-layout runs OpenROAD-flow-scripts on the ASAP7 kit, and the protocol models
-need the `rumur` package.
+and the ECO (`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`,
+`signoff/pfe_top_eco.toml`); only its SIGNOFF PASS counts as signed off.
+Synthesis, layout, simulation and equivalence tools, their versions and the
+step each runs are listed in `tools/README.rst`. The layout runs
+OpenROAD-flow-scripts on the ASAP7 kit, the source patches need `patch`, and
+the protocol models need the `rumur` package.
 
 ## Documents
 
