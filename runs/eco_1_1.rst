@@ -22,6 +22,7 @@ Run                                 Layout       Checks
 ``so-drc`` (``--out`` of its own)   top-eco-1    ``drc``, stopped after 12 minutes to free
                                                  the cores for the whole run
 ``pfe_top_eco`` (whole)             top-eco-1    every check, ``--record``: PASS
+``drc-seed2`` to ``-4``             top-eco-1    ``--only drc --seed N``: PASS
 ==================================  ===========  ==========================================
 
 2 Logic Comparison
@@ -173,5 +174,6 @@ engine (``make targets-eco``):
   folder and found none for the ECO's DEF. It takes the path now, and fails
   when the abstract is missing instead of leaving the slices out.
 
-The DRC deck read its default draw of the ECO's windows only. No other
-draw was made, so the windows outside it were not read.
+The DRC deck read its default draw of the ECO's windows in the whole run,
+and draws 2, 3 and 4 in runs of their own (``--only drc --seed N``), each
+clean. The windows that no draw reached were not read.

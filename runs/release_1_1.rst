@@ -89,6 +89,6 @@ since a check that cannot run is no catch. With the final netlists, as
 =========
 
 The DRC deck read its default draw of each layout's windows in the whole
-runs. The ECO's engine was also read on draws 2 and 3 (``--seed``) in the
-working build, which hold the same layout; the windows that no draw
-reached were not read.
+runs. The ECO's engine was also read on draws 2, 3 and 4 (``--seed``) in
+the working build, whose layout is the same to the byte in its DEF; the
+windows that no draw reached were not read.

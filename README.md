@@ -67,14 +67,15 @@ them are estimates.
 | Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | `make target-cells` | met |
 | ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | top-eco-1, sign-off goals | met |
 | Power | | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, default draw | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice-route-14, top-route-20, top-eco-1 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
 the whole runs' default draws, five more draws of the slice (`--seed 2` to
-`6`) and four of the release 1.0 engine (`--seed 2` to `5`) passed. The
-ECO's engine was read on the default draw only. The windows that no draw
-reached were not read (`runs/outline_closure.rst`, section 6).
+`6`), four of the release 1.0 engine (`--seed 2` to `5`) and three of the
+ECO's engine (`--seed 2` to `4`) passed. The windows that no draw reached
+were not read (`runs/outline_closure.rst`, section 6, and
+`runs/eco_1_1.rst`, section 6).
 
 ## Known limits
 
