@@ -482,7 +482,8 @@ side only, or when a path from or to a port crosses between clocks. Ports
 that neither side times, such as inputs that reach no register and outputs
 tied to a constant, are counted but not compared.
 
-The differences of the engine's views are listed below by port group, in ps.
+The differences of the engine's views of release 1.1 (run top-eco-1), as
+``make handoff-check`` measured them, are listed below by port group, in ps.
 Each entry gives the most pessimistic and the most optimistic port of the
 group, and a negative figure means that the view is pessimistic.
 
@@ -490,29 +491,29 @@ group, and a negative figure means that the view is pessimistic.
 Ports                                        Check  SS               TT               FF
 ===========================================  =====  ===============  ===============  ===============
 ``cmd_valid``, ``cmd_data``                  setup  -10.0 to 0.0     -6.8 to 0.0      -5.5 to 0.0
-``cmd_valid``, ``cmd_data``                  hold   -20.2 to +1.2    -14.4 to +1.8    -9.9 to +1.7
+``cmd_valid``, ``cmd_data``                  hold   -20.2 to +1.2    -14.4 to +1.8    -9.9 to +1.8
 ``cmd_ready``                                late   -0.8             -0.5             +0.5
 ``cmd_ready``                                early  +0.2             -0.1             -0.2
 ``wb_ready``                                 setup  -0.5 to -0.1     -0.5 to 0.0      -0.5 to 0.0
 ``wb_ready``                                 hold   -0.1 to +0.3     -0.2 to +0.2     -0.1 to +0.3
-``wb_valid``, ``wb_data``                    late   -1.7 to -0.8     -1.3 to 0.0      -0.9 to +0.4
-``wb_valid``, ``wb_data``                    early  -0.4 to +0.8     -0.4 to +0.9     -0.4 to +0.6
+``wb_valid``, ``wb_data``                    late   -1.7 to -0.8     -1.2 to 0.0      -1.0 to +0.4
+``wb_valid``, ``wb_data``                    early  -0.4 to +0.8     -0.5 to +0.9     -0.4 to +0.6
 ``ack_valid``, ``ack_data``                  setup  -2.4 to +0.3     -2.1 to +0.3     -2.0 to +0.3
 ``ack_valid``, ``ack_data``                  hold   -0.3 to +2.1     -0.5 to +2.1     -0.3 to +1.9
 ``rec_ready``                                setup  0.0              -0.1             -0.7
 ``rec_ready``                                hold   -0.3             -0.3             -0.1
 ``rec_valid``, ``rec_data``, ``rec_addr``    late   -1.2 to -0.5     -0.8 to -0.3     -0.4 to -0.1
-``rec_valid``, ``rec_data``, ``rec_addr``    early  -0.3 to +0.2     -0.4 to +0.5     -0.4 to +0.2
-``ring_in``                                  setup  -1.8 to -0.1     -1.8 to -0.1     -1.4 to -0.1
-``ring_in``                                  hold   -0.2 to +1.2     0.0 to +1.2      0.0 to +1.1
-``ring_out``                                 late   +0.1 to +0.5     +0.2 to +0.3     +0.3 to +0.4
+``rec_valid``, ``rec_data``, ``rec_addr``    early  -0.3 to +0.2     -0.4 to +0.5     -0.4 to +0.1
+``ring_in``                                  setup  -2.4 to 0.0      -2.0 to 0.0      -1.6 to -0.2
+``ring_in``                                  hold   -0.2 to +1.2     0.0 to +1.2      -0.1 to +1.1
+``ring_out``                                 late   +0.2 to +0.6     +0.2 to +0.3     +0.3 to +0.4
 ``ring_out``                                 early  0.0 to +0.2      -0.1 to +0.1     -0.1 to 0.0
 ``tms``, ``tdi``                             setup  -0.9 to -0.6     -0.7 to -0.5     -0.5 to -0.4
-``tms``, ``tdi``                             hold   -0.3 to +0.5     +0.3 to +0.5     +0.4
+``tms``, ``tdi``                             hold   -0.4 to +0.4     +0.3 to +0.5     +0.4
 ``tdo``                                      late   -0.4             -0.3             -0.1
 ``tdo``                                      early  -0.4             -0.2             -0.1
 ``scan_in``                                  hold   -0.3 to +1.0     -0.3 to +0.9     -0.1 to +0.9
-``scan_out``                                 early  -0.4 to +0.1     -0.4 to 0.0      -0.4 to 0.0
+``scan_out``                                 early  -0.4 to +0.1     -0.3 to 0.0      -0.4 to 0.0
 ``rst_n``, ``ring_rst_n``, ``por_n``         setup  -17.9 to -8.2    -9.9 to -4.8     -7.1 to -3.3
 ===========================================  =====  ===============  ===============  ===============
 
