@@ -7,6 +7,27 @@
 # capture or bist, or to flow for layout, where the test controls stay free.
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The core period and the budgets of the mesh-link ports, which follow it.
+# A sign-off configuration gives them as its modes' variables, the flow and
+# synthesis as environment variables; without either they are release 1.0's
+# (Specification, section 7.4).
+proc pfe_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set ::pfe_period    [pfe_setting PFE_PERIOD_PS    1111]
+set ::pfe_wb_out    [pfe_setting PFE_SLICE_WB_OUT 790]
+set ::pfe_wb_in     [pfe_setting PFE_SLICE_WB_IN  760]
+set ::pfe_ack_in    [pfe_setting PFE_SLICE_ACK_IN 710]
+
+# ------------------------------------------------------------------------------
 # Core clock
 # ------------------------------------------------------------------------------
 
@@ -14,7 +35,7 @@
 if {$::pfe_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $::pfe_period [get_ports clk]
 }
 
 set_clock_uncertainty -setup 33 [get_clocks clk]
@@ -80,11 +101,11 @@ port_budget output 400 [get_ports bc_credit]
 port_budget output 400 [get_ports dr_*]
 
 # Writeback link, which runs to the mesh stop past the top
-port_budget output 790 [get_ports {wb_valid wb_data*}]
-port_budget input  760 [get_ports wb_ready]
+port_budget output $::pfe_wb_out [get_ports {wb_valid wb_data*}]
+port_budget input  $::pfe_wb_in  [get_ports wb_ready]
 
 # Acknowledgment links
-port_budget input  710 [get_ports ack_*]
+port_budget input  $::pfe_ack_in [get_ports ack_*]
 
 # Memory BIST
 port_budget input  400 [get_ports bist_start]
@@ -114,9 +135,10 @@ if {$::pfe_mode eq "shift"} {
 } elseif {$::pfe_mode eq "flow"} {
   # Layout repairs removal at the reset pins as shift times it, and bounds the wire as the functional mode does
   set_input_delay {*}$::pfe_outside -min 0 [get_ports rst_n]
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_ports rst_n]
 } else {
-  # rst_n is released through the slice's own synchronizer, so only its wire is bounded
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+  # rst_n is released through the slice's own synchronizer, so only its wire
+  # is bounded, by one core period
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }

@@ -7,6 +7,28 @@
 # capture or bist, or to flow for layout, where the test controls stay free.
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The core period and the core ports' budgets, which keep their share of it.
+# A sign-off configuration gives them as its modes' variables, the flow and
+# synthesis as environment variables; without either they are release 1.0's
+# (Specification, section 7.3).
+proc pfe_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set ::pfe_period [pfe_setting PFE_PERIOD_PS 1111]
+set ::pfe_cmd    [pfe_setting PFE_TOP_CMD   500]
+set ::pfe_wb     [pfe_setting PFE_TOP_WB    610]
+set ::pfe_ack    [pfe_setting PFE_TOP_ACK   555]
+set ::pfe_rec    [pfe_setting PFE_TOP_REC   500]
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
@@ -15,7 +37,7 @@ if {$::pfe_mode eq "shift"} {
   create_clock -name clk      -period 10000 [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 } else {
-  create_clock -name clk      -period 1111  [get_ports clk]
+  create_clock -name clk      -period $::pfe_period [get_ports clk]
   create_clock -name ring_clk -period 5000  [get_ports ring_clk]
 }
 create_clock -name tck -period 20000 [get_ports tck]
@@ -80,19 +102,19 @@ proc port_budget {clock direction delay ports args} {
 }
 
 # Command
-port_budget $::pfe_core input  500 [get_ports {cmd_valid cmd_data*}]
-port_budget $::pfe_core output 500 [get_ports cmd_ready]
+port_budget $::pfe_core input  $::pfe_cmd [get_ports {cmd_valid cmd_data*}]
+port_budget $::pfe_core output $::pfe_cmd [get_ports cmd_ready]
 
 # Writeback links, whose mesh stop is far
-port_budget $::pfe_core output 610 [get_ports {wb_valid* wb_data*}]
-port_budget $::pfe_core input  610 [get_ports wb_ready*]
+port_budget $::pfe_core output $::pfe_wb [get_ports {wb_valid* wb_data*}]
+port_budget $::pfe_core input  $::pfe_wb [get_ports wb_ready*]
 
 # Acknowledgment links
-port_budget $::pfe_core input  555 [get_ports {ack_valid* ack_data*}]
+port_budget $::pfe_core input  $::pfe_ack [get_ports {ack_valid* ack_data*}]
 
 # Completion records
-port_budget $::pfe_core output 500 [get_ports {rec_valid rec_data* rec_addr*}]
-port_budget $::pfe_core input  500 [get_ports rec_ready]
+port_budget $::pfe_core output $::pfe_rec [get_ports {rec_valid rec_data* rec_addr*}]
+port_budget $::pfe_core input  $::pfe_rec [get_ports rec_ready]
 
 # Register ring
 port_budget $::pfe_ring input  2000 [get_ports ring_in*]
@@ -112,7 +134,7 @@ if {$::pfe_mode in {shift flow}} {
 # The chains shift only in the shift mode, at 10 ns, which times the scan
 # ports against their 2.0 ns budgets. In the functional, capture and BIST
 # modes scan_en is low, so each scan flop takes D and not SI, and the tester
-# strobes no scan_out. The budgets cannot fit the 1111 ps period there, so
+# strobes no scan_out. The budgets cannot fit the core period there, so
 # only the ports' hold stays timed, as it does in layout.
 if {$::pfe_mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
@@ -120,10 +142,12 @@ if {$::pfe_mode ne "shift"} {
 }
 
 # Layout runs the clocks at their functional periods, but scan_en switches only in shift,
-# at 10 ns: nine core periods stand for that, and the shift mode times its paths to the ring
+# at 10 ns: the whole core periods in 10 ns stand for that (nine at 1111 ps, ten at
+# 1000 ps), and the shift mode times its paths to the ring
+set ::pfe_shift_cycles [expr {int(10000 / $::pfe_period)}]
 if {$::pfe_mode eq "flow"} {
-  set_multicycle_path 9 -setup -from [get_ports scan_en]
-  set_multicycle_path 8 -hold  -from [get_ports scan_en]
+  set_multicycle_path $::pfe_shift_cycles -setup -from [get_ports scan_en]
+  set_multicycle_path [expr {$::pfe_shift_cycles - 1}] -hold -from [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
@@ -147,10 +171,11 @@ if {$::pfe_mode eq "shift"} {
   set_input_delay {*}$::pfe_core -min 0 [get_ports rst_n]
   set_input_delay {*}$::pfe_ring -min 0 [get_ports ring_rst_n]
   set_input_delay {*}$::pfe_test -min 0 [get_ports por_n]
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
 } else {
-  # The resets are released through synchronizers in their own domains, so only their wires are bounded
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
+  # The resets are released through synchronizers in their own domains, so only their wires are
+  # bounded, by one core period
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n por_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n por_n}]
 }
 if {$::pfe_mode eq "capture"} {
@@ -158,7 +183,7 @@ if {$::pfe_mode eq "capture"} {
 }
 
 # Layout leaves test_mode free, so ring_rst_n reaches ring_out through the ring synchronizer's
-# bypass, and the 2 ns budget on ring_out leaves no room under the 1111 ps bound. ring_out idles
+# bypass, and the 2 ns budget on ring_out leaves no room under the one-period bound. ring_out idles
 # while ring_rst_n is held for many ring_clk cycles. The sign-off modes have no such path: test_mode
 # is low in func and bist, capture holds the reset pins high, and shift runs at 10 ns.
 if {$::pfe_mode eq "flow"} {
@@ -173,10 +198,10 @@ if {$::pfe_mode eq "flow"} {
 # In shift the tester drives clk and ring_clk in step, and the chains cross
 # between them through lockup latches, so those paths are timed as they stand.
 if {$::pfe_mode ne "shift"} {
-  # Ring to core, a synchronizer or held data: only the wire is bounded
-  set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Ring to core, a synchronizer or held data: only the wire is bounded, by one core period
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # Core to ring, the same crossing the other way
-  set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $::pfe_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
 if {$::pfe_mode in {func capture bist}} {
@@ -196,10 +221,10 @@ if {$::pfe_mode eq "flow"} {
   set_min_delay 0 -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
-# The TAP starts BIST and reads its status through synchronizers
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# The TAP starts BIST and reads its status through synchronizers; one core period bounds the wire
+set_max_delay $::pfe_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Core to TAP, the status through its synchronizers
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $::pfe_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # TAP to core, asynchronous in every mode, so no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Core to TAP, asynchronous in every mode, so no hold relation
