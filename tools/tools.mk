@@ -23,9 +23,11 @@ EQCHECK := eqcheck
 # Sources and libraries
 # ------------------------------------------------------------------------------
 
-RTL_COMMON := $(PROJECT)/rtl/pfe_pkg.sv $(sort $(wildcard $(PROJECT)/rtl/lib/*.sv))
-RTL_SLICE  := $(sort $(wildcard $(PROJECT)/rtl/slice/*.sv))
-RTL_TOP    := $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+# The 1.0 GHz grade (tools/grade.mk) builds from its patched copy of the RTL
+RTL_ROOT   ?= $(PROJECT)/rtl
+RTL_COMMON := $(RTL_ROOT)/pfe_pkg.sv $(sort $(wildcard $(RTL_ROOT)/lib/*.sv))
+RTL_SLICE  := $(sort $(wildcard $(RTL_ROOT)/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
 
 # Slow corner, LVT first: the first library gives the units
 NLDM      := $(KIT)/lib/NLDM
@@ -91,12 +93,14 @@ $(TOP_SYNTH)/pfe_top.v: $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(PROJECT)/constra
 # clears every later stage. FROM=floorplan or FROM=place restarts there.
 FROM ?=
 
+# A grade's flow settings for each level, on top of the level's config.mk:
+# FLOW_SETTINGS_pfe_slice and FLOW_SETTINGS_pfe_top (empty for the releases)
 # $(call orfs,level)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
          OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
          SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v PFE_SLICE_VIEWS=$(BUILD)/pfe_slice/views \
-         -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+         -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $(FLOW_SETTINGS_$(1))
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -228,9 +232,14 @@ SLICE_ROUTED     := $(call results,pfe_slice)/6_final.odb
 SLICE_VIEWS_FROM ?= $(if $(wildcard $(SLICE_ROUTED)),$(SLICE_ROUTED),$(call results,pfe_slice)/3_place.odb)
 SLICE_VIEWS_SPEF ?= $(if $(wildcard $(SLICE_ROUTED)),$(call results,pfe_slice)/6_final.spef)
 
+# A grade sets SLICE_VIEWS_IDEAL_RESET = 1, which takes the reset pin's
+# checks from a model with ideal clocks, as the hand-off views do
+SLICE_VIEWS_IDEAL_RESET ?=
+
 # $(call slice_view,corner,libraries)
 define slice_view
 	cd $(BUILD)/pfe_slice && PFE_CORNER=$(1) PFE_DB=$(SLICE_VIEWS_FROM) PFE_PROJECT=$(PROJECT) \
+	  $(if $(SLICE_VIEWS_IDEAL_RESET),PFE_VIEW_IDEAL_RESET=1) \
 	  PFE_KIT=$(KIT) PFE_LIBS='$(2)' $(if $(SLICE_VIEWS_SPEF),PFE_SPEF=$(SLICE_VIEWS_SPEF)) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/views.tcl > views_$(1).log 2>&1 \
 	  || (tail -30 views_$(1).log; false)

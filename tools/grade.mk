@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------------------
+# grade.mk
+# The 1.0 GHz speed grade: sources, layout of both levels, views
+# ------------------------------------------------------------------------------
+
+# Included by the project's Makefile after tools.mk and eco.mk. The grade is
+# release 1.1's function, so it builds from the ECO's patched copy of the
+# sources, with the grade's own RTL patches (eco/grade_1ghz_*.patch) applied
+# after release 1.1's, in a copy of its own. Its layouts run the same flow
+# scripts as the releases in a build folder of their own, with the SDCs'
+# period and budget variables set to the grade's. The grade's sign-off
+# configurations name build/1ghz, so this folder does not follow BUILD.
+
+GRADE         := $(PROJECT)/build/1ghz
+GRADE_SOURCE  := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard $(PROJECT)/eco/grade_1ghz_*.patch))
+
+# The core period and the port budgets, each the specification's share of
+# the period: 45% for commands and records, 55% for writebacks and 50% for
+# acknowledgments at the top. The slice's mesh-link budgets add the top's
+# 180 ps (outputs) and 150 ps (inputs) of wire and buffers to the top's
+# (Specification, section 7.4).
+GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 PFE_TOP_ACK=500 \
+              PFE_SLICE_WB_OUT=730 PFE_SLICE_WB_IN=700 PFE_SLICE_ACK_IN=650
+
+# The grade's flow settings on top of each level's config.mk
+GRADE_FLOW_SLICE ?=
+GRADE_FLOW_TOP   ?=
+
+.PHONY: grade grade-source grade-inputs grade-slice grade-top
+
+grade:
+	$(MAKE) --no-print-directory grade-source
+	$(MAKE) --no-print-directory grade-slice
+	$(MAKE) --no-print-directory grade-top
+
+# ------------------------------------------------------------------------------
+# Sources and design descriptions
+# ------------------------------------------------------------------------------
+
+grade-source: $(GRADE)/design.json
+
+# Written again only when the content of the ECO's copy or of a grade patch
+# changes
+$(GRADE)/inputs.sha256: grade-inputs
+	@mkdir -p $(@D)
+	@{ cat $(ECO)/inputs.sha256 && cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(GRADE_PATCHES)) \
+	   scripts/eco_design.py designs/pfe_slice.json; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+grade-inputs: $(ECO)/design.json
+
+# The ECO's copy with the grade's patches, and both levels' descriptions at
+# the grade's clock, each bench run measured at the grade's period
+GRADE_DESIGN := --clock clk=1.0 --plusarg +period_ns=1.0
+
+$(GRADE)/design.json: $(GRADE)/inputs.sha256
+	rm -rf $(GRADE_SOURCE) $(GRADE_SOURCE).part $@ $(GRADE)/designs && mkdir -p $(GRADE)/designs
+	cp -r $(ECO_SOURCE) $(GRADE_SOURCE).part
+	for patch in $(GRADE_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(GRADE_SOURCE).part -i $$patch || exit 1; \
+	done
+	mv $(GRADE_SOURCE).part $(GRADE_SOURCE)
+	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source build/1ghz/src \
+	  $(GRADE_DESIGN) --out $(GRADE)/designs/pfe_slice.json
+	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source build/1ghz/src \
+	  $(GRADE_DESIGN) --out $@
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# tools.mk's rules in the grade's folder, on the grade's RTL, with the
+# grade's variables in the environment of every tool that reads an SDC. The
+# slice's views take the reset pin's checks with ideal clocks.
+grade_make = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk BUILD=$(GRADE) \
+               RTL_ROOT=$(GRADE_SOURCE)/rtl THREADS=$(THREADS) SLICE_VIEWS_IDEAL_RESET=1 \
+               FLOW_SETTINGS_pfe_slice='$(GRADE_FLOW_SLICE)' FLOW_SETTINGS_pfe_top='$(GRADE_FLOW_TOP)'
+
+grade-slice: $(GRADE)/design.json
+	$(grade_make) $(GRADE)/pfe_slice/final.gds
+
+grade-top: $(GRADE)/design.json
+	$(grade_make) $(GRADE)/pfe_top/final.gds
+
+# Any tools.mk target in the grade's folder, such as grade-run-place-slice
+grade-run-%:
+	$(grade_make) $*
