@@ -8,6 +8,7 @@ CI           := build/ci
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/grade.mk
 include tools/checks.mk
 include scripts/targets.mk
 include murphi/model.mk

@@ -25,33 +25,7 @@ write_spef $::env(PFE_SPEF)
 # Timing view
 # ------------------------------------------------------------------------------
 
-# First and last index of the group whose header line starts with head
-proc group_span {text head} {
-  set first [string first $head $text]
-  if {$first < 0} {
-    error "no group [string trim $head] in the timing view"
-  }
-  set depth 0
-  for {set index [string first "\{" $text $first]} {$index < [string length $text]} {incr index} {
-    switch -- [string index $text $index] {
-      "\{" { incr depth }
-      "\}" {
-        incr depth -1
-        if {$depth == 0} {
-          return [list $first $index]
-        }
-      }
-    }
-  }
-  error "group [string trim $head] is not closed"
-}
-
-proc read_text {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  return $text
-}
+source [file join [file dirname [info script]] ideal_reset_pins.tcl]
 
 # A session has one corner, because with several loaded the fast view takes
 # the slow corner's clock-to-output. The constraints leave out the port
@@ -63,35 +37,9 @@ if {[info exists ::env(PFE_LIB)]} {
   write_timing_model -library_name $::env(PFE_LIBRARY) $::env(PFE_LIB)
   set text [read_text $::env(PFE_LIB)]
 
-  # The reset pins are bounded by a maximum delay that leaves out clock
-  # latency, but the model takes the insertion delay off every check at the
-  # clock pin, which made their recovery checks up to 254 ps optimistic.
-  # Their groups are taken from a second model with ideal clocks instead.
+  # The reset pins' checks with ideal clocks (flow/ideal_reset_pins.tcl)
   if {[info exists ::pfe_view_unlatched_ports]} {
-    unset_propagated_clock [all_clocks]
-    write_timing_model -library_name $::env(PFE_LIBRARY) $::env(PFE_LIB).ideal
-    set ideal [read_text $::env(PFE_LIB).ideal]
-    file delete $::env(PFE_LIB).ideal
-    foreach port $::pfe_view_unlatched_ports {
-      lassign [group_span $ideal "    pin(\"$port\") \{"] first last
-      set group [string range $ideal $first $last]
-
-      # The second model numbers its table templates apart, so the ones
-      # that the group uses come along under names of their own
-      foreach template [lsort -unique [regexp -all -inline {template_\d+} $group]] {
-        lassign [group_span $ideal "  lu_table_template($template) \{"] begin end
-        set definition [string map [list "($template)" "(ideal_$template)"] [string range $ideal $begin $end]]
-        if {[string first "(ideal_$template)" $text] < 0} {
-          set cell [string first "  cell (" $text]
-          set text "[string range $text 0 [expr {$cell - 1}]]$definition\n[string range $text $cell end]"
-        }
-      }
-      regsub -all {\((template_\d+)\)} $group {(ideal_\1)} group
-
-      lassign [group_span $text "    pin(\"$port\") \{"] first last
-      set text [string replace $text $first $last $group]
-      puts "timing view: checks of $port taken with ideal clocks"
-    }
+    set text [ideal_reset_groups $text $::env(PFE_LIBRARY) $::env(PFE_LIB).ideal $::pfe_view_unlatched_ports]
   }
 
   set stream [open $::env(PFE_LIB) w]

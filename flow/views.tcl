@@ -29,3 +29,15 @@ if {[info exists ::env(PFE_SPEF)]} {
 }
 
 write_timing_model -library_name pfe_slice_$corner $views/pfe_slice_$corner.lib
+
+# A grade's views take the reset pin's checks with ideal clocks, as the
+# hand-off views do (flow/ideal_reset_pins.tcl); release 1.0's views keep
+# the model's own
+if {[info exists ::env(PFE_VIEW_IDEAL_RESET)] && [info exists ::pfe_view_unlatched_ports]} {
+  source [file join [file dirname [info script]] ideal_reset_pins.tcl]
+  set view $views/pfe_slice_$corner.lib
+  set text [ideal_reset_groups [read_text $view] pfe_slice_$corner $view.ideal $::pfe_view_unlatched_ports]
+  set stream [open $view w]
+  puts -nonewline $stream $text
+  close $stream
+}

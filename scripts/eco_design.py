@@ -7,12 +7,17 @@
 """Write a copy of design.json whose sources point into the ECO's copy.
 
 Usage: eco_design.py --design design.json --source build/eco/src --out build/eco/design.json
+       [--clock clk=1.0 ...] [--plusarg +period_ns=1.0 ...]
 
 The RTL, bench, bench data and model paths are moved under the source folder,
 and each must exist there. The specification, the flow's configuration and
 its constraints are not patched, so they keep the project's own paths. The
 bench reads its case files from tests/cases unless the define PFE_CASE_DIR
 names another folder, which is set here to the copy's.
+
+A speed grade also gives --clock, which sets a clock's period and target in
+nanoseconds, and --plusarg, which is added to every bench run. A clock that
+the description does not have fails the script.
 """
 
 import argparse
@@ -42,6 +47,8 @@ def main():
     parser.add_argument("--design", required=True, type=Path)
     parser.add_argument("--source", required=True, help="patched copy, relative to the project root")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--clock", action="append", default=[], help="PORT=NS, a clock's period and target")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every bench run")
     arguments = parser.parse_args()
 
     try:
@@ -58,6 +65,16 @@ def main():
         bench["files"] = [moved(path, arguments.source) for path in bench["files"]]
         bench["inc"] = [moved(path, arguments.source) for path in bench["inc"]]
         bench["data"] = [moved(path, arguments.source) for path in bench["data"]]
+
+        for setting in arguments.clock:
+            port, _, period = setting.partition("=")
+            clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+            if len(clocks) != 1:
+                raise Unusable(f"the description has no clock {port}")
+            clocks[0]["period_ns"] = float(period)
+            clocks[0]["target_ns"] = float(period)
+        if arguments.plusarg:
+            bench["plusargs"] = [" ".join([run] + arguments.plusarg) for run in bench["plusargs"]]
 
         defines = dict(bench.get("defines") or {})
         defines["PFE_CASE_DIR"] = '"' + moved(CASES, arguments.source) + '"'
