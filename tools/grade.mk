@@ -23,8 +23,11 @@ GRADE_PATCHES := $(sort $(wildcard $(PROJECT)/eco/grade_1ghz_*.patch))
 GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 PFE_TOP_ACK=500 \
               PFE_SLICE_WB_OUT=730 PFE_SLICE_WB_IN=700 PFE_SLICE_ACK_IN=650
 
-# The grade's flow settings on top of each level's config.mk
-GRADE_FLOW_SLICE ?=
+# The grade's flow settings on top of each level's config.mk. The slice's
+# chain-end lockup latches are clocked one tree stage early, because their
+# falling-edge launch leaves half a period for the scan_out budget
+# (flow/post_cts.tcl).
+GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
 GRADE_FLOW_TOP   ?=
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top
@@ -75,7 +78,7 @@ $(GRADE)/design.json: $(GRADE)/inputs.sha256
 # slice's views take the reset pin's checks with ideal clocks.
 grade_make = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk BUILD=$(GRADE) \
                RTL_ROOT=$(GRADE_SOURCE)/rtl THREADS=$(THREADS) SLICE_VIEWS_IDEAL_RESET=1 \
-               FLOW_SETTINGS_pfe_slice='$(GRADE_FLOW_SLICE)' FLOW_SETTINGS_pfe_top='$(GRADE_FLOW_TOP)'
+               FLOW_SETTINGS_pfe_slice="$(GRADE_FLOW_SLICE)" FLOW_SETTINGS_pfe_top="$(GRADE_FLOW_TOP)"
 
 grade-slice: $(GRADE)/design.json
 	$(grade_make) $(GRADE)/pfe_slice/final.gds
@@ -86,3 +89,51 @@ grade-top: $(GRADE)/design.json
 # Any tools.mk target in the grade's folder, such as grade-run-place-slice
 grade-run-%:
 	$(grade_make) $*
+
+# ------------------------------------------------------------------------------
+# Reading of the released layouts at the grade's period
+# ------------------------------------------------------------------------------
+
+# The routed slice alone, release 1.1's top with the slice's flow views (as
+# the top's own sign-off times it) and the flat engine (the slice's
+# parasitics stitched into the ECO's), timed with the grade's variables, a
+# session per level, mode and corner. Each report groups the failing
+# endpoints by start and end register.
+READING     := $(GRADE)/reading
+READING_RUNS := $(foreach level,slice top engine,$(foreach run,func-SS-max capture-SS-max bist-SS-max shift-SS-max \
+                  func-FF-min shift-FF-min,reading-$(level)-$(run)))
+reading_libs_SS := $(SLOW_LIBS) $(NLDM)/fakeregfile_128x64.lib $(TOP_MEMORIES)
+reading_libs_FF := $(FAST_LIBS) $(NLDM)/fakeregfile_128x64.lib $(TOP_MEMORIES)
+reading_nets_slice  := $(BUILD)/signoff/pfe_slice/layout/final.v
+reading_nets_top    := $(BUILD)/signoff/pfe_top_eco/layout/final.v
+reading_nets_engine := $(BUILD)/signoff/pfe_slice/layout/final.v $(BUILD)/signoff/pfe_top_eco/layout/final.v
+reading_top_slice   := pfe_slice
+reading_top_top     := pfe_top
+reading_top_engine  := pfe_top
+reading_spef_slice   = $(BUILD)/signoff/pfe_slice/parasitics/$(1).spef
+reading_spef_top     = $(BUILD)/signoff/pfe_top_eco/parasitics/$(1).spef
+reading_spef_engine  = $(BUILD)/targets-eco/flat/engine_$(1).spef
+reading_sdc_slice   := pfe_slice
+reading_sdc_top     := pfe_top
+reading_sdc_engine  := pfe_top
+reading_view_SS     := $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
+reading_view_FF     := $(BUILD)/pfe_slice/views/pfe_slice_fast.lib
+
+.PHONY: grade-reading $(READING_RUNS)
+
+grade-reading: $(READING_RUNS)
+	head -n 12 $(READING)/*.txt
+
+$(READING_RUNS): reading-%:
+	mkdir -p $(READING)
+	$(eval reading_words := $(subst -, ,$*))
+	$(eval reading_libs := $(reading_libs_$(word 3,$(reading_words))) \
+	  $(if $(filter top,$(word 1,$(reading_words))),$(reading_view_$(word 3,$(reading_words)))))
+	cd $(READING) && $(GRADE_VARS) READ_LIBS='$(reading_libs)' \
+	  READ_NETLISTS='$(reading_nets_$(word 1,$(reading_words)))' READ_TOP=$(reading_top_$(word 1,$(reading_words))) \
+	  READ_SPEF=$(call reading_spef_$(word 1,$(reading_words)),$(word 3,$(reading_words))) \
+	  READ_SDC=$(PROJECT)/constraints/$(reading_sdc_$(word 1,$(reading_words))).$(word 2,$(reading_words)).sdc \
+	  READ_SIDE=$(word 4,$(reading_words)) READ_OUT=$(subst -,_,$*).txt \
+	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/grade_reading.tcl > $(subst -,_,$*).log 2>&1 \
+	  || (tail -5 $(subst -,_,$*).log; false)
+	tail -n 1 $(READING)/$(subst -,_,$*).log
