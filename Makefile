@@ -15,7 +15,7 @@ include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench handoff-views \
         early-slice early-top floorplan-fault signoff handoff bumps-check eco-source eco-inputs \
-        targets-eco eco-compare-fault
+        targets-eco eco-compare-fault function-grade
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -25,7 +25,7 @@ include murphi/model.mk
 # slice's placement and the early checks. The layout steps run with -j1,
 # since the flow's stages must not overlap.
 ci:
-	$(MAKE) -j 3 function-slice function-top function-top-eco ci-layout-early
+	$(MAKE) -j 4 function-slice function-top function-top-eco function-grade ci-layout-early
 
 ci-layout-early:
 	$(MAKE) -j1 ci-early
@@ -41,6 +41,14 @@ function-top:
 function-top-eco: eco-source
 	signoff run signoff/pfe_top_eco.toml --only lock,design,bench \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_eco.function
+
+# The 1.0 GHz grade's descriptions, its bench at the grade's period and the
+# lock of both its configurations
+function-grade: grade-source
+	signoff run signoff/pfe_top_1ghz.toml --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_1ghz.function
+	signoff run signoff/pfe_slice_1ghz.toml --only lock,design \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice_1ghz.function
 
 # Slice through global placement with its checks and equivalence proof, then
 # the early constraint checks of both levels

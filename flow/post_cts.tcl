@@ -121,6 +121,42 @@ dict for {macro pairs} $pins_of {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Early clock for chain-end lockup latches
+# ------------------------------------------------------------------------------
+
+# A lockup latch at a chain's end launches on the falling edge, so its path to
+# the scan_out budget has half a period. At 1.0 GHz that half period is too
+# short from a leaf of the tree, so the cells that PFE_EARLY_CLOCK names are
+# clocked from the input of their leaf buffer, one stage earlier.
+if {[info exists ::env(PFE_EARLY_CLOCK)]} {
+  foreach pattern $::env(PFE_EARLY_CLOCK) {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      set leaf  [$clock getNet]
+      set buffer ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        utl::error FLW 994 "post_cts: [$inst getName] is not clocked from a buffer"
+      }
+      $clock connect [[$buffer findITerm A] getNet]
+      incr moved
+      utl::info FLW 995 "post_cts: [$inst getName] clocked from the input of [$buffer getName]"
+    }
+    if {!$moved} {
+      utl::error FLW 996 "post_cts: no cell matches $pattern"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair against the built tree
 # ------------------------------------------------------------------------------
 
