@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 # Included by the project's Makefile after tools.mk, whose PROJECT, BUILD,
-# FLOW_HOME and RTL lists it uses.
+# FLOW_HOME and RTL lists it uses, and after grade.mk for the 1.0 GHz grade.
 
 POPPY          := poppy
 CHECKS         := $(BUILD)/checks
@@ -23,7 +23,7 @@ SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
         idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault \
-        checks-eco check-faults-eco idcode-version-fault
+        checks-eco check-faults-eco idcode-version-fault checks-1ghz check-faults-1ghz bist-period-fault
 
 checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
@@ -75,20 +75,30 @@ endef
 # Netlists run from unknown flop states, with the cells' timing off
 POPPY_NETLIST := -nospecify
 
+# A speed grade's core period in ps for the reset, BIST and IDCODE runs.
+# Empty, the testbenches keep release 1.0's 1,111 ps.
+CHECK_PERIOD_PS ?=
+CLK_OPTION      := $(if $(CHECK_PERIOD_PS),+clk_period_ps=$(CHECK_PERIOD_PS))
+
+# A run given a core period must also report it, as measured at the design
+# $(call clocked,folder,log,testbench and options)
+clocked = $(if $(findstring +clk_period_ps=,$(3)),&& { grep -q '^clk period $(CHECK_PERIOD_PS) ps$$' $(1)/$(2).log \
+            || { echo "$(2): clk not at $(CHECK_PERIOD_PS) ps"; false; }; })
+
 # $(call poppy_run,folder,log,testbench top,testbench and options)
 poppy_run = cd $(1) && timeout $(CHECK_TIMEOUT) $(POPPY) sim -f files.f $(4) --top $(3) \
               --seed $(CHECK_SEED) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(2).log 2>&1
 
 # A run passes when it ends with its PASS line and exit status 0
 # $(call passes,folder,log,testbench top,testbench and options)
-passes = $(call poppy_run,$(1),$(2),$(3),$(4)) && grep -q '^PASS' $(1)/$(2).log \
+passes = $(call poppy_run,$(1),$(2),$(3),$(4)) && grep -q '^PASS' $(1)/$(2).log $(call clocked,$(1),$(2),$(4)) \
            && echo "$(2): $$(grep '^PASS' $(1)/$(2).log)" \
            || (tail -20 $(1)/$(2).log; echo "$(2): FAIL"; false)
 
 # A run on a bad input passes when it fails with the given message
 # $(call catches,folder,log,testbench top,testbench and options,message)
 catches = if $(call poppy_run,$(1),$(2),$(3),$(4)); then echo "$(2): passed a bad input"; exit 1; fi; \
-          grep -m 3 '$(5)' $(1)/$(2).log && echo "$(2): failed on the bad input, as it must" \
+          grep -m 3 '$(5)' $(1)/$(2).log $(call clocked,$(1),$(2),$(4)) && echo "$(2): failed on the bad input, as it must" \
           || (tail -20 $(1)/$(2).log; echo "$(2): failed without '$(5)'"; false)
 
 # ------------------------------------------------------------------------------
@@ -99,15 +109,15 @@ RESET_TB := $(CHECK_SOURCE)/tests/reset/pfe_reset_tb.sv
 
 xcheck-rtl:
 	$(call take_rtl,$(CHECKS)/xcheck_rtl)
-	$(call passes,$(CHECKS)/xcheck_rtl,reset,pfe_reset_tb,$(RESET_TB))
+	$(call passes,$(CHECKS)/xcheck_rtl,reset,pfe_reset_tb,$(RESET_TB) $(CLK_OPTION))
 
 xcheck-netlist:
 	$(call take_netlists,$(CHECKS)/xcheck_netlist,$(NETLIST_TOP) $(NETLIST_SLICE))
-	$(call passes,$(CHECKS)/xcheck_netlist,reset,pfe_reset_tb,$(RESET_TB) $(POPPY_NETLIST))
+	$(call passes,$(CHECKS)/xcheck_netlist,reset,pfe_reset_tb,$(RESET_TB) $(CLK_OPTION) $(POPPY_NETLIST))
 
 xcheck-fault:
 	$(call take_rtl,$(CHECKS)/xcheck_fault,$(PROJECT)/tests/faults/record_valid_unreset.patch)
-	$(call catches,$(CHECKS)/xcheck_fault,reset,pfe_reset_tb,$(RESET_TB),rec_valid is x)
+	$(call catches,$(CHECKS)/xcheck_fault,reset,pfe_reset_tb,$(RESET_TB) $(CLK_OPTION),rec_valid is x)
 
 # ------------------------------------------------------------------------------
 # BIST over the TAP
@@ -128,9 +138,9 @@ BIST_FAULTS := u_slice0.u_issued_ram.u_macro:0 \
 # $(call bist_runs,folder,options)
 define bist_runs
 	failed=0; \
-	$(call passes,$(1),bist,pfe_bist_tb,$(BIST_TB) $(2)) || failed=1; \
+	$(call passes,$(1),bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(2)) || failed=1; \
 	for fault in $(BIST_FAULTS); do \
-	  $(call passes,$(1),bist_$${fault%:*},pfe_bist_tb,$(BIST_TB) $(2) +ram_fault=$${fault%:*} +expect_fail=$${fault#*:}) \
+	  $(call passes,$(1),bist_$${fault%:*},pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(2) +ram_fault=$${fault%:*} +expect_fail=$${fault#*:}) \
 	  || failed=1; \
 	done; \
 	test $$failed = 0
@@ -148,7 +158,7 @@ bist-netlist:
 # shows on the record buffer's bit
 bist-fault:
 	$(call take_rtl,$(CHECKS)/bist_fault,$(PROJECT)/tests/faults/bist_top_bits_swapped.patch)
-	$(call catches,$(CHECKS)/bist_fault,bist,pfe_bist_tb,$(BIST_TB) +ram_fault=u_fence_ram.u_macro +expect_fail=16,macro 16 reports pass)
+	$(call catches,$(CHECKS)/bist_fault,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) +ram_fault=u_fence_ram.u_macro +expect_fail=16,macro 16 reports pass)
 
 # ------------------------------------------------------------------------------
 # IDCODE fields from the top's parameters
@@ -160,12 +170,12 @@ IDCODE_TB := $(CHECK_SOURCE)/tests/idcode/pfe_idcode_tb.sv
 
 idcode-rtl:
 	$(call take_rtl,$(CHECKS)/idcode_rtl)
-	$(call passes,$(CHECKS)/idcode_rtl,idcode,pfe_idcode_tb,$(IDCODE_TB))
+	$(call passes,$(CHECKS)/idcode_rtl,idcode,pfe_idcode_tb,$(IDCODE_TB) $(CLK_OPTION))
 
 # With the part and manufacturer fields swapped, the part field reads wrong
 idcode-fault:
 	$(call take_rtl,$(CHECKS)/idcode_fault,$(PROJECT)/tests/faults/idcode_fields_swapped.patch)
-	$(call catches,$(CHECKS)/idcode_fault,idcode,pfe_idcode_tb,$(IDCODE_TB),part field reads)
+	$(call catches,$(CHECKS)/idcode_fault,idcode,pfe_idcode_tb,$(IDCODE_TB) $(CLK_OPTION),part field reads)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -216,4 +226,51 @@ check-faults-eco: eco-source
 
 idcode-version-fault:
 	$(call take_rtl,$(CHECKS)/idcode_version_fault,$(PROJECT)/tests/faults/eco_tap_version_released.patch)
-	$(call catches,$(CHECKS)/idcode_version_fault,idcode,pfe_idcode_tb,$(IDCODE_TB),version field reads)
+	$(call catches,$(CHECKS)/idcode_version_fault,idcode,pfe_idcode_tb,$(IDCODE_TB) $(CLK_OPTION),version field reads)
+
+# ------------------------------------------------------------------------------
+# 1.0 GHz grade
+# ------------------------------------------------------------------------------
+
+# The released checks and bad inputs with the grade's patched RTL and tests,
+# on the grade's final netlists and chains, with the core clock of the reset,
+# BIST and IDCODE runs at the grade's period. Scan shift keeps its 10 ns. The
+# BIST runs also read the IDCODE of the final netlist. Each path below may be
+# given, such as release 1.1's while the grade has no layout.
+GRADE_PERIOD_PS     := $(patsubst PFE_PERIOD_PS=%,%,$(filter PFE_PERIOD_PS=%,$(GRADE_VARS)))
+GRADE_CHECKS        ?= $(BUILD)/checks_1ghz
+GRADE_CHECK_SOURCE  ?= $(GRADE_SOURCE)
+GRADE_SLICE_WORK    ?= $(GRADE)/pfe_slice
+GRADE_TOP_WORK      ?= $(GRADE)/pfe_top
+GRADE_SLICE_SIGNOFF ?= $(BUILD)/signoff/pfe_slice_1ghz
+GRADE_TOP_SIGNOFF   ?= $(BUILD)/signoff/pfe_top_1ghz
+
+# The grade's sources are written first, unless another copy is given
+grade_source_first = $(if $(filter command line,$(origin GRADE_CHECK_SOURCE)),,grade-source)
+
+grade_checks = $(MAKE) --no-print-directory -k CHECK_SOURCE=$(GRADE_CHECK_SOURCE) CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+                 NETLIST_SLICE=$(GRADE_SLICE_SIGNOFF)/layout/final.v NETLIST_TOP=$(GRADE_TOP_SIGNOFF)/layout/final.v \
+                 SCAN_CHAINS_SLICE=$(GRADE_SLICE_WORK)/scan_chains.json SCAN_CHAINS_TOP=$(GRADE_TOP_WORK)/scan_chains.json
+
+checks-1ghz: $(grade_source_first)
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_checks) checks-netlist idcode-rtl CHECKS=$(GRADE_CHECKS)
+
+check-faults-1ghz: $(grade_source_first)
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_checks) check-faults idcode-version-fault bist-period-fault CHECKS=$(GRADE_CHECKS)/faults
+
+# The BIST testbench that reads the period and keeps its own clock: the run
+# passes, and the check must fail on the period that it measures
+BIST_PERIOD_FAULT = $(CHECKS)/bist_period_fault
+
+bist-period-fault:
+	test -n "$(CHECK_PERIOD_PS)"
+	$(call take_rtl,$(BIST_PERIOD_FAULT))
+	mkdir -p $(BIST_PERIOD_FAULT)/tests/bist && cp $(BIST_TB) $(BIST_PERIOD_FAULT)/tests/bist/
+	patch -s -d $(BIST_PERIOD_FAULT) -p1 < $(PROJECT)/tests/faults/bist_period_unapplied.patch
+	if ( $(call passes,$(BIST_PERIOD_FAULT),bist,pfe_bist_tb,$(BIST_PERIOD_FAULT)/tests/bist/pfe_bist_tb.sv $(CLK_OPTION)) ) \
+	  > $(BIST_PERIOD_FAULT)/check.log 2>&1; then cat $(BIST_PERIOD_FAULT)/check.log; echo "bist: passed a bad input"; exit 1; fi
+	grep -e '^bist: clk not at $(CHECK_PERIOD_PS) ps' -e '^clk period' -e '^PASS' $(BIST_PERIOD_FAULT)/check.log \
+	  && grep -q '^bist: clk not at' $(BIST_PERIOD_FAULT)/check.log && echo "bist: failed on the bad input, as it must" \
+	  || { cat $(BIST_PERIOD_FAULT)/check.log; echo "bist: failed without 'clk not at $(CHECK_PERIOD_PS) ps'"; false; }

@@ -57,13 +57,20 @@ grade-inputs: $(ECO)/design.json
 # the grade's clock, each bench run measured at the grade's period
 GRADE_DESIGN := --clock clk=1.0 --plusarg +period_ns=1.0
 
+# A file of the copy is replaced only where its content changes, so that a
+# change to the tests alone does not make the grade's layouts look stale
 $(GRADE)/design.json: $(GRADE)/inputs.sha256
-	rm -rf $(GRADE_SOURCE) $(GRADE_SOURCE).part $@ $(GRADE)/designs && mkdir -p $(GRADE)/designs
+	rm -rf $(GRADE_SOURCE).part $@ $(GRADE)/designs && mkdir -p $(GRADE)/designs $(GRADE_SOURCE)
 	cp -r $(ECO_SOURCE) $(GRADE_SOURCE).part
 	for patch in $(GRADE_PATCHES); do \
 	  patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(GRADE_SOURCE).part -i $$patch || exit 1; \
 	done
-	mv $(GRADE_SOURCE).part $(GRADE_SOURCE)
+	cd $(GRADE_SOURCE) && find . -type f | while read -r file; do \
+	  test -f $(GRADE_SOURCE).part/$$file || rm $$file; done
+	cd $(GRADE_SOURCE).part && find . -type f | while read -r file; do \
+	  cmp -s $$file $(GRADE_SOURCE)/$$file || { mkdir -p $$(dirname $(GRADE_SOURCE)/$$file) && cp $$file $(GRADE_SOURCE)/$$file; } \
+	  || exit 1; done
+	rm -rf $(GRADE_SOURCE).part
 	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source build/1ghz/src \
 	  $(GRADE_DESIGN) --out $(GRADE)/designs/pfe_slice.json
 	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source build/1ghz/src \
