@@ -15,7 +15,7 @@ include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench handoff-views \
         early-slice early-top floorplan-fault signoff handoff bumps-check eco-source eco-inputs \
-        targets-eco eco-compare-fault function-grade
+        targets-eco eco-compare-fault function-grade targets-1ghz targets-faults-1ghz
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -195,6 +195,35 @@ targets-eco:
 	  TOP_REPORT=$(ECO_SIGNOFF)/report.json TOP_CHAINS=$(ECO_WORK)/scan_chains.json \
 	  TOP_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef
+
+# The same targets on the 1.0 GHz grade's engine, from the layouts and
+# reports that tools/checks.mk names for the grade. Flat timing reads the
+# project's constraints, so every session gets the grade's variables and must
+# find the grade's period in them, and the IR sum is held at the grade's
+# clock. The SLVT, cell, floorplan and chain limits are the releases'.
+GRADE_TARGETS ?= $(BUILD)/targets-1ghz
+
+grade_targets = $(MAKE) --no-print-directory -k TARGETS_OUT=$(GRADE_TARGETS) \
+                  TARGETS_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_ENV='$(GRADE_VARS)' \
+                  SLICE_DEF=$(GRADE_SLICE_WORK)/final.def TOP_DEF=$(GRADE_TOP_WORK)/final.def \
+                  SLICE_LEF=$(GRADE_SLICE_WORK)/views/pfe_slice.lef \
+                  SLICE_CHAINS=$(GRADE_SLICE_WORK)/scan_chains.json TOP_CHAINS=$(GRADE_TOP_WORK)/scan_chains.json \
+                  SLICE_REPORT=$(GRADE_SLICE_SIGNOFF)/report.json TOP_REPORT=$(GRADE_TOP_SIGNOFF)/report.json \
+                  SLICE_FINAL_V=$(GRADE_SLICE_SIGNOFF)/layout/final.v TOP_FINAL_V=$(GRADE_TOP_SIGNOFF)/layout/final.v \
+                  SLICE_SPEF_SS=$(GRADE_SLICE_SIGNOFF)/parasitics/SS.spef SLICE_SPEF_FF=$(GRADE_SLICE_SIGNOFF)/parasitics/FF.spef \
+                  TOP_SPEF_SS=$(GRADE_TOP_SIGNOFF)/parasitics/SS.spef TOP_SPEF_FF=$(GRADE_TOP_SIGNOFF)/parasitics/FF.spef
+
+targets-1ghz:
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_targets) targets
+
+# Bad inputs against the limits that the grade changes: the IR sum at the
+# grade's clock, the late slice clock at the grade's period, and a flat
+# session without the grade's variables. The flat runs share one parasitics
+# file, so they run one after the other.
+targets-faults-1ghz:
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault
 
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml

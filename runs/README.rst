@@ -87,3 +87,7 @@ timing was judged on the final layout only, and its views, which the
 hand-off now writes from it, are compared with flat timing in
 ``views_timing.rst``. The release run of release 1.1 is recorded in
 ``release_1_1.rst``.
+
+The 1.0 GHz grade's own checks were first run on release 1.1's final files,
+before the grade had a layout. That run is recorded in
+``checks_1ghz_dev.rst``.

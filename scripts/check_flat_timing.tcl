@@ -5,6 +5,7 @@
 
 # Run in sta, one session per mode and corner, with the FLAT_* variables that
 # scripts/targets.mk sets. FLAT_FAULT_SDC, when set, is read last.
+# FLAT_PERIOD_PS, when set, is the core period that the constraints must give.
 
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
@@ -108,6 +109,19 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
+
+  # A speed grade's period reaches the constraints through the environment.
+  # Without it they give release 1.0's clock, which must not pass for the
+  # grade's. Shift keeps its 10 ns clock, so there the setting is read back.
+  if {[info exists ::env(FLAT_PERIOD_PS)] && $::env(FLAT_PERIOD_PS) ne ""} {
+    if {$mode eq "shift"} {
+      set applied [expr {[info exists ::pfe_period] ? $::pfe_period : -1}]
+    } else {
+      set applied [get_property [get_clocks clk] period]
+    }
+    result flat_period_$label [expr {abs($applied - $::env(FLAT_PERIOD_PS)) < 0.5}] \
+      [format "%.0fps" $applied] "=$::env(FLAT_PERIOD_PS)ps"
+  }
 
   # The slices' register files have a typical view only, as in the slice's
   # own constraints, which the top's do not repeat

@@ -16,7 +16,7 @@ FLAT_TIMEOUT ?= 1800
 
 .PHONY: targets targets-faults target-vt target-floorplan target-chains target-cells target-ir \
         flat-timing target-vt-fault target-floorplan-fault target-chains-fault target-cells-fault \
-        target-ir-fault flat-timing-fault
+        target-ir-fault flat-timing-fault target-ir-period-fault flat-period-fault
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -45,7 +45,15 @@ SLICE_SPEF_FF ?= $(call final_spef,pfe_slice,FF)
 TOP_SPEF_SS   ?= $(call final_spef,pfe_top,SS)
 TOP_SPEF_FF   ?= $(call final_spef,pfe_top,FF)
 
+SLICE_LEF     ?= $(BUILD)/pfe_slice/views/pfe_slice.lef
+
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# A speed grade's core period in ps, empty for the releases. The IR sum
+# scales each report's drop to it, and every flat session must find it in
+# the constraints, which take it from FLAT_ENV.
+TARGETS_PERIOD_PS ?=
+FLAT_ENV          ?=
 
 # The memories have a typical view only, read at both corners
 MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
@@ -66,7 +74,7 @@ target-vt:
 
 target-floorplan:
 	python3 $(PROJECT)/scripts/check_floorplan_targets.py --slice $(SLICE_DEF) --top $(TOP_DEF) \
-	  --slice-lef $(BUILD)/pfe_slice/views/pfe_slice.lef
+	  --slice-lef $(SLICE_LEF)
 
 target-chains:
 	python3 $(PROJECT)/scripts/check_chains.py \
@@ -77,7 +85,8 @@ target-cells:
 	python3 $(PROJECT)/scripts/check_cells.py --slice $(SLICE_REPORT) --top $(TOP_REPORT)
 
 target-ir:
-	python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(SLICE_REPORT) --top $(TOP_REPORT)
+	python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(SLICE_REPORT) --top $(TOP_REPORT) \
+	  $(if $(TARGETS_PERIOD_PS),--period-ps $(TARGETS_PERIOD_PS))
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -115,7 +124,8 @@ define flat_run
 	  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SLICE_NETLIST=$(SLICE_FINAL_V) FLAT_TOP_NETLIST=$(TOP_FINAL_V) \
 	  FLAT_SPEF=$(TARGETS_OUT)/flat/engine_$(2).spef \
 	  FLAT_SDC=$(PROJECT)/constraints/pfe_top.$(1).sdc FLAT_REPORTS=$(TARGETS_OUT)/flat/$(3) \
-	  FLAT_FAULT_SDC=$(4) timeout $(FLAT_TIMEOUT) $(STA) -no_init -exit $(PROJECT)/scripts/check_flat_timing.tcl \
+	  FLAT_FAULT_SDC=$(4) FLAT_PERIOD_PS=$(TARGETS_PERIOD_PS) $(FLAT_ENV) \
+	  timeout $(FLAT_TIMEOUT) $(STA) -no_init -exit $(PROJECT)/scripts/check_flat_timing.tcl \
 	  > $(TARGETS_OUT)/flat/$(3).log 2>&1; \
 	status=$$?; \
 	grep -E '^(\S+: (PASS|FAIL) |  )' $(TARGETS_OUT)/flat/$(3).log; \
@@ -195,3 +205,31 @@ flat-spef-fault:
 .PHONY: flat-fault-run flat-spef-fault
 flat-fault-run: $(TARGETS_OUT)/flat/engine_FF.spef
 	$(call flat_run,func,FF,fault_func_FF,$(FAULTS)/flat_late_slice_clock.sdc)
+
+# ------------------------------------------------------------------------------
+# Bad inputs of a speed grade
+# ------------------------------------------------------------------------------
+
+# Both levels' reports of a workload at release 1.0's clock, within every
+# share and within 3% at that clock: held to the 1.0 GHz grade's 1,000 ps
+# they must fail
+target-ir-period-fault:
+	test -n "$(TARGETS_PERIOD_PS)"
+	mkdir -p $(TARGETS_OUT)/faults
+	python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(FAULTS)/ir_slice_release_clock.json \
+	  --top $(FAULTS)/ir_top_release_clock.json > $(TARGETS_OUT)/faults/ir_period_release.log \
+	  || { cat $(TARGETS_OUT)/faults/ir_period_release.log; echo "ir_period: the reports fail at their own clock"; false; }
+	$(call rejects,ir_period,^ir_drop_engine_VDD: FAIL 3.19%,\
+	  python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(FAULTS)/ir_slice_release_clock.json \
+	  --top $(FAULTS)/ir_top_release_clock.json --period-ps $(TARGETS_PERIOD_PS))
+
+# A grade's flat session without the grade's variables, in which the
+# constraints give release 1.0's period
+flat-period-fault:
+	test -n "$(TARGETS_PERIOD_PS)"
+	$(call rejects,flat_period,^flat_period_func_FF: FAIL 1111ps,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-period-fault-run FLAT_ENV=)
+
+.PHONY: flat-period-fault-run
+flat-period-fault-run: $(TARGETS_OUT)/flat/engine_FF.spef
+	$(call flat_run,func,FF,fault_period_func_FF)

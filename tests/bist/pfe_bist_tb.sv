@@ -8,7 +8,7 @@ module pfe_bist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CLK_PERIOD  = 1.111ns;
+  realtime            clk_period  = 1.111ns;
   localparam realtime RING_PERIOD = 5ns;
   localparam realtime TCK_PERIOD  = 20ns;
 
@@ -93,8 +93,25 @@ module pfe_bist_tb;
   );
 
   initial begin
+    // A speed grade's core period
+    int period_ps;
+    if ($value$plusargs("clk_period_ps=%d", period_ps)) begin
+      if (period_ps <= 0) begin
+        $fatal(1, "clk_period_ps=%0d is not a period", period_ps);
+      end
+      clk_period = period_ps * 1ps;
+    end
     #0.3ns;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  // A run given a period reports the one that the design sees
+  initial begin
+    realtime rise;
+    if ($test$plusargs("clk_period_ps=")) begin
+      @(posedge clk) rise = $realtime;
+      @(posedge clk) $display("clk period %0d ps", int'(($realtime - rise) / 1ps));
+    end
   end
 
   initial begin
