@@ -127,7 +127,8 @@ $(ECO)/design.json: $(ECO)/inputs.sha256
 # Every level from the committed files to GDS, the sign-off command on each,
 # then the project's own checks on the final netlists and the IDCODE fields
 # on the RTL. The release 1.1 ECO follows on the routed 1.0 top, with its own
-# sign-off and the same checks on its final netlist.
+# sign-off and the same checks on its final netlist, and then the 1.0 GHz
+# grade's two levels, their sign-off and the checks on their netlists.
 FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
 FINAL_TOP   := build/signoff/pfe_top/layout/final.v
 FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
@@ -144,8 +145,14 @@ signoff:
 	$(MAKE) -k targets-faults
 	$(MAKE) eco
 	-signoff run signoff/pfe_top_eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
+	$(MAKE) -k checks-eco check-faults-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
 	$(MAKE) -k -j 4 targets-eco eco-endpoints
+	$(MAKE) grade
+	-signoff run signoff/pfe_slice_1ghz.toml -j $(SIGNOFF_JOBS)
+	-signoff run signoff/pfe_top_1ghz.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k checks-1ghz check-faults-1ghz
+	$(MAKE) -k -j 4 targets-1ghz
+	$(MAKE) -k targets-faults-1ghz
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch
@@ -567,3 +574,43 @@ handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-fa
 	  grep "$$line" $(TARGETS_OUT)/faults/handoff_views.log \
 	  || { echo "handoff_views: failed without '$$line'"; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# 1.0 GHz grade: the slice views that the grade's top reads
+# ------------------------------------------------------------------------------
+
+# The grade's slice views (build/1ghz/pfe_slice/views), which the grade's top
+# is laid out and signed off with, against flat timing of the slice's final
+# netlist in the functional mode, at SS and FF. Release 1.0's flow views,
+# whose rst_n checks were 147 ps optimistic, are the bad input.
+GRADE_VIEWS_CHECK := $(BUILD)/grade_views
+view_corner_SS    := slow
+view_corner_FF    := fast
+
+.PHONY: grade-slice-views grade-slice-views-fault grade-slice-view-SS grade-slice-view-FF \
+        release-slice-view-SS
+
+grade-slice-views: grade-slice-view-SS grade-slice-view-FF
+
+# $(call slice_view_check,label,views folder,sign-off folder,corner,environment)
+define slice_view_check
+	rm -rf $(GRADE_VIEWS_CHECK)/$(1) && mkdir -p $(GRADE_VIEWS_CHECK)/$(1)
+	cd $(GRADE_VIEWS_CHECK)/$(1) && python3 $(PROJECT)/scripts/view_wrapper.py \
+	  --liberty $(2)/pfe_slice_$(view_corner_$(4)).lib --cell pfe_slice --module pfe_slice_view -o wrapper.v
+	cd $(GRADE_VIEWS_CHECK)/$(1) && $(5) $(call view_timing,$(KIT_CORNER_$(4)) $(MEMORY_LIBS),$(3)/layout/final.v,pfe_slice,$(3)/parasitics/$(4).spef,$(PROJECT)/constraints/pfe_slice.func.sdc,flat,flat.txt) \
+	  > flat.log 2>&1 || { tail -5 flat.log; false; }
+	cd $(GRADE_VIEWS_CHECK)/$(1) && $(5) $(call view_timing,$(KIT_CORNER_$(4)) $(MEMORY_LIBS) $(2)/pfe_slice_$(view_corner_$(4)).lib,wrapper.v,pfe_slice_view,,$(PROJECT)/constraints/pfe_slice.func.sdc,view,view.txt) \
+	  > view.log 2>&1 || { tail -5 view.log; false; }
+	cd $(GRADE_VIEWS_CHECK)/$(1) && python3 $(PROJECT)/scripts/compare_view_timing.py --name $(1) --flat flat.txt \
+	  --view view.txt > compare.log; status=$$?; cat compare.log; exit $$status
+endef
+
+grade-slice-view-%:
+	$(call slice_view_check,grade_slice_view_$*,$(GRADE)/pfe_slice/views,$(BUILD)/signoff/pfe_slice_1ghz,$*,$(GRADE_VARS))
+
+release-slice-view-SS:
+	$(call slice_view_check,release_slice_view_SS,$(BUILD)/pfe_slice/views,$(BUILD)/signoff/pfe_slice,SS,)
+
+grade-slice-views-fault:
+	$(call rejects,release_slice_view,^release_slice_view_SS_optimism: FAIL,\
+	  $(MAKE) --no-print-directory release-slice-view-SS)
