@@ -581,8 +581,9 @@ handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-fa
 
 # The grade's slice views (build/1ghz/pfe_slice/views), which the grade's top
 # is laid out and signed off with, against flat timing of the slice's final
-# netlist in the functional mode, at SS and FF. Release 1.0's flow views,
-# whose rst_n checks were 147 ps optimistic, are the bad input.
+# netlist in the functional mode, at SS and FF. Both sides read the flow's
+# own parasitics, from which the views were written. Release 1.0's flow
+# views, whose rst_n checks were 136 ps optimistic at SS, are the bad input.
 GRADE_VIEWS_CHECK := $(BUILD)/grade_views
 view_corner_SS    := slow
 view_corner_FF    := fast
@@ -592,12 +593,12 @@ view_corner_FF    := fast
 
 grade-slice-views: grade-slice-view-SS grade-slice-view-FF
 
-# $(call slice_view_check,label,views folder,sign-off folder,corner,environment)
+# $(call slice_view_check,label,views folder,flow results folder,corner,environment)
 define slice_view_check
 	rm -rf $(GRADE_VIEWS_CHECK)/$(1) && mkdir -p $(GRADE_VIEWS_CHECK)/$(1)
 	cd $(GRADE_VIEWS_CHECK)/$(1) && python3 $(PROJECT)/scripts/view_wrapper.py \
 	  --liberty $(2)/pfe_slice_$(view_corner_$(4)).lib --cell pfe_slice --module pfe_slice_view -o wrapper.v
-	cd $(GRADE_VIEWS_CHECK)/$(1) && $(5) $(call view_timing,$(KIT_CORNER_$(4)) $(MEMORY_LIBS),$(3)/layout/final.v,pfe_slice,$(3)/parasitics/$(4).spef,$(PROJECT)/constraints/pfe_slice.func.sdc,flat,flat.txt) \
+	cd $(GRADE_VIEWS_CHECK)/$(1) && $(5) $(call view_timing,$(KIT_CORNER_$(4)) $(MEMORY_LIBS),$(3)/6_final.v,pfe_slice,$(3)/6_final.spef,$(PROJECT)/constraints/pfe_slice.func.sdc,flat,flat.txt) \
 	  > flat.log 2>&1 || { tail -5 flat.log; false; }
 	cd $(GRADE_VIEWS_CHECK)/$(1) && $(5) $(call view_timing,$(KIT_CORNER_$(4)) $(MEMORY_LIBS) $(2)/pfe_slice_$(view_corner_$(4)).lib,wrapper.v,pfe_slice_view,,$(PROJECT)/constraints/pfe_slice.func.sdc,view,view.txt) \
 	  > view.log 2>&1 || { tail -5 view.log; false; }
@@ -605,11 +606,11 @@ define slice_view_check
 	  --view view.txt > compare.log; status=$$?; cat compare.log; exit $$status
 endef
 
-grade-slice-view-%:
-	$(call slice_view_check,grade_slice_view_$*,$(GRADE)/pfe_slice/views,$(BUILD)/signoff/pfe_slice_1ghz,$*,$(GRADE_VARS))
+grade-slice-view-SS grade-slice-view-FF: grade-slice-view-%:
+	$(call slice_view_check,grade_slice_view_$*,$(GRADE)/pfe_slice/views,$(GRADE)/pfe_slice/results/asap7/pfe_slice/base,$*,$(GRADE_VARS))
 
 release-slice-view-SS:
-	$(call slice_view_check,release_slice_view_SS,$(BUILD)/pfe_slice/views,$(BUILD)/signoff/pfe_slice,SS,)
+	$(call slice_view_check,release_slice_view_SS,$(BUILD)/pfe_slice/views,$(call results,pfe_slice),SS,)
 
 grade-slice-views-fault:
 	$(call rejects,release_slice_view,^release_slice_view_SS_optimism: FAIL,\

@@ -82,9 +82,11 @@ set m7_offset   [pfe_m7_offset $slice_width]
 
 # M8 pairs at half the M9 pitch, of narrower straps with the same sheet
 # resistance, so that the M7 run from a slice's M6 pin to an M8 strap of its
-# net is at most 1.6 um
-set m8_width    0.96
-set m8_gap      0.6
+# net is at most 1.6 um. M8 is the grid's only east-west layer above the
+# rails and carries no signal, so a grade that draws more current widens its
+# straps (PFE_M8_WIDTH, PFE_M8_GAP).
+set m8_width    [expr {[info exists ::env(PFE_M8_WIDTH)] ? $::env(PFE_M8_WIDTH) : 0.96}]
+set m8_gap      [expr {[info exists ::env(PFE_M8_GAP)] ? $::env(PFE_M8_GAP) : 0.6}]
 set m8_pitch    [expr {$strap_pitch / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE
