@@ -29,7 +29,7 @@ GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 
 # (flow/post_cts.tcl). The top's M8 straps are widened for the grade's 11%
 # more current (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst).
 GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
-GRADE_FLOW_TOP   ?= PFE_M8_WIDTH=1.3 PFE_M8_GAP=0.3
+GRADE_FLOW_TOP   ?= PFE_M8_WIDTH=1.26 PFE_M8_GAP=0.3
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top
 
