@@ -26,10 +26,11 @@ GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 
 # The grade's flow settings on top of each level's config.mk. The slice's
 # chain-end lockup latches are clocked one tree stage early, because their
 # falling-edge launch leaves half a period for the scan_out budget
-# (flow/post_cts.tcl). The top's M8 straps are widened for the grade's 11%
-# more current (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst).
+# (flow/post_cts.tcl). Each north slice takes a third M7 strap of the net
+# whose bump is 35 um from its centre line, for the grade's 11% more current
+# (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst).
 GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
-GRADE_FLOW_TOP   ?= PFE_M8_WIDTH=1.26 PFE_M8_GAP=0.3
+GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top
 
