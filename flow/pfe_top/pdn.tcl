@@ -82,11 +82,9 @@ set m7_offset   [pfe_m7_offset $slice_width]
 
 # M8 pairs at half the M9 pitch, of narrower straps with the same sheet
 # resistance, so that the M7 run from a slice's M6 pin to an M8 strap of its
-# net is at most 1.6 um. M8 is the grid's only east-west layer above the
-# rails and carries no signal, so a grade that draws more current widens its
-# straps (PFE_M8_WIDTH, PFE_M8_GAP).
-set m8_width    [expr {[info exists ::env(PFE_M8_WIDTH)] ? $::env(PFE_M8_WIDTH) : 0.96}]
-set m8_gap      [expr {[info exists ::env(PFE_M8_GAP)] ? $::env(PFE_M8_GAP) : 0.6}]
+# net is at most 1.6 um
+set m8_width    0.96
+set m8_gap      0.6
 set m8_pitch    [expr {$strap_pitch / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE
@@ -111,6 +109,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Their supply pins are M6 straps, outside the M6 bands. The default V6
 # arrays stand 34 nm apart where the rules want 45 nm. Each slice draws about
 # 46 mA through these cuts, so the arrays are kept full at a 78 nm pitch.
+#
+# A slice whose bump of one net lies far from its centre line can take a
+# third M7 strap of that net in each pitch, in the middle of the gap between
+# the pairs, over the slice alone (PFE_SLICE_M7: INSTANCE:NET pairs, comma
+# separated). M7 is already at its widest strap and M8 and M9 at their
+# densest, so this is the grid's only spare conductance. A slice belongs to
+# one grid only, so these grids come first, repeat the core's pairs over the
+# slice and its connection to them.
+if {[info exists ::env(PFE_SLICE_M7)]} {
+  foreach pair [split $::env(PFE_SLICE_M7) ,] {
+    lassign [split $pair :] instance net
+    set box   [[[ord::get_db_block] findInst $instance] getBBox]
+    set start [expr {[$box xMin] / double($dbu)}]
+    set phase [expr {fmod($m7_offset + ($::pfe_m7_width + $m7_gap) / 2 + $m7_pitch / 2 - $start, $m7_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $m7_pitch}]
+    }
+    set pairs [expr {fmod($m7_offset - $start, $m7_pitch)}]
+    if {$pairs < 0} {
+      set pairs [expr {$pairs + $m7_pitch}]
+    }
+    define_pdn_grid -name extra_$instance -macro -instances $instance -voltage_domains CORE
+    add_pdn_stripe -grid extra_$instance -layer M7 -width $::pfe_m7_width -spacing $m7_gap -pitch $m7_pitch \
+      -offset $pairs -starts_with POWER
+    add_pdn_stripe -grid extra_$instance -layer M7 -width $::pfe_m7_width -pitch $m7_pitch -offset $phase -nets $net
+    add_pdn_connect -grid extra_$instance -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid extra_$instance -layers {M7 M8} -cut_pitch 0.078
+  }
+}
+
 define_pdn_grid -name slices -macro -cells pfe_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
