@@ -616,3 +616,44 @@ cell of the engine keeps its place and the pins, outline, clock tree and
 chains are those of release 1.0. The views of section 7 are written from
 the ECO's layout.
 
+
+11 The 1.0 GHz Grade
+====================
+
+The 1.0 GHz grade is a faster part of release 1.1's engine. It has the same
+function, outline, ports, pin places, chains and register map, so it drops
+into the engine's place in the chip floorplan with no change there. Both
+levels were laid out again at the faster clock, and the grade's views are
+issued beside release 1.1's. The differences are listed below.
+
+======================================  =======================  =======================
+Item                                    Release 1.1 (900 MHz)    1.0 GHz grade
+======================================  =======================  =======================
+``clk`` in func, capture and bist       1111 ps                  1000 ps
+``clk`` and ``ring_clk`` in shift       10 ns                    10 ns
+``ring_clk``, ``tck``                   5 ns, 20 ns              5 ns, 20 ns
+``cmd_*`` and ``rec_*`` budgets         500 ps                   450 ps
+``wb_*`` budgets                        610 ps                   550 ps
+``ack_*`` budgets                       555 ps                   500 ps
+Ring, TAP and scan budgets              2.0 ns, 5 ns, 2.0 ns     2.0 ns, 5 ns, 2.0 ns
+Reset and crossing wire bound           1111 ps                  1000 ps
+Delivery of ``wb_data`` at the pin      468 ps after the edge    417 ps after the edge
+Engine power, flush workload            143.7 mW                 159.7 mW
+Macro power for IR analysis             2.0 / 2.5 / 3.5 mW       2.23 / 2.78 / 3.89 mW
+M7 straps over a north slice            two a 2.7 um pitch       three a 2.7 um pitch
+Views                                   ``build/handoff``        ``build/1ghz/handoff``
+======================================  =======================  =======================
+
+Every budget of section 4.2 keeps its share of the period, and every other
+figure of sections 2 to 9 holds for the grade as written, with 1000 ps in
+place of 1111 ps. The bump assumptions of section 3 are unchanged, and the
+M8 and M9 straps and their feed points are the same. The engine draws 11%
+more current at the faster clock, so each north slice gets a third M7
+strap of the net whose bump is furthest from its centre line, in the middle
+of the gap between the core's strap pairs: VSS over ``u_slice2`` and VDD
+over ``u_slice3``. These straps take about a fifth more of the M7 tracks
+over the two north slices, so the chip's free M7 tracks over those regions
+are read from the grade's own abstract, not from release 1.1's. The
+grade's own top wires were routed again as well. The BIST runs at the core
+clock, 1.0 GHz in the grade. The IDCODE is 0x2F1E0001 in both parts, so a
+tester tells them apart only by the part's marking.

@@ -19,8 +19,10 @@ Run             Change                                  Read by
 ==============  ======================================  =============================================
 ``reading``     none: release 1.1 at 1.0 ns             ``make grade-reading`` (sta, section 2)
 slice-1ghz-1    flow at the grade's period              flow report; sign-off slack, clocks, sdc
-slice-1ghz-2    chain-end lockups clocked early         whole sign-off, then ``--record``
-top-1ghz-1      flow at the grade's period              sign-off without drc, then drc alone
+slice-1ghz-2    chain-end lockups clocked early         whole sign-off, then ``--record``, ``--release``
+top-1ghz-1      flow at the grade's period              sign-off without drc, drc alone, ir
+top-1ghz-2      M8 straps 1.26 um wide                  sign-off timing and ir; rejected (section 6)
+top-1ghz-3      third M7 strap over the north slices    ir, then whole sign-off with ``--record``
 ==============  ======================================  =============================================
 
 2 Reading of the Released Layouts
@@ -95,3 +97,137 @@ a hold multiplier one less. The budgets that are not shares of the core
 period stay: the ring's 2.0 ns, the TAP's 5 ns, the scan ports' 2.0 ns, the
 slice's 400 ps spine budgets (derived from the spine's wires, section 7.4)
 and the reset's 2.5 ns in shift.
+
+4 Slice Closure
+===============
+
+slice-1ghz-1 ran the release flow unchanged at the grade's period. Synthesis
+met the 1.0 ns estimate but for 11 ps (20,570 cells), and repair closed the
+slice's register paths. The sign-off's timing read +4.5 ps of setup at SS
+and +9.1 ps of hold at FF in every mode, and the three worst paths were the
+scan outputs, from the chain-end lockup latches:
+
+.. code-block:: text
+
+   0.0045 scan_lockup_1_end -> scan_out[1]
+   0.0048 scan_lockup_0_end -> scan_out[0]
+   0.0049 scan_lockup_2_end -> scan_out[2]
+   0.0221 u_expander.current_group[4] -> u_expander.line_channel[0]
+
+A lockup latch launches on the falling edge, so its path to the 400 ps
+scan_out budget has half a period less the budget and the uncertainty, 67 ps
+at 1.0 GHz against 123 ps at 900 MHz. The latch is clocked from a leaf of
+the tree, 23 ps after the mean arrival that the budget counts from, and its
+own delay and the output buffer take 70 ps. The flow's layout constraints,
+which count from a mean taken before repair, read the same paths at
+-23.9 ps. slice-1ghz-2 therefore clocks the three latches from the input of
+their leaf buffer, one tree stage earlier (``PFE_EARLY_CLOCK`` in
+``flow/post_cts.tcl``, set by ``tools/grade.mk``). The latches stay within
+the 50 ps that the sign-off allows around the mean. The earlier clock also
+widens the latches' hold at the chain's last flop, whose data the latch must
+not pass before it closes.
+
+==========================  ==============  ==============
+Figure (sign-off)           slice-1ghz-1    slice-1ghz-2
+==========================  ==============  ==============
+Setup at SS, every mode     +4.5 ps         +17.7 ps
+Hold at FF, every mode      +9.1 ps         +9.9 ps
+Worst setup path            scan_out[1]     register path
+Flow's own final setup      -23.9 ps        +9.9 ps
+Cells                       22,570          22,588
+SLVT share                  1.9%            3.3%
+==========================  ==============  ==============
+
+The whole sign-off of slice-1ghz-2, run with ``--record``, gives SIGNOFF
+PASS with 29 checks. Its drop is 0.253% on VDD and 0.381% on VSS against the
+0.5% share, at 35.8 mW (31.0 mW of it in the four register files). The
+frozen table holds ports, pins, pin order and outline against
+slice-route-14, with no change, so no slice pin moved.
+
+5 Slice Views at the Grade's Top
+================================
+
+The grade's top is laid out and signed off with the slice's flow views, and
+those are written with the reset pin's checks taken from a second model
+with ideal clocks (``flow/ideal_reset_pins.tcl``), as the hand-off views
+are. ``make grade-slice-views`` compares them with flat timing of the
+slice's final netlist in the functional mode, with the flow's own parasitics
+on both sides, and ``make grade-slice-views-fault`` runs the same comparison
+on release 1.0's flow views, which must fail. A positive difference is
+optimism in the view.
+
+===========================  ============  ==============  ==========================
+View                         ``rst_n``     Most optimism   Result
+===========================  ============  ==============  ==========================
+Grade, SS                    -8.4 ps       +1.7 ps         pass, 393 checks, 199 ports
+Grade, FF                    -4.7 ps       +0.2 ps         pass, 393 checks, 199 ports
+Release 1.0 flow view, SS    +135.9 ps     +135.9 ps       fails, as it must
+===========================  ============  ==============  ==========================
+
+The grade's views are therefore pessimistic at ``rst_n`` by a few ps, and
+the 136 ps optimism of the released flow view is not carried into the
+grade's top.
+
+6 Top Closure and Grid
+======================
+
+top-1ghz-1 ran the release flow unchanged on slice-1ghz-2's views. Synthesis
+at 1.0 ns restructured the counters, and the sign-off read +40.4 ps of setup
+at SS and +11.5 ps of hold at FF in every mode, with DRC clean on the
+default draw. Its drop failed the top's share on VSS:
+
+.. code-block:: text
+
+   fail drop/VSS: 1.9979 % (at most 1.9), 14 mV at u_slice2 (71.793, 147.392)
+   pass drop/VDD: 1.8574 % (at most 1.9), 13 mV at u_slice3 (225.67, 145.344)
+
+The engine draws 159.7 mW at 1.0 GHz against 143.7 mW at 900 MHz, nearly all
+of it in the slices (35.8 mW each, 31.0 mW of that in the register files,
+whose clock pins take 1.345 pJ an edge). The sign-off draws each slice's
+current at the centre line of its M6 pins, so the drop follows the distance
+from that line to the nearest bump of each net. The map of the four slices
+is listed below. The north-west slice's VSS bump and the north-east slice's
+VDD bump are 35 um from the centre, twice as far as the nearest ones.
+
+=========  ==============  ===================  ===================  =====================
+Slice      Centre (um)     VDD (mV), bump away  VSS (mV), bump away  After top-1ghz-3 (mV)
+=========  ==============  ===================  ===================  =====================
+u_slice0   71.8, 34.0      10.7, 28.5 um        8.6, 21.5 um         10.7, 8.6
+u_slice1   225.7, 34.0     9.3, 21.5 um         10.0, 28.5 um        9.3, 10.0
+u_slice2   71.8, 147.4     7.9, 15 um           14.0, 35 um          8.0, 12.4
+u_slice3   225.7, 147.4    13.0, 35 um          7.9, 15 um           11.2, 7.9
+=========  ==============  ===================  ===================  =====================
+
+Every layer of the grid above the slices was at its limit. M7 straps are
+0.544 um, the widest in the kit's width table, on a 2.7 um pair pitch. M9
+straps are 2 um, the widest allowed, on the bump pitch's eighth. M8 was the
+only layer with room on paper, and top-1ghz-2 widened its straps from
+0.96 um to 1.26 um with a 0.3 um gap, which took the drop to 1.78% on VSS and
+1.63% on VDD. The router then left 110 M8 spacing violations, one along
+every strap: the LEF's spacing table asks 1.0 um between straps over 1 um
+wide, so at the 3.125 um pitch an M8 strap can be at most 0.99 um with its
+0.5 um spacing, and M8 had no room after all. That layout was dropped.
+
+top-1ghz-3 gives each north slice a third M7 strap of its far net in every
+2.7 um pitch, in the middle of the gap between the core pairs, over the
+slice alone (``PFE_SLICE_M7`` in ``flow/pfe_top/pdn.tcl``: VSS over
+``u_slice2`` and VDD over ``u_slice3``). A slice can belong to one grid
+only, so each of the two has a grid of its own that repeats the core pairs
+over it and their connection to its M6 pins, and adds the third strap with
+its V6 and V7 arrays at the core's cut pitches. The drop fell to 1.776% on
+VSS and 1.606% on VDD, the other two slices did not change, the router
+ended with no violation, and flat and sign-off setup stayed met. The
+straps take a fifth more of the M7 tracks over the two north slices, where
+the top routes almost no wire of its own; the chip's free tracks there are
+measured from the grade's abstract.
+
+==========================  ============  ============  =============
+Figure (sign-off)           top-1ghz-1    top-1ghz-2    top-1ghz-3
+==========================  ============  ============  =============
+Setup at SS, every mode     +40.4 ps      +38.6 ps      +32.1 ps
+Hold at FF, every mode      +11.5 ps      +10.5 ps      +11.3 ps
+VDD drop                    1.857%        1.63%         1.606%
+VSS drop                    1.998%        1.78%         1.776%
+Router violations           0             110 (M8)      0
+SLVT share of the top       10.2%         --            10.3%
+==========================  ============  ============  =============
