@@ -59,7 +59,7 @@ slice-1ghz-1    GDS, views     +4.5 s      0          +9.1 s       0         0  
 slice-1ghz-2    GDS, views     +17.7 s     0          +9.9 s       0         0      3,337 (51.8)  ``grade_1ghz.rst``
 top-1ghz-1      GDS            +40.4 s     0          +11.5 s      0         0      --            ``grade_1ghz.rst``
 top-1ghz-2      GDS            +38.6 s     0          +10.5 s      0         110    --            ``grade_1ghz.rst``
-top-1ghz-3      GDS            +32.1 s     0          +11.3 s      0         0      --            ``grade_1ghz.rst``
+top-1ghz-3      GDS            +32.1 s     0          +11.3 s      0         0      2,330 (13.4)  ``grade_1ghz.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final

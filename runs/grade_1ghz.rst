@@ -14,16 +14,16 @@ to the grade's, and ``signoff/pfe_slice_1ghz.toml`` and
 ``signoff/pfe_top_1ghz.toml`` judge the result against the locked 1.0 GHz
 limits. Every layout run was made at eight threads.
 
-==============  ======================================  =============================================
+==============  ======================================  ================================================
 Run             Change                                  Read by
-==============  ======================================  =============================================
+==============  ======================================  ================================================
 ``reading``     none: release 1.1 at 1.0 ns             ``make grade-reading`` (sta, section 2)
 slice-1ghz-1    flow at the grade's period              flow report; sign-off slack, clocks, sdc
 slice-1ghz-2    chain-end lockups clocked early         whole sign-off, then ``--record``, ``--release``
 top-1ghz-1      flow at the grade's period              sign-off without drc, drc alone, ir
 top-1ghz-2      M8 straps 1.26 um wide                  sign-off timing and ir; rejected (section 6)
-top-1ghz-3      third M7 strap over the north slices    ir, then whole sign-off with ``--record``
-==============  ======================================  =============================================
+top-1ghz-3      third M7 strap over the north slices    ir, whole sign-off, ``--record``, ``--release``
+==============  ======================================  ================================================
 
 2 Reading of the Released Layouts
 =================================
@@ -231,3 +231,55 @@ VSS drop                    1.998%        1.78%         1.776%
 Router violations           0             110 (M8)      0
 SLVT share of the top       10.2%         --            10.3%
 ==========================  ============  ============  =============
+
+7 Sign-off and Own Checks
+=========================
+
+The checkout's build folder was emptied and ``make grade THREADS=8``
+rebuilt slice-1ghz-2 and top-1ghz-3 from commit 3aef958. Both whole
+sign-off runs then gave SIGNOFF PASS with the figures already recorded for
+them in ``runs/signoff.csv``, unchanged to the last digit, and both passed
+again with ``--release``, with the pending list's one row present:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfe_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's mutant runs caught 29 of 30 drawn mutants and 18 of 20 of the
+control draw. The three survivors are at places that the release's runs
+also leave, and the reasons in the testbench notes hold for them
+(``pfe_slice.sv:491``, ``pfe_slice_bist.sv:71`` and
+``pfe_regfile_128x64.sv:32``). The testbench is locked for this release,
+so no test was added.
+
+The project's own checks ran on the grade's final netlists and parasitics,
+with the grade's period in every session that reads a constraint file. The
+results are listed below.
+
+====================================  =============================================  ======================
+Check                                 Result                                         Command
+====================================  =============================================  ======================
+Four-state reset                      control outputs known in 10,114 samples        ``make checks-1ghz``
+BIST from the TAP at 1000 ps          18 macros pass; each faulted macro fails       ``make checks-1ghz``
+Scan shift                            3 slice chains, then all 16 engine chains      ``make checks-1ghz``
+IDCODE fields                         pass                                           ``make checks-1ghz``
+Flat setup at SS                      +19.2 ps (func, capture, bist), +799.3 ps      ``make targets-1ghz``
+                                      (shift)
+Flat hold at FF                       +9.9 ps (func, capture, bist), +10.7 ps        ``make targets-1ghz``
+                                      (shift)
+Slice registers' clock arrival        within 18.3 ps of the top's mean               ``make targets-1ghz``
+Placed cells                          slice 22,588, engine 107,017                   ``make targets-1ghz``
+SLVT share                            slice 3.3%, top 10.3%, engine 4.4%             ``make targets-1ghz``
+Slice utilization, channels           51.8%, 10.31 um north and south                ``make targets-1ghz``
+Chains                                16, slice 0.00% and top 0.16% apart, no        ``make targets-1ghz``
+                                      missing lockup
+Engine drop at 1.25 times the power   2.32% VDD, 2.70% VSS                           ``make targets-1ghz``
+====================================  =============================================  ======================
+
+Every bad input of these checks failed as it must (``make check-faults-1ghz``
+and ``make targets-faults-1ghz``), among them a BIST run whose clock is not at
+1000 ps, a pair of drop reports that pass at the release's clock and read
+3.19% once held to the grade's, and a flat session without the grade's
+period, which reads 1111 ps. The grade's DRC was read with the
+default draw of windows at each level only.

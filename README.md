@@ -18,57 +18,71 @@ slices above and two mirrored below, and the 10.3 um channel between them.
 The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
 `scripts/layout_picture.py` (`-rd upto=M6`).
 
-**Status: release 1.1, signed off.** Release 1.1 moves the engine to ring
-node 6, sets its `ID` register to 0x50464502 and its IDCODE version to 2
-(default IDCODE 0x2F1E0001), and changes nothing else. The change was made
-as a functional ECO on the routed release 1.0 engine (`eco/`,
-`tools/eco.mk`, `runs/eco_1_1.rst`): 52 cells added and 68 removed, no start
-cell moved, 274 nets rerouted. Three whole sign-off runs give SIGNOFF PASS,
-each with its figures recorded in `runs/signoff.csv`: the slice on run
-slice-route-14, the release 1.0 top on run top-route-20, and the ECO's
-engine on run top-eco-1 with its frozen table and goals
-(`signoff/pfe_top_eco.toml`). The project's own checks pass on both final
-engine netlists: flat timing across the hierarchy in all four modes at both
-corners, the four-state reset check, BIST from the TAP, the scan shift
-through all 16 chains, and the targets that the sign-off does not measure.
-The hand-off views of release 1.1 come from the ECO's layout, with an
-abstract that chip wires can cross and timing views compared with flat
-timing. `signoff/pending` holds no open item.
+**Status: release 1.2, signed off.** Release 1.2 adds a 1.0 GHz speed
+grade of release 1.1's engine beside the 900 MHz part. The grade has release
+1.1's function, outline, ports, pin places and chains, and both levels were
+laid out again at the faster clock from the same sources and flow scripts
+(`tools/grade.mk`, `runs/grade_1ghz.rst`, Integration Notes section 11). No
+RTL change was needed. Its two whole sign-off runs give SIGNOFF PASS, each
+with its figures recorded in `runs/signoff.csv`, and then pass again with
+`--release`: the slice on run slice-1ghz-2 (`signoff/pfe_slice_1ghz.toml`)
+and the engine on run top-1ghz-3 (`signoff/pfe_top_1ghz.toml`). The
+project's own checks pass on the grade's final netlists.
+
+Release 1.1 moves the engine to ring node 6, sets its `ID` register to
+0x50464502 and its IDCODE version to 2 (default IDCODE 0x2F1E0001), and
+changes nothing else. The change was made as a functional ECO on the routed
+release 1.0 engine (`eco/`, `tools/eco.mk`, `runs/eco_1_1.rst`): 52 cells
+added and 68 removed, no start cell moved, 274 nets rerouted. Three whole
+sign-off runs give SIGNOFF PASS, each with its figures recorded in
+`runs/signoff.csv`: the slice on run slice-route-14, the release 1.0 top on
+run top-route-20, and the ECO's engine on run top-eco-1 with its frozen
+table and goals (`signoff/pfe_top_eco.toml`). The project's own checks pass
+on both final engine netlists: flat timing across the hierarchy in all four
+modes at both corners, the four-state reset check, BIST from the TAP, the
+scan shift through all 16 chains, and the targets that the sign-off does not
+measure. The hand-off views of release 1.1 come from the ECO's layout, with
+an abstract that chip wires can cross and timing views compared with flat
+timing. `signoff/pending` holds one row, which keeps the grade's open items
+listed with their figures; none is open (see Known limits).
 
 ## Targets and results
 
-Every figure below comes from the runs slice-route-14, top-route-20 (release
-1.0) and top-eco-1 (release 1.1), whose sign-off figures were recorded at
-commit f155b23; the release 1.1 run rebuilt them from that commit (see
-Release). Each figure names its run; the runs are listed in
-`runs/README.rst`, and "sign-off" means the whole run of the sign-off
-command on that layout. Paths through the register files and memories rest
-on their typical-only timing views, so the slacks and the power that include
-them are estimates.
+Every release figure below comes from the runs slice-route-14, top-route-20
+(release 1.0) and top-eco-1 (release 1.1), whose sign-off figures were
+recorded at commit f155b23; the release 1.1 run rebuilt them from that
+commit (see Release). The grade's figures come from slice-1ghz-2 and
+top-1ghz-3, recorded at commits 95d5a80 (slice) and 3aef958 (engine)
+and rebuilt unchanged from commit 3aef958. Each figure names its run; the
+runs are listed in `runs/README.rst`, and "sign-off" means the whole run of
+the sign-off command on that layout. Where the grade's target differs from
+the release's, the Specification column gives it after "grade". Paths
+through the register files and memories rest on their typical-only timing
+views, so the slacks and the power that include them are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run | State |
-|---|---|---|---|---|---|
-| Setup at SS, every mode | 1111 ps, 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
-| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | same | met (estimates) |
-| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | top-route-20, top-eco-1, `make flat-timing`, `make targets-eco` | met |
-| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | same | sign-off | met |
-| Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock | same | sign-off | met |
-| Throughput | at least 230 GB/s | 230.42 GB/s | 230.42 GB/s | testbench `+test=workload`, sign-off | met |
-| Last acknowledgment to record | at most 12 cycles | 10 cycles | 10 cycles | testbench `+test=latency`, sign-off | met |
-| Slice utilization | 52% | 51.9% | slice unchanged | slice-route-14, `make target-floorplan` | met (window 51 to 53%) |
-| Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | unchanged | slice-route-14, sign-off goal | met |
-| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | same | `make target-vt` | met |
-| Channels between slices | at most 12 um | 10.31 um | 10.31 um | `make target-floorplan` | met |
-| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | unchanged | slice-route-14, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | 1.67% VDD, 1.80% VSS | top-route-20, top-eco-1, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | 2.40% VDD, 2.51% VSS | `make target-ir` | met |
-| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%) | unchanged, definitions equal file for file; 16 chains shifted | `make target-chains`, `make checks-eco` | met |
-| Memory BIST | March C- on 18 macros from the TAP | pass, faulted macros fail | pass, IDCODE 0x2F1E0001 read first | `make checks-netlist`, `make checks-eco` | met |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | `make target-cells` | met |
-| ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | top-eco-1, sign-off goals | met |
-| Power | | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | sign-off | met |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice-route-14, top-route-20, top-eco-1 | met |
+| Target | Specification | Release 1.0 | Release 1.1 | 1.0 GHz grade | Run | State |
+|---|---|---|---|---|---|---|
+| Setup at SS, every mode | 1111 ps (grade 1000 ps), 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice +17.7 ps (slice-1ghz-2), top +32.1 ps (top-1ghz-3) | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | slice +9.9 ps, top +11.3 ps | same | met (estimates) |
+| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | setup +19.2 ps (func, capture, bist) and +799.3 ps (shift) at SS, hold +9.9 ps at FF; slices' registers within 18.3 ps of the top's mean clock arrival | top-route-20, top-eco-1, top-1ghz-3, `make flat-timing`, `make targets-eco`, `make targets-1ghz` | met |
+| Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | same | same | sign-off | met |
+| Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock | same | same | sign-off | met |
+| Throughput | at least 230 GB/s (grade 255.5 GB/s, bench at `+period_ns=1.0`) | 230.42 GB/s | 230.42 GB/s | 256 GB/s | testbench `+test=workload`, sign-off | met |
+| Last acknowledgment to record | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | testbench `+test=latency`, sign-off | met |
+| Slice utilization | 52% | 51.9% | slice unchanged | 51.8% (slice-1ghz-2) | slice-route-14, `make target-floorplan` | met (window 51 to 53%) |
+| Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | unchanged | unchanged (frozen outline) | slice-route-14, sign-off goal and frozen table | met |
+| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | same | slice 3.3%, top 10.3%, engine 4.4% | `make target-vt` | met |
+| Channels between slices | at most 12 um | 10.31 um | 10.31 um | 10.31 um | `make target-floorplan` | met |
+| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | unchanged | 0.253% VDD, 0.381% VSS (slice-1ghz-2) | slice-route-14, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | 1.67% VDD, 1.80% VSS | 1.606% VDD, 1.776% VSS (top-1ghz-3) | top-route-20, top-eco-1, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | 2.40% VDD, 2.51% VSS | 2.32% VDD, 2.70% VSS | `make target-ir`, `make targets-1ghz` | met |
+| Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%) | unchanged, definitions equal file for file; 16 chains shifted | slice 3 x 1,434 (0.00%), top 0.16%, 16 chains shifted | `make target-chains`, `make checks-eco`, `make checks-1ghz` | met |
+| Memory BIST | March C- on 18 macros from the TAP (grade at 1.0 GHz) | pass, faulted macros fail | pass, IDCODE 0x2F1E0001 read first | pass at a 1000 ps clock, faulted macros fail | `make checks-netlist`, `make checks-eco`, `make checks-1ghz` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | slice 22,588, engine 107,017 | `make target-cells` | met |
+| ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | top-eco-1, sign-off goals | met |
+| Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.8 mW, engine 159.7 mW | sign-off | recorded (estimates) |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, default draw of each level | sign-off | met |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS, both again with `--release` | slice-route-14, top-route-20, top-eco-1, slice-1ghz-2, top-1ghz-3 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
 the whole runs' default draws, five more draws of the slice (`--seed 2` to
@@ -79,25 +93,36 @@ were not read (`runs/outline_closure.rst`, section 6, and
 
 ## Known limits
 
-Every target in the table is met, and no sign-off check is open. These
-limits stay open:
+Every target in the table is met at both grades, and no sign-off check is
+open. These limits stay open:
 
 - The memories have typical timing views only. The sign-off derates them by
   10% at both corners and notes every path that touches them as an estimate.
-- The DRC deck reads drawn windows only (see above).
+- The DRC deck reads drawn windows only (see above). The grade's layouts
+  were read with the default draw of each level alone.
 - The top's own M7 signal wires, the mesh links to the south strip, take 390
   and 523 of the 2,244 M7 tracks over the two south slices, 995 of 4,648
   over the spine and 61 of 161 in the south channel (Integration Notes,
-  section 2.4). The released top was not rerouted to free them.
+  section 2.4). The released top was not rerouted to free them. The grade
+  adds a third M7 power strap over each north slice (Integration Notes,
+  section 11).
 - The engine's abstract blocks M1 to M5 over the whole outline, and M8 and
   M9 leave chip wires only short pieces between the straps.
-- The timing views cover the functional mode and were compared with flat
-  timing in that mode only. Their port delays count from the clock edge at
-  the clock pins, not from the mean register arrival that the budgets use.
-- The slice's own timing view that the top's layout and sign-off read
-  (`build/pfe_slice/views`) still has the optimistic reset check that the
-  hand-off views no longer have (147 ps at SS on `rst_n`). Flat timing of
-  the engine, which passes, times the real path.
+- The timing views' port delays count from the clock edge at the clock
+  pins, not from the mean register arrival that the budgets use.
+- The slice's own timing view that release 1.1's top layout and sign-off
+  read (`build/pfe_slice/views`) still has the optimistic reset check that
+  the hand-off views no longer have (147 ps at SS on `rst_n`). Flat timing
+  of the engine, which passes, times the real path. The grade's slice view
+  bounds the reset pin as the hand-off views do (`runs/grade_1ghz.rst`,
+  section 5).
+- The grade's margins are thinner than the release's: setup +17.7 ps in the
+  slice and +32.1 ps at the top at SS, and the top's VSS drop is 1.776% of
+  its 1.9% share.
+- The issue that asked for the grade expected `wb_ready[1]` into slice 1
+  among the failing groups of release 1.1 at 1.0 ns. The reading of the
+  released layouts found it passing, so it needed no fix
+  (`runs/grade_1ghz.rst`, section 2).
 - A few mutants survive the bench, each on logic that cannot change a port
   of the engine; `tests/README.rst` lists their four places and why.
 
