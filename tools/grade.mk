@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # grade.mk
-# The 1.0 GHz speed grade: sources, layout of both levels, views
+# The 1.0 GHz speed grade: sources, layouts, views and hand-off
 # ------------------------------------------------------------------------------
 
 # Included by the project's Makefile after tools.mk and eco.mk. The grade is
@@ -32,7 +32,8 @@ GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 
 GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
 GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD
 
-.PHONY: grade grade-source grade-inputs grade-slice grade-top
+.PHONY: grade grade-source grade-inputs grade-slice grade-top grade-handoff grade-handoff-check \
+        grade-handoff-check-faults
 
 grade:
 	$(MAKE) --no-print-directory grade-source
@@ -85,9 +86,9 @@ $(GRADE)/design.json: $(GRADE)/inputs.sha256
 # tools.mk's rules in the grade's folder, on the grade's RTL, with the
 # grade's variables in the environment of every tool that reads an SDC. The
 # slice's views take the reset pin's checks with ideal clocks.
-grade_make = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk BUILD=$(GRADE) \
-               RTL_ROOT=$(GRADE_SOURCE)/rtl THREADS=$(THREADS) SLICE_VIEWS_IDEAL_RESET=1 \
-               FLOW_SETTINGS_pfe_slice="$(GRADE_FLOW_SLICE)" FLOW_SETTINGS_pfe_top="$(GRADE_FLOW_TOP)"
+grade_settings = BUILD=$(GRADE) RTL_ROOT=$(GRADE_SOURCE)/rtl THREADS=$(THREADS) SLICE_VIEWS_IDEAL_RESET=1 \
+                 FLOW_SETTINGS_pfe_slice="$(GRADE_FLOW_SLICE)" FLOW_SETTINGS_pfe_top="$(GRADE_FLOW_TOP)"
+grade_make     = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk $(grade_settings)
 
 grade-slice: $(GRADE)/design.json
 	$(grade_make) $(GRADE)/pfe_slice/final.gds
@@ -146,3 +147,24 @@ $(READING_RUNS): reading-%:
 	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/grade_reading.tcl > $(subst -,_,$*).log 2>&1 \
 	  || (tail -5 $(subst -,_,$*).log; false)
 	tail -n 1 $(READING)/$(subst -,_,$*).log
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The Makefile's hand-off and read-back in the grade's folder, with the same
+# settings and environment as its layout, so that every session that reads a
+# project SDC times the grade. The grade's engine is its own routed top, with
+# no ECO.
+grade_handoff = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/Makefile $(grade_settings) \
+                  HANDOFF=$(GRADE)/handoff HANDOFF_TOP_WORK=$(GRADE)/pfe_top
+
+grade-handoff:
+	$(grade_handoff) handoff-views
+
+# Named with grade-handoff on one command line, the checks wait for the views
+grade-handoff-check: | $(filter grade-handoff,$(MAKECMDGOALS))
+	$(grade_handoff) handoff-check
+
+grade-handoff-check-faults:
+	$(grade_handoff) handoff-check-faults

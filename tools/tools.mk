@@ -290,8 +290,9 @@ TOP_CORNER_TT   := $(TYP_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_TT.lib
 TOP_CORNER_FF   := $(FAST_LIBS) $(TOP_MEMORIES) $(HANDOFF)/pfe_slice_FF.lib
 
 # Release 1.1 issues the engine's views from the ECO's layout (tools/eco.mk),
-# and the slice's from the released slice
-HANDOFF_TOP_WORK := $(PROJECT)/build/eco/pfe_top
+# and the slice's from the released slice. A grade names its own routed top
+# (tools/grade.mk).
+HANDOFF_TOP_WORK ?= $(PROJECT)/build/eco/pfe_top
 HANDOFF_TOP_DB   := $(HANDOFF_TOP_WORK)/results/asap7/pfe_top/base/6_final.odb
 HANDOFF_TOP_GDS  := $(HANDOFF_TOP_WORK)/final.gds
 handoff_db        = $(if $(filter pfe_top,$(1)),$(HANDOFF_TOP_DB),$(call results,$(1))/6_final.odb)
@@ -331,3 +332,32 @@ $(HANDOFF)/pfe_top_%.spef $(HANDOFF)/pfe_top_%.lib: $(HANDOFF_TOP_GDS) $(HANDOFF
 	  PFE_CORNER=$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(HANDOFF)/pfe_top_$*.spef \
 	  PFE_VIEW_SDC=$(PROJECT)/constraints/pfe_top.views.sdc PFE_LIBRARY=pfe_top_$* PFE_LIB=$(HANDOFF)/pfe_top_$*.lib)
 
+
+# Views of the test modes, one session per level, mode and corner. Each
+# session extracts again, as the functional one does, because a view timed
+# on the parasitics read from the written SPEF alone differs from it in the
+# last digits. The extraction must equal the corner's issued parasitics.
+# The engine's view of a mode is written with the slice's view of that mode.
+HANDOFF_TEST_MODES := shift capture bist
+
+# The corner's libraries, for the engine with the slice's view of the mode
+# $(call mode_libs,level,mode,corner)
+mode_libs = $(if $(filter pfe_top,$(1)), \
+              $(subst $(HANDOFF)/pfe_slice_$(3).lib,$(HANDOFF)/pfe_slice_$(2)_$(3).lib,$(TOP_CORNER_$(3))), \
+              $(SLICE_CORNER_$(3)))
+
+# $(call mode_views,level,mode)
+define mode_views
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(2)_$(corner).lib): $(HANDOFF)/$(1)_$(2)_%.lib: \
+    $(HANDOFF)/$(1)_%.spef $(if $(filter pfe_top,$(1)),$(HANDOFF)/pfe_slice_$(2)_%.lib) \
+    $(PROJECT)/flow/handoff_corner.tcl $(PROJECT)/flow/ideal_reset_pins.tcl \
+    $(PROJECT)/constraints/$(1).views.sdc $(PROJECT)/constraints/$(1).sdc
+	$$(call handoff_script,$(1),handoff_corner.tcl,view_$(2)_$$*,PFE_LIBS='$$(strip $$(call mode_libs,$(1),$(2),$$*))' \
+	  PFE_CORNER=$$* PFE_RULES=$(RCX_RULES) PFE_SPEF=$(BUILD)/$(1)/handoff/view_$(2)_$$*.spef \
+	  PFE_VIEW_SDC=$(PROJECT)/constraints/$(1).views.sdc PFE_VIEW_MODE=$(2) PFE_LIBRARY=$(1)_$(2)_$$* PFE_LIB=$$@.part)
+	cmp $(BUILD)/$(1)/handoff/view_$(2)_$$*.spef $(HANDOFF)/$(1)_$$*.spef
+	rm $(BUILD)/$(1)/handoff/view_$(2)_$$*.spef
+	mv $$@.part $$@
+endef
+
+$(foreach level,pfe_slice pfe_top,$(foreach mode,$(HANDOFF_TEST_MODES),$(eval $(call mode_views,$(level),$(mode)))))
