@@ -252,7 +252,9 @@ HANDOFF_VIEWS  := $(HANDOFF)/pfe_top.gds $(HANDOFF)/pfe_slice.gds $(HANDOFF)/pfe
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level).$(mode).sdc) \
                     $(HANDOFF)/$(level).chains.json) \
-                  $(HANDOFF)/registers.rst
+                  $(HANDOFF)/registers.rst \
+                  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_TEST_MODES), \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(mode)_$(corner).lib)))
 
 # The ECO's patched sources are written first, so that its rules see them.
 # The slice is routed first, because the top is synthesized with the routed
@@ -356,12 +358,15 @@ CHECK_OUT     ?= $(BUILD)/handoff_check
 
 GDS_CHECK     := check-handoff-gds
 LEF_CHECKS    := $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
-VIEW_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-views-$(level)-$(corner)))
+VIEW_CHECKS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-views-$(level)-$(corner) \
+                   $(foreach mode,$(HANDOFF_TEST_MODES),check-handoff-views-$(level)-$(mode)-$(corner))))
 SDC_CHECKS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),check-handoff-sdc-$(level)-$(mode)))
 CHAIN_CHECKS  := $(foreach level,$(HANDOFF_LEVELS),check-handoff-chains-$(level))
-TIMING_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-timing-$(level)-$(corner)))
+TIMING_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-timing-$(level)-$(corner) \
+                   $(foreach mode,$(HANDOFF_TEST_MODES),check-handoff-timing-$(level)-$(mode)-$(corner))))
 
-.PHONY: handoff-check handoff-check-faults handoff-sdc-fault handoff-chains-fault handoff-timing-fault $(GDS_CHECK) \
+.PHONY: handoff-check handoff-check-faults handoff-sdc-fault handoff-chains-fault handoff-timing-fault \
+        handoff-crossing-fault handoff-hidden-fault $(GDS_CHECK) \
         $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS) $(TIMING_CHECKS)
 
 # Named with handoff on one command line, the checks wait for the views
@@ -369,9 +374,18 @@ handoff-check: | $(filter handoff,$(MAKECMDGOALS))
 	$(MAKE) --no-print-directory -k -j 4 -O $(GDS_CHECK) $(LEF_CHECKS) $(VIEW_CHECKS) $(SDC_CHECKS) $(CHAIN_CHECKS) \
 	  $(TIMING_CHECKS)
 
-# The hand-off's own Liberty files of each level at a corner
-views_pfe_slice = $(HANDOFF_CHECK)/pfe_slice_$(1).lib
-views_pfe_top   = $(HANDOFF_CHECK)/pfe_slice_$(1).lib $(HANDOFF_CHECK)/pfe_top_$(1).lib
+# The timing view of a level, mode and corner
+# $(call view_lib,level,mode,corner)
+view_lib = $(HANDOFF_CHECK)/$(1)_$(if $(filter-out func,$(2)),$(2)_)$(3).lib
+
+# The hand-off's own Liberty files of each level in a mode at a corner
+views_pfe_slice = $(call view_lib,pfe_slice,$(1),$(2))
+views_pfe_top   = $(call view_lib,pfe_slice,$(1),$(2)) $(call view_lib,pfe_top,$(1),$(2))
+
+# Level, mode and corner of a check's name, whose mode is left out for func
+check_level  = $(firstword $(subst -, ,$(1)))
+check_mode   = $(if $(word 3,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1))),func)
+check_corner = $(lastword $(subst -, ,$(1)))
 
 # A check passes when its session ends with status 0, which each script gives
 # only after every line that it prints has passed
@@ -415,14 +429,16 @@ handoff-tracks:
 	grep -E '^abstract: ' $(CHECK_OUT)/abstract_tracks.log
 	cat $(CHECK_OUT)/abstract_tracks.rst
 
-# Liberty, netlists and parasitics of each corner, in sta
+# Liberty, netlists and parasitics of each corner, in sta. The views of one
+# mode are read in a session of their own, because the timer holds cells of
+# one name from several libraries to the same arcs.
 $(VIEW_CHECKS): check-handoff-views-%:
-	$(call check_session,views_$(subst -,_,$*),VIEWS_LEVEL=$(word 1,$(subst -, ,$*)) \
+	$(call check_session,views_$(subst -,_,$*),VIEWS_LEVEL=$(call check_level,$*) \
 	  VIEWS_LABEL=views_$(subst -,_,$*) \
-	  VIEWS_LIBS='$(KIT_CORNER_$(word 2,$(subst -, ,$*))) $(memories_$(word 1,$(subst -, ,$*)))' \
-	  VIEWS_HANDOFF_LIBS='$(call views_$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))' \
-	  VIEWS_NETLIST=$(HANDOFF_CHECK)/$(word 1,$(subst -, ,$*)).v \
-	  VIEWS_SPEF=$(HANDOFF_CHECK)/$(subst -,_,$*).spef \
+	  VIEWS_LIBS='$(KIT_CORNER_$(call check_corner,$*)) $(memories_$(call check_level,$*))' \
+	  VIEWS_HANDOFF_LIBS='$(call views_$(call check_level,$*),$(call check_mode,$*),$(call check_corner,$*))' \
+	  VIEWS_NETLIST=$(HANDOFF_CHECK)/$(call check_level,$*).v \
+	  VIEWS_SPEF=$(HANDOFF_CHECK)/$(call check_level,$*)_$(call check_corner,$*).spef \
 	  sta -no_init -threads 1 -exit $(PROJECT)/scripts/check_handoff_views.tcl)
 
 # Each written SDC read back in sta with the slow corner's views, beside the
@@ -444,10 +460,10 @@ $(CHAIN_CHECKS): check-handoff-chains-%:
 	  --netlist $(HANDOFF_CHECK)/$*.v $(if $(filter pfe_top,$*),--block-netlist $(HANDOFF_CHECK)/pfe_slice.v) \
 	  --liberty $(SLOW_LIBS) $(memories_pfe_slice) $(memories_pfe_top))
 
-# Each level's timing view against flat timing of its netlist and parasitics
-# (the engine's with the slice's stitched in), under the level's functional
-# constraints, which are the views' mode. The flat engine takes about seven
-# minutes.
+# Each level's timing view of a mode against flat timing of its netlist and
+# parasitics (the engine's with the slice's stitched in), under the level's
+# constraints of that mode. The functional checks keep their names, and each
+# flat engine takes about seven minutes.
 netlists_pfe_slice := $(HANDOFF_CHECK)/pfe_slice.v
 netlists_pfe_top   := $(HANDOFF_CHECK)/pfe_slice.v $(HANDOFF_CHECK)/pfe_top.v
 
@@ -456,20 +472,20 @@ view_timing = TIMING_LIBS='$(1)' TIMING_NETLISTS='$(2)' TIMING_DESIGN=$(3) TIMIN
               TIMING_SDC='$(5)' TIMING_SIDE=$(6) TIMING_OUT=$(7) \
               sta -no_init -threads 1 -exit $(PROJECT)/scripts/view_timing.tcl
 
-# $(call compare_views,level,corner,label)
+# $(call compare_views,level,mode,corner,label)
 define compare_views
-	$(call check_session,$(3),mkdir -p $(3) \
-	  $(if $(filter pfe_top,$(1)),&& python3 $(PROJECT)/scripts/merge_spef.py --top $(HANDOFF_CHECK)/pfe_top_$(2).spef \
-	       --slice $(HANDOFF_CHECK)/pfe_slice_$(2).spef --instances $(SLICE_INSTANCES) -o $(3)/flat.spef) \
-	  && python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(HANDOFF_CHECK)/$(1)_$(2).lib --cell $(1) \
-	       --module $(1)_view -o $(3)/wrapper.v \
-	  && $(call view_timing,$(KIT_CORNER_$(2)) $(MEMORY_LIBS),$(netlists_$(1)),$(1),$(if $(filter pfe_top,$(1)),$(3)/flat.spef,$(HANDOFF_CHECK)/pfe_slice_$(2).spef),$(PROJECT)/constraints/$(1).func.sdc,flat,$(3)/flat.txt) \
-	  && $(call view_timing,$(KIT_CORNER_$(2)) $(MEMORY_LIBS) $(HANDOFF_CHECK)/$(1)_$(2).lib,$(3)/wrapper.v,$(1)_view,,$(PROJECT)/constraints/$(1).func.sdc,view,$(3)/view.txt) \
-	  && python3 $(PROJECT)/scripts/compare_view_timing.py --name $(3) --flat $(3)/flat.txt --view $(3)/view.txt)
+	$(call check_session,$(4),mkdir -p $(4) \
+	  $(if $(filter pfe_top,$(1)),&& python3 $(PROJECT)/scripts/merge_spef.py --top $(HANDOFF_CHECK)/pfe_top_$(3).spef \
+	       --slice $(HANDOFF_CHECK)/pfe_slice_$(3).spef --instances $(SLICE_INSTANCES) -o $(4)/flat.spef) \
+	  && python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(call view_lib,$(1),$(2),$(3)) --cell $(1) \
+	       --module $(1)_view -o $(4)/wrapper.v \
+	  && $(call view_timing,$(KIT_CORNER_$(3)) $(MEMORY_LIBS),$(netlists_$(1)),$(1),$(if $(filter pfe_top,$(1)),$(4)/flat.spef,$(HANDOFF_CHECK)/pfe_slice_$(3).spef),$(PROJECT)/constraints/$(1).$(2).sdc,flat,$(4)/flat.txt) \
+	  && $(call view_timing,$(KIT_CORNER_$(3)) $(MEMORY_LIBS) $(call view_lib,$(1),$(2),$(3)),$(4)/wrapper.v,$(1)_view,,$(PROJECT)/constraints/$(1).$(2).sdc,view,$(4)/view.txt) \
+	  && python3 $(PROJECT)/scripts/compare_view_timing.py --name $(4) --flat $(4)/flat.txt --view $(4)/view.txt)
 endef
 
 $(TIMING_CHECKS): check-handoff-timing-%:
-	$(call compare_views,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),timing_$(subst -,_,$*))
+	$(call compare_views,$(call check_level,$*),$(call check_mode,$*),$(call check_corner,$*),timing_$(subst -,_,$*))
 
 # ------------------------------------------------------------------------------
 # Hand-off read-back on bad inputs
@@ -549,13 +565,57 @@ handoff-timing-fault:
 	grep '^view_compare_arcs: FAIL 1 checks timed on one side only' $(TARGETS_OUT)/faults/handoff_timing.log \
 	  || { echo "handoff_timing: failed without 'view_compare_arcs: FAIL 1 checks timed on one side only'"; false; }
 
+# The view comparison on the same design and view with input a on a clock of
+# its own under a maximum delay to clk, which must fail as a port path
+# between clocks, and input b on another clock without an exception, which
+# is timed as synchronous and must not
+CROSSING_FAULT     := $(CHECK_OUT)/faults/view_crossing
+CROSSING_FAULT_SDC := $(PROJECT)/tests/faults/view_compare_crossing.sdc
+
+handoff-crossing-fault:
+	mkdir -p $(CROSSING_FAULT)
+	python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(TIMING_FAULT_VIEW) --cell sdc_compare \
+	  --module sdc_compare_view -o $(CROSSING_FAULT)/wrapper.v
+	$(call view_timing,$(SLOW_LIBS),$(SDC_FAULT).v,sdc_compare,,$(CROSSING_FAULT_SDC),flat,$(CROSSING_FAULT)/flat.txt) \
+	  > $(CROSSING_FAULT)/flat.log 2>&1 || { tail -5 $(CROSSING_FAULT)/flat.log; false; }
+	$(call view_timing,$(SLOW_LIBS) $(TIMING_FAULT_VIEW),$(CROSSING_FAULT)/wrapper.v,sdc_compare_view,,$(CROSSING_FAULT_SDC),view,$(CROSSING_FAULT)/view.txt) \
+	  > $(CROSSING_FAULT)/view.log 2>&1 || { tail -5 $(CROSSING_FAULT)/view.log; false; }
+	$(call rejects,handoff_crossing,^view_crossing_clock_crossings: FAIL 1 port paths between clocks,\
+	  python3 $(PROJECT)/scripts/compare_view_timing.py --name view_crossing \
+	  --flat $(CROSSING_FAULT)/flat.txt --view $(CROSSING_FAULT)/view.txt)
+	grep '^  1 paths from a between clocks' $(TARGETS_OUT)/faults/handoff_crossing.log \
+	  || { echo "handoff_crossing: failed without '1 paths from a between clocks'"; false; }
+	! grep 'paths from b ' $(TARGETS_OUT)/faults/handoff_crossing.log \
+	  || { echo "handoff_crossing: counted the synchronous input b"; false; }
+
+# The same comparison against the optimistic view with a port path from a to
+# y added, which on the view side is a's worst path. The port figures then
+# show no optimism, and the ends inside the design must show a's 40 ps.
+HIDDEN_FAULT := $(CHECK_OUT)/faults/view_hidden
+
+handoff-hidden-fault:
+	mkdir -p $(HIDDEN_FAULT)
+	awk -f $(PROJECT)/tests/faults/view_compare_hidden.awk $(TIMING_FAULT_VIEW) > $(HIDDEN_FAULT)/view.lib
+	python3 $(PROJECT)/scripts/view_wrapper.py --liberty $(HIDDEN_FAULT)/view.lib --cell sdc_compare \
+	  --module sdc_compare_view -o $(HIDDEN_FAULT)/wrapper.v
+	$(call view_timing,$(SLOW_LIBS),$(SDC_FAULT).v,sdc_compare,,$(SDC_FAULT).sdc,flat,$(HIDDEN_FAULT)/flat.txt) \
+	  > $(HIDDEN_FAULT)/flat.log 2>&1 || { tail -5 $(HIDDEN_FAULT)/flat.log; false; }
+	$(call view_timing,$(SLOW_LIBS) $(HIDDEN_FAULT)/view.lib,$(HIDDEN_FAULT)/wrapper.v,sdc_compare_view,,$(SDC_FAULT).sdc,view,$(HIDDEN_FAULT)/view.txt) \
+	  > $(HIDDEN_FAULT)/view.log 2>&1 || { tail -5 $(HIDDEN_FAULT)/view.log; false; }
+	$(call rejects,handoff_hidden,^view_hidden_inside: FAIL \+40.0ps with 1 checks over the limit,\
+	  python3 $(PROJECT)/scripts/compare_view_timing.py --name view_hidden \
+	  --flat $(HIDDEN_FAULT)/flat.txt --view $(HIDDEN_FAULT)/view.txt)
+	grep '^view_hidden_optimism: PASS' $(TARGETS_OUT)/faults/handoff_hidden.log \
+	  || { echo "handoff_hidden: the port figures did not hide the optimism"; false; }
+
 # A copy of the hand-off with one view of each kind missing or damaged: no
 # slice GDS, no tdo pin in the engine abstract, no typical slice Liberty, the
 # engine's fast parasitics without the net of cmd_valid, and the slice's
 # chains without the fifth cell of chain 1. Each check must fail on its own.
 BROKEN := $(CHECK_OUT)/broken
 
-handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-faults handoff-timing-fault
+handoff-check-faults: handoff-sdc-fault handoff-chains-fault handoff-abstract-faults handoff-timing-fault \
+                      handoff-crossing-fault handoff-hidden-fault
 	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/sdc
 	for view in $(HANDOFF_VIEWS); do ln -s $$view $(BROKEN)/$${view#$(HANDOFF)/}; done
 	rm $(BROKEN)/pfe_slice.gds $(BROKEN)/pfe_slice_TT.lib $(BROKEN)/pfe_top.lef $(BROKEN)/pfe_top_FF.spef \

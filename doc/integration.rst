@@ -382,8 +382,10 @@ File                                               Level        Content
 ``pfe_slice.gds``                                  slice        Layout of the slice
 ``pfe_top.lef``                                    engine       Abstract of the engine, open from M6 up
 ``pfe_slice.lef``                                  slice        Abstract of the slice, with the M6 bands free
-``pfe_top_{SS,TT,FF}.lib``                         engine       Timing view, one per corner
-``pfe_slice_{SS,TT,FF}.lib``                       slice        Timing view, one per corner
+``pfe_top_{SS,TT,FF}.lib``                         engine       Timing view of the functional mode
+``pfe_top_{shift,capture,bist}_{SS,TT,FF}.lib``    engine       Timing views of the test modes
+``pfe_slice_{SS,TT,FF}.lib``                       slice        Timing view of the functional mode
+``pfe_slice_{shift,capture,bist}_{SS,TT,FF}.lib``  slice        Timing views of the test modes
 ``pfe_top.v``, ``pfe_slice.v``                     both         Final netlists, scan included
 ``pfe_top.pg.v``, ``pfe_slice.pg.v``               both         Final netlists with supply pins
 ``pfe_top_{SS,TT,FF}.spef``                        engine       Parasitics of the routed top level
@@ -402,12 +404,19 @@ extraction rules, so the three SPEF files of a level hold the same
 parasitics under their corner's name. The timing views are described in
 section 7.1.
 
+``make grade-handoff`` writes the same files for the 1.0 GHz grade into
+``build/1ghz/handoff/``, from the grade's own routed slice and engine, and
+``make grade-handoff-check`` reads them back. Every session that reads the
+project's constraints for the grade runs with the grade's period and port
+budgets, so the grade's SDC files carry its clocks.
+
 7.1 Timing Views
 ----------------
 
 Each timing view holds one cell with every port of its level. It is written
-from the routed layout and the corner's parasitics in the functional mode,
-with ``test_mode`` and ``scan_en`` low and without port drivers. An input's
+from the routed layout and the corner's parasitics under the constraints of
+one mode, without port drivers, and the engine's view of a mode is written
+with the slice's view of the same mode. An input's
 setup and hold checks are tables over the transitions at the clock pin and
 at the input. Each clock-to-output arc is a table over the clock pin's
 transition and the load, and it is given twice, as the late delay and as the
@@ -418,13 +427,16 @@ derate to their checks. The views carry no port budget, so the chip times
 them with its own port delays, counted from the clock edge at the engine's
 clock pins.
 
-The views cover the functional mode, in which the chip runs. The capture and
-BIST modes run the functional clocks with the same port budgets, but the
-views were compared with flat timing in the functional mode only. The shift
-mode's scan timing is not in the views. ``scan_in`` has no setup check,
-because the functional mode leaves it out, and ``scan_en`` and ``test_mode``
-have no arcs. The chip times the shift mode with the netlist, the SPEF and
-``sdc/pfe_top.shift.sdc``.
+The functional views are the ones in which the chip runs. The views of the
+shift, capture and BIST modes hold the same ports under the settings of
+section 5, so that the chip can time each test mode with views in place of
+the netlist. ``scan_en`` and ``test_mode`` have no arcs in any view, because
+every mode holds them. In the engine's functional, capture and BIST views
+``scan_in`` has a hold check only, and the shift views time ``scan_in`` and
+``scan_out`` against the 10 ns shift period. The BIST constraints equal the
+functional ones, so the BIST views differ from the functional views in their
+library name alone. The engine's capture views have no arcs at the three
+reset pins, which capture holds high.
 
 7.2 Exceptions in the Timing Views
 ----------------------------------
@@ -462,6 +474,26 @@ a gate of its synchronizer's test bypass, which ``ring_rst_n`` reaches 118 ps
 after the pin at SS. Such an end has no check, so no view can hold it, and
 the comparison of section 7.3 leaves it out on both sides.
 
+The reset pins' checks are written with ideal clocks only in the modes that
+bound the pins' wires without clock latency. The treatment of each mode is
+listed below.
+
+===========  ========================================  ==============================================
+Mode         Engine's three reset pins                 Slice's ``rst_n``
+===========  ========================================  ==============================================
+``func``     Wire bound, checks with ideal clocks      Wire bound, checks with ideal clocks
+``bist``     Wire bound, checks with ideal clocks      Wire bound, checks with ideal clocks
+``shift``    Inputs of their own clocks, checks with   Input of ``clk``, checks with the clock tree's
+             the clock tree's delay                    delay
+``capture``  Held high, no arcs                        Wire bound to every register that the test
+                                                       bypass reaches, checks with ideal clocks
+===========  ========================================  ==============================================
+
+In shift, ``rst_n`` also reaches the ring's synchronizer of the core's alive
+flag, a ``ring_clk`` register. The shift mode times ``clk`` and ``ring_clk``
+in step without an exception, so the shift view holds that path with checks
+of ``rst_n`` against ``ring_clk``.
+
 7.3 Comparison with Flat Timing
 -------------------------------
 
@@ -478,9 +510,21 @@ setup and hold checks and at an output its late and early clock-to-output
 delays. A difference is the view's slack less the flat slack, so a positive
 one means that the view is optimistic. A view fails when it is optimistic by
 more than 5 ps at any port, when a port or a timed check is found on one
-side only, or when a path from or to a port crosses between clocks. Ports
-that neither side times, such as inputs that reach no register and outputs
-tied to a constant, are counted but not compared.
+side only, or when a path from or to a port crosses between clocks under an
+exception. Ports that neither side times, such as inputs that reach no
+register and outputs tied to a constant, are counted but not compared. An
+input is compared a second time over its ends inside the level alone,
+because a worse path to an output port can hide its checks. In capture the
+slice's ``rst_n`` reaches the gated port valids through the test bypass,
+and that path (147 ps of slack at SS) hides the reset pins' checks from the
+port's figures.
+
+The views of the test modes are compared in the same way under the level's
+constraints of the mode. In shift the flat side holds the test enable of
+every clock gate low where the mode holds it high. With the enable high the
+timer disables the gate's rising clock arc, which the kit's gate gives
+without a condition, so every register behind a gate would take no rising
+edge. The views and the silicon pass the clock in shift.
 
 The differences of the engine's views of release 1.1 (run top-eco-1), as
 ``make handoff-check`` measured them, are listed below by port group, in ps.
@@ -523,6 +567,24 @@ with ideal clocks, whose transition is zero at every synchronizer. The
 slice's views were compared in the same way with the routed slice under
 ``constraints/pfe_slice.func.sdc``. None of their checks is optimistic by
 more than 0.9 ps, and their ``rst_n`` is pessimistic by up to 17.6 ps.
+
+The views of every mode of release 1.1 (runs slice-route-14 and
+top-eco-1) were compared with flat timing under the level's constraints of
+that mode. The most optimistic check of each level and mode over the three
+corners is listed below, in ps. Each figure counts the ports
+and the inputs' ends inside the level.
+
+=======  ======  =======  =========  ======
+Level    func    shift    capture    bist
+=======  ======  =======  =========  ======
+engine   +2.1    +2.1     +2.6       +2.1
+slice    +0.9    +0.5     +0.5       +0.9
+=======  ======  =======  =========  ======
+
+In shift the reset pins' checks differ from flat timing by at most 0.5 ps,
+because they keep the clock tree's delay. The slice's ``rst_n`` in capture
+is pessimistic by up to 16.1 ps at its ends inside the slice, as in the
+functional mode.
 
 8 Chain Definition Files
 ========================
@@ -657,3 +719,24 @@ are read from the grade's own abstract, not from release 1.1's. The
 grade's own top wires were routed again as well. The BIST runs at the core
 clock, 1.0 GHz in the grade. The IDCODE is 0x2F1E0001 in both parts, so a
 tester tells them apart only by the part's marking.
+
+The grade's views are written by ``make grade-handoff`` from the grade's own
+layouts (runs slice-1ghz-2 and top-1ghz-3) for all four modes at the three
+corners, with the grade's period and budgets in every constraint. The
+engine's views come from top-1ghz-3 itself, since the grade has no ECO.
+``make grade-handoff-check`` compares each view with flat timing of the
+grade's layout under the grade's constraints of its mode, as section 7.3
+describes. The most optimistic check of each level and mode over the three
+corners is listed below, in ps.
+
+=======  ======  =======  =========  ======
+Level    func    shift    capture    bist
+=======  ======  =======  =========  ======
+engine   +1.8    +1.8     +1.8       +1.8
+slice    +1.7    +2.9     +0.4       +1.7
+=======  ======  =======  =========  ======
+
+Every grade view passes the 5 ps limit. The slice's largest figure is the
+late clock-to-output delay of ``bc_credit`` in shift at SS. Its ``rst_n`` is
+pessimistic by 8.4 ps at SS in the functional and BIST modes and by up to
+16.6 ps at its ends inside the slice in capture.

@@ -91,7 +91,9 @@ recorded in ``eco_1_1.rst``. Its global routing was incremental, over the
 timing was judged on the final layout only, and its views, which the
 hand-off now writes from it, are compared with flat timing in
 ``views_timing.rst``. The release run of release 1.1 is recorded in
-``release_1_1.rst``.
+``release_1_1.rst``. The timing views of the shift, capture and BIST modes
+from ``slice-route-14`` and ``top-eco-1``, and the 1.0 GHz grade's hand-off
+from ``slice-1ghz-2`` and ``top-1ghz-3``, are recorded in ``views_modes.rst``.
 
 The 1.0 GHz grade's own checks were first run on release 1.1's final files,
 before the grade had a layout. That run is recorded in

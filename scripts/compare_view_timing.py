@@ -11,14 +11,15 @@ Usage: compare_view_timing.py --name NAME --flat FILE --view FILE [--limit PS]
 Each file is what scripts/view_timing.tcl writes from one sta session under
 the same constraints. A port's setup (max) and hold (min) slacks are compared
 with the view's. At an input they give the view's setup and hold checks, and
-at an output its late and early clock-to-output arcs. A difference is the
-view's slack less the flat netlist's, so a positive one is optimism in the
-view.
+at an output its late and early clock-to-output arcs. An input's slacks over
+the ends inside the design are compared as well, because a worse path to an
+output port can hide its checks. A difference is the view's slack less the
+flat netlist's, so a positive one is optimism in the view.
 
 The check fails when the view is optimistic by more than the limit at any
 port, when a port or a timed check is found on one side only, when the flat
-netlist has a port path between two clocks, whose exceptions a view cannot
-hold, and on any line that it cannot read.
+netlist has a port path between two clocks that an exception bounds, which a
+view cannot hold, and on any line that it cannot read.
 """
 
 import argparse
@@ -33,8 +34,15 @@ class Unreadable(Exception):
     pass
 
 
+def slacks_of(path, number, line, words):
+    try:
+        return dict(zip(CHECKS, [None if word == "none" else float(word) for word in words]))
+    except ValueError:
+        raise Unreadable(f"{path}:{number}: unreadable slack: {line}")
+
+
 def read(path):
-    ports, crossings = {}, {}
+    ports, inside, crossings = {}, {}, {}
     try:
         with open(path) as stream:
             lines = stream.read().splitlines()
@@ -43,18 +51,19 @@ def read(path):
     for number, line in enumerate(lines, 1):
         words = line.split()
         if len(words) == 5 and words[0] == "port":
-            try:
-                slacks = [None if word == "none" else float(word) for word in words[3:5]]
-            except ValueError:
-                raise Unreadable(f"{path}:{number}: unreadable slack: {line}")
-            ports[words[1]] = (words[2], dict(zip(CHECKS, slacks)))
+            ports[words[1]] = (words[2], slacks_of(path, number, line, words[3:5]))
+        elif len(words) == 4 and words[0] == "inside":
+            inside[words[1]] = slacks_of(path, number, line, words[2:4])
         elif len(words) == 4 and words[0] == "crossing" and words[1] in ("from", "to") and words[3].isdigit():
             crossings[(words[1], words[2])] = int(words[3])
         else:
             raise Unreadable(f"{path}:{number}: unreadable line: {line}")
     if not ports:
         raise Unreadable(f"{path}: no ports")
-    return ports, crossings
+    for port, (direction, _) in ports.items():
+        if direction == "input" and port not in inside:
+            raise Unreadable(f"{path}: no slacks inside the design for input {port}")
+    return ports, inside, crossings
 
 
 def group_of(name):
@@ -71,8 +80,8 @@ def main():
     name = args.name
 
     try:
-        flat, crossings = read(args.flat)
-        view, _ = read(args.view)
+        flat, flat_inside, crossings = read(args.flat)
+        view, view_inside, _ = read(args.view)
     except Unreadable as error:
         print(f"{name}: FAIL cannot run: {error}")
         return 1
@@ -140,6 +149,36 @@ def main():
            f"<={args.limit:.1f}ps")
     for difference, port, check in sorted(optimistic, reverse=True)[:10]:
         print(f"  {check} at {port}: the view is optimistic by {difference:.1f}ps")
+
+    # Ends inside the design, listed where a path to an output port is worse
+    # on either side
+    inputs = sorted(port for port in set(flat_inside) & set(view_inside) if port in view)
+    inside_one_sided, inside_optimistic, hidden = [], [], collections.OrderedDict()
+    worst_inside = 0.0
+    for port in sorted(inputs, key=lambda port: (group_of(port), port)):
+        for check in CHECKS:
+            flat_slack, view_slack = flat_inside[port][check], view_inside[port][check]
+            if (flat_slack is None) != (view_slack is None):
+                inside_one_sided.append((port, check, "the netlist" if flat_slack is not None else "the view"))
+                continue
+            if flat_slack is None:
+                continue
+            difference = view_slack - flat_slack
+            worst_inside = max(worst_inside, difference)
+            if difference > args.limit:
+                inside_optimistic.append((difference, port, check))
+            if flat_slack != flat[port][1][check] or view_slack != view[port][1][check]:
+                hidden.setdefault((group_of(port), check), []).append(difference)
+    for (group, check), differences in hidden.items():
+        print(f"  {group:<14} {'inside':<6} {check:<6} {len(differences):>5} {min(differences):>+8.1f} "
+              f"{max(differences):>+8.1f}  behind a worse port path")
+    result("inside", not inside_one_sided and not inside_optimistic,
+           f"{worst_inside:+.1f}ps with {len(inside_optimistic)} checks over the limit, "
+           f"{len(inside_one_sided)} timed on one side only", f"<={args.limit:.1f}ps")
+    for port, check, side in inside_one_sided[:10]:
+        print(f"  {check} at {port} inside the design timed in {side} only")
+    for difference, port, check in sorted(inside_optimistic, reverse=True)[:10]:
+        print(f"  {check} at {port} inside the design: the view is optimistic by {difference:.1f}ps")
 
     timed = sum(len(differences) for differences in spread.values())
     print(f"{name}: {'FAIL' if failed else 'PASS'} {timed} checks on {len(set(flat) & set(view))} ports compared")

@@ -5,9 +5,10 @@
 
 # Run in sta with the TIMING_* variables that the Makefile sets, once on the
 # flat netlist (TIMING_SIDE flat) and once on a one-instance wrapper of its
-# timing view (view), under the same constraints. Writes one line a port, and
-# on the flat side one a port group for its paths between clocks, to
-# TIMING_OUT, which scripts/compare_view_timing.py compares.
+# timing view (view), under the same constraints. Writes one line a port, one
+# more an input for its ends inside the design, and on the flat side one a
+# port group for its paths between clocks, to TIMING_OUT, which
+# scripts/compare_view_timing.py compares.
 
 # Slack in ps, or "none" where no path is timed
 proc slack_of {port side} {
@@ -18,11 +19,14 @@ proc slack_of {port side} {
   return [format "%.2f" $slack]
 }
 
-# Worst setup and hold slacks of the checks that an input reaches. A maximum
-# delay without -to also ends at every pin where a constant stops the path,
-# which no view can hold, so ends without a capturing clock are left out.
+# Worst setup and hold slacks of the checks that an input reaches, over all
+# ends and over the ends inside the design alone, whose checks a path to an
+# output port can hide (the reset pins' in capture). A maximum delay without
+# -to also ends at every pin where a constant stops the path, which no view
+# can hold, so ends without a capturing clock are left out.
 proc input_slacks {port} {
   set worst [dict create max none min none]
+  set inside [dict create max none min none]
   foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 100000 \
                  -endpoint_path_count 1] {
     if {[$end target_clk] eq "NULL"} {
@@ -33,9 +37,15 @@ proc input_slacks {port} {
     if {[dict get $worst $side] eq "none" || $slack < [dict get $worst $side]} {
       dict set worst $side $slack
     }
+    if {![[$end pin] is_top_level_port]
+        && ([dict get $inside $side] eq "none" || $slack < [dict get $inside $side])} {
+      dict set inside $side $slack
+    }
   }
-  return [lmap side {max min} {
-    expr {[dict get $worst $side] eq "none" ? "none" : [format "%.2f" [dict get $worst $side]]}
+  return [lmap slacks [list $worst $inside] {
+    lmap side {max min} {
+      expr {[dict get $slacks $side] eq "none" ? "none" : [format "%.2f" [dict get $slacks $side]]}
+    }
   }]
 }
 
@@ -85,6 +95,23 @@ if {[catch {
   }
   set_propagated_clock [all_clocks]
 
+  # The kit's clock gate gives its rising clock arc without a condition and
+  # its falling one under ENA + !ENA*SE. With the test enable held high, as
+  # in shift, that condition holds and the timer disables the unconditioned
+  # arc, so every register behind a gate loses its rising edge. The view's
+  # writer and the silicon pass the clock, so a test enable held high is held
+  # low here instead, which leaves both arcs with the enable unknown.
+  set released 0
+  foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICGx*"] {
+    foreach pin [get_pins -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq "SE" && [sta::pin_sim_logic_value $pin] eq "1"} {
+        set_case_analysis 0 $pin
+        incr released
+      }
+    }
+  }
+  puts "view_timing: test enable released at $released clock gates"
+
   # The slices' register files have a typical view only, as in the slice's
   # own constraints, which the engine's do not repeat
   set flat [expr {$::env(TIMING_SIDE) eq "flat"}]
@@ -126,8 +153,11 @@ if {[catch {
     set held [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
     if {$direction eq "input" && ($unloaded || $held)} {
       puts $out "port $name $direction none none"
+      puts $out "inside $name none none"
     } elseif {$direction eq "input"} {
-      puts $out "port $name $direction [join [input_slacks $port]]"
+      lassign [input_slacks $port] all inside
+      puts $out "port $name $direction [join $all]"
+      puts $out "inside $name [join $inside]"
     } else {
       puts $out [format "port %s %s %s %s" $name $direction [slack_of $port max] [slack_of $port min]]
     }
@@ -140,6 +170,9 @@ if {[catch {
 
   # The clock-to-clock exceptions bound a port path only where the port's
   # clock and the register's differ, so the flat side lists every such path
+  # that an exception bounds. A path between clocks that the mode times as
+  # synchronous, such as clk to ring_clk in shift, ends at a check that the
+  # view holds against the other clock's pin, and is left out.
   if {$flat} {
     set groups {}
     foreach port [all_inputs] {
@@ -154,7 +187,8 @@ if {[catch {
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set launch [get_property $path startpoint_clock]
         set capture [get_property $path endpoint_clock]
-        if {$launch ni {"" NULL} && $capture ni {"" NULL} && [get_name $launch] ne [get_name $capture]} {
+        if {$launch ni {"" NULL} && $capture ni {"" NULL} && [get_name $launch] ne [get_name $capture]
+            && [$path is_path_delay]} {
           incr crossing
         }
       }
@@ -179,8 +213,10 @@ if {[catch {
         if {[get_name $clock] in $own} {
           continue
         }
-        incr crossing [llength [find_timing_paths -from $clock -to $ports -path_delay min_max \
-                                  -group_path_count 100000 -endpoint_path_count 1]]
+        foreach path [find_timing_paths -from $clock -to $ports -path_delay min_max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+          incr crossing [$path is_path_delay]
+        }
       }
       puts $out "crossing to $group $crossing"
     }
