@@ -33,7 +33,7 @@ GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
 GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top grade-handoff grade-handoff-check \
-        grade-handoff-check-faults
+        grade-handoff-check-faults grade-handoff-tracks
 
 grade:
 	$(MAKE) --no-print-directory grade-source
@@ -168,3 +168,7 @@ grade-handoff-check: | $(filter grade-handoff,$(MAKECMDGOALS))
 
 grade-handoff-check-faults:
 	$(grade_handoff) handoff-check-faults
+
+# Free M7 tracks over each region of the grade's engine abstract
+grade-handoff-tracks:
+	$(grade_handoff) handoff-tracks
