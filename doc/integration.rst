@@ -713,10 +713,32 @@ M8 and M9 straps and their feed points are the same. The engine draws 11%
 more current at the faster clock, so each north slice gets a third M7
 strap of the net whose bump is furthest from its centre line, in the middle
 of the gap between the core's strap pairs: VSS over ``u_slice2`` and VDD
-over ``u_slice3``. These straps take about a fifth more of the M7 tracks
-over the two north slices, so the chip's free M7 tracks over those regions
-are read from the grade's own abstract, not from release 1.1's. The
-grade's own top wires were routed again as well. The BIST runs at the core
+over ``u_slice3``. These straps roughly halve the M7 tracks that the chip
+can use over the two north slices. The grade's own top wires were routed
+again as well, so its free M7 tracks differ a little everywhere. They were
+measured on the grade's abstract (run top-1ghz-3, ``make
+grade-handoff-tracks``) as section 2.4 measures release 1.1's, and are
+listed below.
+
+==============  ======  ===================  ===================  ===============
+Region          Tracks  Free, whole          Free length          Top signal use
+.               .       (release 1.1)        (release 1.1)        (release 1.1)
+==============  ======  ===================  ===================  ===============
+``u_slice0``      2244  673 (678)            37.8% (37.8%)        395 (390)
+``u_slice1``      2243  580 (544)            35.0% (34.3%)        486 (523)
+``u_slice2``      2244  465 (1051)           22.7% (48.6%)        20 (17)
+``u_slice3``      2243  466 (1060)           21.9% (48.5%)        12 (7)
+Spine             4648  1292 (1200)          44.6% (44.5%)        917 (995)
+Channel, south     161  8 (11)               22.5% (21.2%)        64 (61)
+Channel, north     161  66 (70)              42.6% (45.0%)        2 (2)
+South strip       4648  1561 (1536)          47.1% (46.9%)        655 (684)
+==============  ======  ===================  ===================  ===============
+
+A chip that routes its own wires over the north slices on M7 must plan for
+the grade's figures. The M6 bands over the slices are unchanged in extent.
+The top's own wires touch 91.0% and 89.4% of the band tracks over the south
+slices (8.4% and 6.1% of their length) and 2.3% and 0.7% over the north
+ones, against 90.4%, 86.7%, 2.0% and 0.3% in release 1.1. The BIST runs at the core
 clock, 1.0 GHz in the grade. The IDCODE is 0x2F1E0001 in both parts, so a
 tester tells them apart only by the part's marking.
 

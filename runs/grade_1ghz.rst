@@ -217,9 +217,12 @@ over it and their connection to its M6 pins, and adds the third strap with
 its V6 and V7 arrays at the core's cut pitches. The drop fell to 1.776% on
 VSS and 1.606% on VDD, the other two slices did not change, the router
 ended with no violation, and flat and sign-off setup stayed met. The
-straps take a fifth more of the M7 tracks over the two north slices, where
-the top routes almost no wire of its own; the chip's free tracks there are
-measured from the grade's abstract.
+straps take a quarter of the M7 tracks over the two north slices, where the
+top routes almost no wire of its own. Measured on the grade's abstract
+(``make grade-handoff-tracks``), the free M7 length over ``u_slice2`` and
+``u_slice3`` is 22.7% and 21.9%, against 48.6% and 48.5% in release 1.1,
+and 465 and 466 tracks stay free over the whole slice, against 1,051 and
+1,060. Integration Notes, section 11, gives the chip these figures.
 
 ==========================  ============  ============  =============
 Figure (sign-off)           top-1ghz-1    top-1ghz-2    top-1ghz-3
