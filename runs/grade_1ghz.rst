@@ -284,5 +284,7 @@ Every bad input of these checks failed as it must (``make check-faults-1ghz``
 and ``make targets-faults-1ghz``), among them a BIST run whose clock is not at
 1000 ps, a pair of drop reports that pass at the release's clock and read
 3.19% once held to the grade's, and a flat session without the grade's
-period, which reads 1111 ps. The grade's DRC was read with the
-default draw of windows at each level only.
+period, which reads 1111 ps. The DRC deck reads a drawn fifth of each
+layout's windows in a run. Beside the whole runs' default draw, draws 2 and
+3 of each level (``signoff run ... --only drc --seed N``) passed; the
+windows that no draw reached were not read.

@@ -16,7 +16,9 @@ The picture shows the release 1.1 layout of the engine (297.5 x 175.0 um,
 run top-eco-1): the spine of top logic and memories across the middle, two
 slices above and two mirrored below, and the 10.3 um channel between them.
 The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
-`scripts/layout_picture.py` (`-rd upto=M6`).
+`scripts/layout_picture.py` (`-rd upto=M6`). The 1.0 GHz grade's engine (run
+top-1ghz-3), with the same floorplan, is drawn the same way in
+`doc/images/pfe_top_1ghz.png`.
 
 **Status: release 1.2, signed off.** Release 1.2 adds a 1.0 GHz speed
 grade of release 1.1's engine beside the 900 MHz part. The grade has release
@@ -42,9 +44,11 @@ on both final engine netlists: flat timing across the hierarchy in all four
 modes at both corners, the four-state reset check, BIST from the TAP, the
 scan shift through all 16 chains, and the targets that the sign-off does not
 measure. The hand-off views of release 1.1 come from the ECO's layout, with
-an abstract that chip wires can cross and timing views compared with flat
-timing. `signoff/pending` holds one row, which keeps the grade's open items
-listed with their figures; none is open (see Known limits).
+an abstract that chip wires can cross and timing views of all four modes,
+each compared with flat timing; the grade's views are written and compared
+in the same way from its own layouts. `signoff/pending` holds only the
+grade's locked row `*`, under which no sign-off item is open (see Known
+limits).
 
 ## Targets and results
 
@@ -81,13 +85,14 @@ views, so the slacks and the power that include them are estimates.
 | Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | slice 22,588, engine 107,017 | `make target-cells` | met |
 | ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | top-eco-1, sign-off goals | met |
 | Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.8 mW, engine 159.7 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, default draw of each level | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, three draws of each level's windows | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS, both again with `--release` | slice-route-14, top-route-20, top-eco-1, slice-1ghz-2, top-1ghz-3 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
 the whole runs' default draws, five more draws of the slice (`--seed 2` to
 `6`), four of the release 1.0 engine (`--seed 2` to `5`) and three of the
-ECO's engine (`--seed 2` to `4`) passed. The windows that no draw reached
+ECO's engine (`--seed 2` to `4`) passed, and so did two more of each of
+the grade's levels (`--seed 2` and `3`). The windows that no draw reached
 were not read (`runs/outline_closure.rst`, section 6, and
 `runs/eco_1_1.rst`, section 6).
 
@@ -98,14 +103,14 @@ open. These limits stay open:
 
 - The memories have typical timing views only. The sign-off derates them by
   10% at both corners and notes every path that touches them as an estimate.
-- The DRC deck reads drawn windows only (see above). The grade's layouts
-  were read with the default draw of each level alone.
+- The DRC deck reads drawn windows only (see above).
 - The top's own M7 signal wires, the mesh links to the south strip, take 390
   and 523 of the 2,244 M7 tracks over the two south slices, 995 of 4,648
   over the spine and 61 of 161 in the south channel (Integration Notes,
   section 2.4). The released top was not rerouted to free them. The grade
-  adds a third M7 power strap over each north slice (Integration Notes,
-  section 11).
+  adds a third M7 power strap over each north slice, which leaves 22.7% and
+  21.9% of the M7 track length free there, against 48.6% and 48.5% in
+  release 1.1 (Integration Notes, section 11).
 - The engine's abstract blocks M1 to M5 over the whole outline, and M8 and
   M9 leave chip wires only short pieces between the straps.
 - The timing views' port delays count from the clock edge at the clock
@@ -133,11 +138,14 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels and the lock, design and bench checks of the release
-1.1 ECO on its patched sources, takes the slice through global placement
-with its checks and the equivalence proof, checks the floorplan check's bad
-input, and runs the early constraint checks of both levels. A clean clone of
-commit f155b23 with an empty `HOME` ran it in 10 minutes 21 seconds.
+checks at both levels, the lock, design and bench checks of the release 1.1
+ECO on its patched sources and of the 1.0 GHz grade at its own clock (the
+bench measures the grade with `+period_ns=1.0`), takes the slice through
+global placement with its checks and the equivalence proof, checks the
+floorplan check's bad input, and runs the early constraint checks of both
+levels. A clean clone of commit dee2311 with an empty `HOME` ran `.ci/run`
+in 11 minutes 21 seconds, while release and sign-off runs shared the
+machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on each, and then the project's own checks on the final
@@ -148,46 +156,30 @@ input. It then makes the release 1.1 ECO on the routed top (`make eco`:
 the patched sources in `build/eco/src`, their synthesis, the comparison
 with the routed netlist, the layout patch and the flow's final stages), runs
 the sign-off command on it (`signoff/pfe_top_eco.toml`), and the same own
-checks on its final netlist with the patched tests; `make check-faults-eco`
-shows those checks failing on their bad inputs. `make handoff` writes
-the views for chip integration to `build/handoff/`, the engine's from the
-ECO's layout and the slice's from the released slice (Integration Notes,
-section 7), `make handoff-check` reads each view back and compares the
-timing views with flat timing, and `make handoff-check-faults` shows each
-read-back failing on a bad input. `make model` runs the protocol models
-(outside CI). `build/` is the build folder, and everything in it is rebuilt
-from the committed files.
+checks and their bad inputs on its final netlist with the patched tests
+(`make checks-eco check-faults-eco`). Last it lays out the 1.0 GHz grade
+(`make grade`, in `build/1ghz`), runs both of the grade's sign-off
+configurations, and the same own checks, targets and bad inputs on the
+grade's final netlists at its clock (`make checks-1ghz check-faults-1ghz
+targets-1ghz targets-faults-1ghz`).
 
-## Release
-
-Release 1.1 is tagged `v1.1`. It adds the ECO's source patches, scripts,
-sign-off configuration and records to release 1.0, and the corrected
-hand-off views. A clean clone of commit f155b23, the last commit that
-changed a source, script or setting, was built with an empty `HOME` and an
-empty build folder. `make signoff THREADS=8 SIGNOFF_JOBS=12` ran in 71
-minutes with exit status 0: it rebuilt both release 1.0 layouts and the
-ECO's layout bit for bit (final DEFs equal to those of slice-route-14,
-top-route-20 and top-eco-1), the three whole sign-off runs ended SIGNOFF
-PASS, and every own check passed on both engine netlists. `signoff run
---release` then passed on the ECO's configuration, and
-`make handoff handoff-check` wrote and read back every view. The run is
-recorded in `runs/release_1_1.rst`.
-
-Release 1.0 is commit 3e8f986, tagged `v1.0`, and still rebuilds its two
-signed-off layouts bit for bit; its run is recorded in
-`runs/release_1_0.rst`. Release 1.1 leaves every source of those layouts as
-it was, so `make` on either tag rebuilds them.
-To rebuild a release:
-
-    git clone REPOSITORY && cd REPOSITORY && git checkout v1.1
-    make signoff THREADS=8 SIGNOFF_JOBS=12
-    make handoff handoff-check
+`make handoff` writes the views for chip integration to `build/handoff/`,
+the engine's from the ECO's layout and the slice's from the released slice
+(Integration Notes, section 7), `make handoff-check` reads each view back
+and compares the timing views of all four modes with flat timing, and
+`make handoff-check-faults` shows each read-back failing on a bad input.
+`make grade-handoff grade-handoff-check` and
+`make grade-handoff-check-faults` do the same for the 1.0 GHz grade from its
+own layouts, into `build/1ghz/handoff/`. `make model` runs the protocol
+models (outside CI). `build/` is the build folder, and everything in it is
+rebuilt from the committed files.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which judges every level
-and the ECO (`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`,
-`signoff/pfe_top_eco.toml`); only its SIGNOFF PASS counts as signed off.
+The project needs the sign-off command `signoff`, which judges every level,
+the ECO and the grade (`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`,
+`signoff/pfe_top_eco.toml`, `signoff/pfe_slice_1ghz.toml`,
+`signoff/pfe_top_1ghz.toml`); only its SIGNOFF PASS counts as signed off.
 Synthesis, layout, simulation and equivalence tools, their versions and the
 step each runs are listed in `tools/README.rst`. The layout runs
 OpenROAD-flow-scripts on the ASAP7 kit, the source patches need `patch`, and
