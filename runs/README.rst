@@ -95,6 +95,11 @@ hand-off now writes from it, are compared with flat timing in
 from ``slice-route-14`` and ``top-eco-1``, and the 1.0 GHz grade's hand-off
 from ``slice-1ghz-2`` and ``top-1ghz-3``, are recorded in ``views_modes.rst``.
 
+The release run of release 1.2, which rebuilt all five signed-off layouts
+(``slice-route-14``, ``top-route-20``, ``top-eco-1``, ``slice-1ghz-2`` and
+``top-1ghz-3``) from a clean clone and signed each off again, is recorded in
+``release_1_2.rst``.
+
 The 1.0 GHz grade's own checks were first run on release 1.1's final files,
 before the grade had a layout. That run is recorded in
 ``checks_1ghz_dev.rst``.

@@ -54,15 +54,16 @@ limits).
 
 Every release figure below comes from the runs slice-route-14, top-route-20
 (release 1.0) and top-eco-1 (release 1.1), whose sign-off figures were
-recorded at commit f155b23; the release 1.1 run rebuilt them from that
-commit (see Release). The grade's figures come from slice-1ghz-2 and
-top-1ghz-3, recorded at commits 95d5a80 (slice) and 3aef958 (engine)
-and rebuilt unchanged from commit 3aef958. Each figure names its run; the
-runs are listed in `runs/README.rst`, and "sign-off" means the whole run of
-the sign-off command on that layout. Where the grade's target differs from
-the release's, the Specification column gives it after "grade". Paths
-through the register files and memories rest on their typical-only timing
-views, so the slacks and the power that include them are estimates.
+recorded at commit f155b23. The grade's figures come from slice-1ghz-2 and
+top-1ghz-3, recorded at commits 95d5a80 (slice) and 3aef958 (engine). The
+release 1.2 run rebuilt all five layouts from commit dba85fa, and their
+sign-off figures came out equal to the recorded ones (see Release). Each
+figure names its run; the runs are listed in `runs/README.rst`, and
+"sign-off" means the whole run of the sign-off command on that layout.
+Where the grade's target differs from the release's, the Specification
+column gives it after "grade". Paths through the register files and
+memories rest on their typical-only timing views, so the slacks and the
+power that include them are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | 1.0 GHz grade | Run | State |
 |---|---|---|---|---|---|---|
@@ -143,9 +144,9 @@ ECO on its patched sources and of the 1.0 GHz grade at its own clock (the
 bench measures the grade with `+period_ns=1.0`), takes the slice through
 global placement with its checks and the equivalence proof, checks the
 floorplan check's bad input, and runs the early constraint checks of both
-levels. A clean clone of commit dee2311 with an empty `HOME` ran `.ci/run`
-in 11 minutes 21 seconds, while release and sign-off runs shared the
-machine.
+levels. A clean clone of commit dba85fa with an empty `HOME` ran `.ci/run`
+in 10 minutes 20 seconds with exit status 0, while the release 1.2 run
+shared the machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on each, and then the project's own checks on the final
@@ -173,6 +174,40 @@ and compares the timing views of all four modes with flat timing, and
 own layouts, into `build/1ghz/handoff/`. `make model` runs the protocol
 models (outside CI). `build/` is the build folder, and everything in it is
 rebuilt from the committed files.
+
+## Release
+
+Release 1.2 adds to release 1.1 the 1.0 GHz grade's configurations, flow
+settings and build (`tools/grade.mk`), the timing views of every mode, and
+their records. It changes no source, script or setting of the released
+layouts. A clean clone of commit dba85fa, whose build equals that of the
+last commit to change a source, script or setting (ba7f24c), was built with
+an empty `HOME` and an empty build folder. `make signoff THREADS=8
+SIGNOFF_JOBS=12` ran in 2 hours 53 minutes, and its log holds no failed step
+(its exit status was not caught; `runs/release_1_2.rst`, section 1). It
+rebuilt all five layouts (release 1.0's slice and top, the release 1.1 ECO
+and the grade's two levels); the five whole sign-off runs ended SIGNOFF PASS
+with every recorded figure equal to the record's, every own check passed on
+the three engine netlists, and every bad input failed as it must. `signoff
+run --release` then passed on both of the grade's configurations and on the
+ECO's, and `make handoff handoff-check` and `make grade-handoff
+grade-handoff-check` wrote the views of both grades and read each back (316
+lines each, all PASS), with every hand-off bad input failing as it must. The
+run is recorded in `runs/release_1_2.rst`.
+
+Tags do not carry over into this repository, so each release is named by
+its commit as well: release 1.0 is commit 3e8f986 (tag `v1.0`), release 1.1
+commit c9de0c9 (tag `v1.1`), and release 1.2 the commit that records its
+release run in `runs/release_1_2.rst` (tag `v1.2`, annotated). The releases
+leave every source of the earlier layouts as it was, so `make` on any of
+them rebuilds those layouts. To rebuild release 1.2:
+
+    git clone REPOSITORY && cd REPOSITORY && git checkout v1.2
+    make signoff THREADS=8 SIGNOFF_JOBS=12
+    make handoff handoff-check grade-handoff grade-handoff-check
+
+Release 1.0's and 1.1's runs are recorded in `runs/release_1_0.rst` and
+`runs/release_1_1.rst`.
 
 ## Tools
 
