@@ -670,6 +670,96 @@ They are kept free as horizontal routing blockages in bands, which the slice
 abstract shows as free. The top routes signals on M1 to M7, and M8 and M9
 carry only power.
 
+8.4 Spare Cells
+---------------
+
+The 1.0 GHz grade is the tapeout base, and a logic fix to it must be
+possible by changing metal only. Both of its levels therefore carry groups of
+spare cells, placed after the first global placement and kept through repair,
+clock tree synthesis and routing. Every spare is counted apart from the
+function's cells in each cell figure. The 900 MHz releases have no spares.
+
+A full group holds the cells below, enough for a small fix of a datapath or
+control bit: a gate or two of logic, a buffer, a multiplexer and a flop.
+
+==========================  =====  =============================================
+Cell                        Count  Use
+==========================  =====  =============================================
+``INVx2``                   2      Inversion, and the select complement of a mux
+``BUFx2``                   1      Buffering
+``NAND2x1``, ``NOR2x1``     2, 2   Two-input logic
+``AOI21x1``, ``OAI21x1``    1, 1   Three-input logic
+``AOI22x1``, ``OAI22x1``    1, 1   Four-input logic
+``AO22x1``                  1      2:1 multiplexer, with one group inverter
+``SDFHx1``                  2      Flop of the design's main type, no reset
+``DFFASRHQNx1``             1      Flop with asynchronous set and reset
+``TIEHIx1``, ``TIELOx1``    1, 1   Constants for a fix
+==========================  =====  =============================================
+
+The kit's only 2:1 multiplexers are half-drive cells, which the design does
+not use for routability, so the multiplexer is an ``AO22x1`` whose second
+select comes from an inverter. Each group also has a low tie, which holds every
+data, scan-enable, scan-in and logic input of its spares low, and a high tie,
+which holds the set and reset pins inactive. Spare outputs are left
+unconnected. Logic and flops are SLVT, the fastest flavour, because a metal
+fix cannot change a cell's threshold and may have to meet a 1.0 GHz path with
+under 20 ps of slack. The ties are LVT, as the design's are.
+
+A group is 9.2 um of row, 2.5 um2, placed in two rows of about 4.6 um. The
+groups are spread so that no register is farther than about 25 um from a full
+group, measured from the register's centre to the group's centre. On a grid
+of pitch p by q the farthest point of a cell's area is sqrt((p/2)^2 + (q/2)^2)
+from a centre. The pitch of each region is chosen as below, and a group whose
+grid point falls on a macro or its halo is moved to the nearest free rows.
+
+==================  ==============  ================  ===========  ==========
+Region              Grid            Pitch             Farthest     Groups
+==================  ==============  ================  ===========  ==========
+Slice core          6 x 2           23.57 x 27.0 um   17.9 um      12
+Top spine           8 x 2           37.19 x 28.08 um  23.3 um      16
+Top channel halves  1 x 2 each      10.31 x 28.08 um  15.0 um      4
+==================  ==============  ================  ===========  ==========
+
+The south strip of the top holds only the mesh port buffers and no register,
+so it has no group of its own. A fix there is a buffer change, served by the
+groups of the spine and the channels. The ring node and the TAP's corner get
+a group each of flops on their own clocks: two ``SDFHx1`` and one
+``DFFASRHQNx1`` on ``ring_clk``, and two ``DFFASRHQNx1`` and one
+``DFFHQNx1`` on ``tck``. Each is placed at the centroid of its clock's flops.
+
+Each spare flop is clocked by the clock of the logic around it, ``clk`` in
+every full group, and joins that clock's tree, so that a fix never needs a
+change to the tree. Its data input and reset are tied inactive, and it stays
+off the scan chains, so the chains keep their lengths and balance. The spares
+are untested by scan.
+
+The counts follow from the groups, with the ties that hold the spares' inputs
+listed apart.
+
+==================  ==========  ===========  ===========  ==================
+Level               Groups      Spares       Input ties   Share of function
+==================  ==========  ===========  ===========  ==================
+Slice               12 full     204          24           0.9%, 1.0% with ties
+Top                 20 full,    358          44           2.1%, 2.4% with ties
+                    ring, TAP,
+                    12 partners
+==================  ==========  ===========  ===========  ==================
+
+The shares are of the grade's function cells in release 1.2 (22,588 in the
+slice, 16,665 in the top). The top takes about twice the slice's share
+because its logic is more varied and has no copies, so a fix there cannot be
+spread over four instances. The slice's 12 groups add 29.7 um2 of cells, which
+raises its utilization by 0.5 points, within the 51 to 53% window. The SLVT
+spares (15 in a full group, three in the ring's and the TAP's) add 0.8% of
+the slice's cells and 1.8% of the top's to the SLVT share, within its 28%.
+
+The ``ID`` register's revision byte and the IDCODE version field come from
+kept tie cells, one per bit, behind a wrapper in the ring node and the TAP.
+Each is placed beside its read logic with a spare tie of the other value next
+to it (the 12 partners above), so that a bit is changed by moving one M1 or M2
+connection. The Cazorla-PFE Integration Notes give the cells' names and
+places.
+
 9 Power Grid and IR Drop
 ========================
 
@@ -712,7 +802,9 @@ order, and within each level the longest chain is within 2% of the shortest.
 All four slice copies share one chain order, and the slice and top clock trees
 are skewed, so a lockup latch sits at the end of each slice chain. Another
 sits at each clock crossing within a chain. No chain ends on the first stage
-of a synchronizer. The TAP's flops are not scanned.
+of a synchronizer. The TAP's flops are not scanned. In the 1.0 GHz grade the spare
+flops (section 8.4) are not scanned either, and their logic is untested
+spare logic.
 
 10.2 Memory BIST
 ----------------

@@ -310,6 +310,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Spare flops stay off the chains, with their scan pins tied low
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![dict exists $traced [$inst getName]]} {
     incr missing
     if {$missing <= 10} {
