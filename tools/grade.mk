@@ -28,9 +28,10 @@ GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 
 # falling-edge launch leaves half a period for the scan_out budget
 # (flow/post_cts.tcl). Each north slice takes a third M7 strap of the net
 # whose bump is 35 um from its centre line, for the grade's 11% more current
-# (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst).
-GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
-GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD
+# (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst). Both levels place their spare
+# groups after the scan chains are stitched (flow/spares.tcl).
+GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end' POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/pfe_slice/spares.tcl
+GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/pfe_top/spares.tcl
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top grade-handoff grade-handoff-check \
         grade-handoff-check-faults grade-handoff-tracks
