@@ -14,7 +14,7 @@ include scripts/targets.mk
 include murphi/model.mk
 
 .PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench handoff-views \
-        early-slice early-top floorplan-fault signoff handoff bumps-check eco-source eco-inputs \
+        early-slice early-top floorplan-fault signoff signoff-verdicts signoff-verdicts-fault handoff bumps-check eco-source eco-inputs \
         targets-eco eco-compare-fault function-grade targets-1ghz targets-faults-1ghz
 
 # ------------------------------------------------------------------------------
@@ -153,6 +153,47 @@ signoff:
 	$(MAKE) -k checks-1ghz check-faults-1ghz
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
+	$(MAKE) signoff-verdicts-fault
+	$(MAKE) signoff-verdicts
+
+# Each whole run above may fail without stopping the steps after it, so the
+# target ends by failing on any verdict but PASS, or on a missing report
+SIGNOFF_NAMES := pfe_slice pfe_top pfe_top_eco pfe_slice_1ghz pfe_top_1ghz
+
+signoff-verdicts:
+	failed=0; for name in $(SIGNOFF_NAMES); do \
+	  verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$$name/report.json'))['verdict'])") \
+	    || verdict=unread; \
+	  echo "$$name: $$verdict"; test "$$verdict" = PASS || failed=1; \
+	done; test $$failed = 0
+
+# Bad inputs: one run's report says FAIL, another's is missing
+VERDICT_FAULTS := $(BUILD)/faults/verdicts
+
+signoff-verdicts-fault:
+	rm -rf $(VERDICT_FAULTS) && mkdir -p $(VERDICT_FAULTS)/pfe_slice
+	echo '{"verdict": "FAIL"}' > $(VERDICT_FAULTS)/pfe_slice/report.json
+	! $(MAKE) --no-print-directory signoff-verdicts SIGNOFF_OUT=$(VERDICT_FAULTS) SIGNOFF_NAMES=pfe_slice \
+	  > $(VERDICT_FAULTS)/fail.log 2>&1
+	grep -q '^pfe_slice: FAIL$$' $(VERDICT_FAULTS)/fail.log
+	! $(MAKE) --no-print-directory signoff-verdicts SIGNOFF_OUT=$(VERDICT_FAULTS) SIGNOFF_NAMES=pfe_top \
+	  > $(VERDICT_FAULTS)/missing.log 2>&1
+	grep -q '^pfe_top: unread$$' $(VERDICT_FAULTS)/missing.log
+	@echo "signoff-verdicts-fault: both bad inputs failed"
+
+# SHA-256 sums of the final layouts. The 900 MHz releases' three must equal
+# those that the release 1.2 run recorded (runs/release_1_2.rst, section 5).
+DEF_SUMS     ?= $(BUILD)/defs.sha256
+DEF_RELEASED := build/pfe_slice/final.def build/pfe_top/final.def build/eco/pfe_top/final.def
+
+.PHONY: def-sums
+
+def-sums:
+	sha256sum $(DEF_RELEASED) build/1ghz/pfe_slice/final.def build/1ghz/pfe_top/final.def > $(DEF_SUMS)
+	grep -E '^ +[0-9a-f]{64}  ($(subst $(space),|,$(DEF_RELEASED)))$$' runs/release_1_2.rst | sed 's/^ *//' \
+	  > $(DEF_SUMS).released
+	test $$(wc -l < $(DEF_SUMS).released) -eq 3
+	sha256sum --check $(DEF_SUMS).released
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch

@@ -194,7 +194,7 @@ proc spare_groups {groups} {
 
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         set pin [$mterm getName]
