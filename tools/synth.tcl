@@ -37,6 +37,15 @@ read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Revision ties and their nets stay as the RTL places them, unbuffered, so
+# that a metal change to a spare tie changes the value read. Only the speed
+# grade's RTL has them.
+set revision_ties [get_cells -quiet *u_revision.*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+}
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
