@@ -7,7 +7,7 @@
 """Write a copy of design.json whose sources point into the ECO's copy.
 
 Usage: eco_design.py --design design.json --source build/eco/src --out build/eco/design.json
-       [--clock clk=1.0 ...] [--plusarg +period_ns=1.0 ...]
+       [--clock clk=1.0 ...] [--plusarg +period_ns=1.0 ...] [--file rtl/lib/new.sv ...]
 
 The RTL, bench, bench data and model paths are moved under the source folder,
 and each must exist there. The specification, the flow's configuration and
@@ -17,7 +17,8 @@ names another folder, which is set here to the copy's.
 
 A speed grade also gives --clock, which sets a clock's period and target in
 nanoseconds, and --plusarg, which is added to every bench run. A clock that
-the description does not have fails the script.
+the description does not have fails the script. --file adds an RTL file that
+a patch adds to the copy, after the description's last file of its folder.
 """
 
 import argparse
@@ -42,6 +43,18 @@ def moved(path, source):
     return target.as_posix()
 
 
+def added(files, path, source):
+    target = moved(path, source)
+    if target in files:
+        raise Unusable(f"{path} is already in the description")
+    folder = Path(target).parent
+    place = len(files)
+    for index, name in enumerate(files):
+        if Path(name).parent == folder:
+            place = index + 1
+    return files[:place] + [target] + files[place:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, type=Path)
@@ -49,6 +62,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--clock", action="append", default=[], help="PORT=NS, a clock's period and target")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every bench run")
+    parser.add_argument("--file", action="append", default=[], help="an RTL file that a patch adds")
     arguments = parser.parse_args()
 
     try:
@@ -60,6 +74,8 @@ def main():
             raise Unusable(f"the bench data does not hold {CASES}")
 
         design["files"] = [moved(path, arguments.source) for path in design["files"]]
+        for path in arguments.file:
+            design["files"] = added(design["files"], path, arguments.source)
         design["inc"] = [moved(path, arguments.source) for path in design["inc"]]
         design["model"] = moved(design["model"], arguments.source)
         bench["files"] = [moved(path, arguments.source) for path in bench["files"]]
