@@ -23,7 +23,7 @@ SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
         idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault \
-        checks-eco check-faults-eco idcode-version-fault checks-1ghz check-faults-1ghz bist-period-fault
+        checks-eco check-faults-eco idcode-version-fault checks-1ghz checks-rtl-1ghz check-faults-1ghz bist-period-fault
 
 checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
@@ -37,8 +37,13 @@ check-faults:   xcheck-fault bist-fault idcode-fault scan-shift-fault
 # rtl, tb and tests folders
 CHECK_SOURCE ?= $(PROJECT)
 
+# Kit cells that a patched RTL places run on the kit's own models, which a
+# grade names here. The releases' RTL places only the clock gate, whose model
+# is in tb/models.
+RTL_CELL_MODELS ?=
+
 RTL_FILES    := $(patsubst $(PROJECT)/rtl/%,$(CHECK_SOURCE)/rtl/%,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)) \
-                $(sort $(wildcard $(CHECK_SOURCE)/tb/models/*.sv))
+                $(sort $(wildcard $(CHECK_SOURCE)/tb/models/*.sv)) $(RTL_CELL_MODELS)
 MACRO_MODELS := $(sort $(wildcard $(CHECK_SOURCE)/tb/models/fake*.sv))
 
 # The kit's models are RVT only, so the netlists are read with every cell
@@ -248,7 +253,12 @@ GRADE_TOP_SIGNOFF   ?= $(BUILD)/signoff/pfe_top_1ghz
 # The grade's sources are written first, unless another copy is given
 grade_source_first = $(if $(filter command line,$(origin GRADE_CHECK_SOURCE)),,grade-source)
 
+# The RTL runs read the copy's own file list, which holds the revision
+# wrapper, and the kit's RVT models of its tie cells
+GRADE_CELL_MODELS := $(wildcard $(CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_*.v)
+
 grade_checks = $(MAKE) --no-print-directory -k CHECK_SOURCE=$(GRADE_CHECK_SOURCE) CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+                 RTL_ROOT=$(GRADE_CHECK_SOURCE)/rtl RTL_CELL_MODELS='$(GRADE_CELL_MODELS)' \
                  NETLIST_SLICE=$(GRADE_SLICE_SIGNOFF)/layout/final.v NETLIST_TOP=$(GRADE_TOP_SIGNOFF)/layout/final.v \
                  SCAN_CHAINS_SLICE=$(GRADE_SLICE_WORK)/scan_chains.json SCAN_CHAINS_TOP=$(GRADE_TOP_WORK)/scan_chains.json
 
@@ -256,9 +266,14 @@ checks-1ghz: $(grade_source_first)
 	test -n "$(GRADE_PERIOD_PS)"
 	$(grade_checks) checks-netlist idcode-rtl CHECKS=$(GRADE_CHECKS)
 
+# The RTL runs alone, which need no layout of the grade
+checks-rtl-1ghz: $(grade_source_first)
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_checks) checks-rtl CHECKS=$(GRADE_CHECKS)
+
 check-faults-1ghz: $(grade_source_first)
 	test -n "$(GRADE_PERIOD_PS)"
-	$(grade_checks) check-faults idcode-version-fault bist-period-fault CHECKS=$(GRADE_CHECKS)/faults
+	$(grade_checks) check-faults idcode-version-fault bist-period-fault revision-flip CHECKS=$(GRADE_CHECKS)/faults
 
 # The BIST testbench that reads the period and keeps its own clock: the run
 # passes, and the check must fail on the period that it measures
@@ -274,3 +289,33 @@ bist-period-fault:
 	grep -e '^bist: clk not at $(CHECK_PERIOD_PS) ps' -e '^clk period' -e '^PASS' $(BIST_PERIOD_FAULT)/check.log \
 	  && grep -q '^bist: clk not at' $(BIST_PERIOD_FAULT)/check.log && echo "bist: failed on the bad input, as it must" \
 	  || { cat $(BIST_PERIOD_FAULT)/check.log; echo "bist: failed without 'clk not at $(CHECK_PERIOD_PS) ps'"; false; }
+
+# ------------------------------------------------------------------------------
+# Revision ties of the 1.0 GHz grade
+# ------------------------------------------------------------------------------
+
+# The tie of IDCODE bit 28 is turned to a TIEHI in a copy of the grade's top
+# netlist, so the BIST run's IDCODE read must give version 3. The same run on
+# the netlist as built must pass. The synthesized netlists serve until the
+# grade's final ones are built.
+REVISION_NETLIST_TOP   ?= $(GRADE)/pfe_top/synth/pfe_top.v
+REVISION_NETLIST_SLICE ?= $(GRADE)/pfe_slice/synth/pfe_slice.v
+REVISION_FLIP          := $(PROJECT)/tests/faults/revision_version_flipped.sed
+REVISION_CHECKS         = $(CHECKS)/revision_flip
+
+.PHONY: revision-flip-fault revision-flip
+
+revision-flip-fault: $(grade_source_first)
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_checks) revision-flip CHECKS=$(GRADE_CHECKS)/faults
+
+revision-flip:
+	test -n "$(CHECK_PERIOD_PS)"
+	test -f $(REVISION_NETLIST_TOP) || { echo "no netlist $(REVISION_NETLIST_TOP)"; false; }
+	rm -rf $(REVISION_CHECKS) && mkdir -p $(REVISION_CHECKS)
+	sed -f $(REVISION_FLIP) $(REVISION_NETLIST_TOP) > $(REVISION_CHECKS)/flipped.v
+	! cmp -s $(REVISION_NETLIST_TOP) $(REVISION_CHECKS)/flipped.v || { echo "no version tie to flip"; false; }
+	$(call take_netlists,$(REVISION_CHECKS)/built,$(REVISION_NETLIST_TOP) $(REVISION_NETLIST_SLICE))
+	$(call passes,$(REVISION_CHECKS)/built,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST))
+	$(call take_netlists,$(REVISION_CHECKS)/flipped,$(REVISION_CHECKS)/flipped.v $(REVISION_NETLIST_SLICE))
+	$(call catches,$(REVISION_CHECKS)/flipped,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST),IDCODE reads 3f1e0001$(comma) expected 2f1e0001)

@@ -28,9 +28,11 @@ GRADE_VARS := PFE_PERIOD_PS=1000 PFE_TOP_CMD=450 PFE_TOP_REC=450 PFE_TOP_WB=550 
 # falling-edge launch leaves half a period for the scan_out budget
 # (flow/post_cts.tcl). Each north slice takes a third M7 strap of the net
 # whose bump is 35 um from its centre line, for the grade's 11% more current
-# (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst).
+# (flow/pfe_top/pdn.tcl, runs/grade_1ghz.rst). The top's revision ties and
+# their nets are held before the floorplan's tie repair (Source Patches,
+# section 6.3).
 GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end'
-GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD
+GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD PRE_FLOORPLAN_TCL=$(PROJECT)/flow/revision_ties.tcl
 
 .PHONY: grade grade-source grade-inputs grade-slice grade-top grade-handoff grade-handoff-check \
         grade-handoff-check-faults grade-handoff-tracks
@@ -46,12 +48,15 @@ grade:
 
 grade-source: $(GRADE)/design.json
 
+# RTL files that the grade's patches add, for the engine's description
+GRADE_ADDED_RTL := rtl/lib/pfe_revision.sv
+
 # Written again only when the content of the ECO's copy or of a grade patch
 # changes
 $(GRADE)/inputs.sha256: grade-inputs
 	@mkdir -p $(@D)
 	@{ cat $(ECO)/inputs.sha256 && cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(GRADE_PATCHES)) \
-	   scripts/eco_design.py designs/pfe_slice.json; } > $@.new
+	   scripts/eco_design.py designs/pfe_slice.json && echo "added $(GRADE_ADDED_RTL)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 grade-inputs: $(ECO)/design.json
@@ -77,7 +82,7 @@ $(GRADE)/design.json: $(GRADE)/inputs.sha256
 	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source build/1ghz/src \
 	  $(GRADE_DESIGN) --out $(GRADE)/designs/pfe_slice.json
 	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source build/1ghz/src \
-	  $(GRADE_DESIGN) --out $@
+	  $(GRADE_DESIGN) $(addprefix --file ,$(GRADE_ADDED_RTL)) --out $@
 
 # ------------------------------------------------------------------------------
 # Layout
