@@ -153,6 +153,7 @@ signoff:
 	$(MAKE) -k checks-1ghz check-faults-1ghz
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
+	$(MAKE) -k spares-1ghz spares-faults-1ghz
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch
@@ -231,6 +232,44 @@ targets-1ghz:
 targets-faults-1ghz:
 	test -n "$(GRADE_PERIOD_PS)"
 	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault
+
+# ------------------------------------------------------------------------------
+# 1.0 GHz grade: spare cells
+# ------------------------------------------------------------------------------
+
+# Both levels' spare groups against the plan, on the grade's routed layouts
+# unless the variables point elsewhere
+SPARES_OUT          ?= $(BUILD)/spares
+SPARES_SLICE_DEF    ?= $(GRADE_SLICE_WORK)/final.def
+SPARES_TOP_DEF      ?= $(GRADE_TOP_WORK)/final.def
+SPARES_SLICE_CHAINS ?= $(dir $(SPARES_SLICE_DEF))scan_chains.json
+SPARES_TOP_CHAINS   ?= $(dir $(SPARES_TOP_DEF))scan_chains.json
+SPARES_REVISION     ?=
+
+.PHONY: spares-1ghz spares-faults-1ghz spare-cell-fault
+
+spares-1ghz:
+	status=0; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) \
+	  --lef $(CELL_LEFS) || status=1; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_TOP_DEF) --chains $(SPARES_TOP_CHAINS) \
+	  --lef $(CELL_LEFS) $(if $(SPARES_REVISION),--revision-ties $(SPARES_REVISION)) || status=1; \
+	exit $$status
+
+# The slice's layout without one flop of group g03
+spares-faults-1ghz: spare-cell-fault
+
+spares-faults-1ghz spare-cell-fault: TARGETS_OUT = $(SPARES_OUT)
+
+spare-cell-fault:
+	mkdir -p $(SPARES_OUT)/faults
+	awk -f $(FAULTS)/spare_cell_deleted.awk $(SPARES_SLICE_DEF) > $(SPARES_OUT)/faults/spare_cell_deleted.def
+	! cmp -s $(SPARES_SLICE_DEF) $(SPARES_OUT)/faults/spare_cell_deleted.def
+	$(call rejects,spare_cell,^spare_groups_slice: FAIL 11 complete,\
+	  python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_OUT)/faults/spare_cell_deleted.def \
+	  --chains $(SPARES_SLICE_CHAINS) --lef $(CELL_LEFS))
+	grep '^  group g03: flop 1 of 2$$' $(SPARES_OUT)/faults/spare_cell.log \
+	  || { echo "spare_cell: failed without 'group g03: flop 1 of 2'"; false; }
 
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml

@@ -706,11 +706,13 @@ fix cannot change a cell's threshold and may have to meet a 1.0 GHz path with
 under 20 ps of slack. The ties are LVT, as the design's are.
 
 A group is 9.2 um of row, 2.5 um2, placed in two rows of about 4.6 um. The
-groups are spread so that no register is farther than about 25 um from a full
-group, measured from the register's centre to the group's centre. On a grid
-of pitch p by q the farthest point of a cell's area is sqrt((p/2)^2 + (q/2)^2)
-from a centre. The pitch of each region is chosen as below, and a group whose
-grid point falls on a macro or its halo is moved to the nearest free rows.
+groups are spread so that no register is farther than 25 um from a full group,
+measured from the register's centre to the group's centre, which is the mean
+of its cells' centres. Only a full group with all of its cells and both ties
+counts. On a grid of pitch p by q the farthest point of a cell's area is
+sqrt((p/2)^2 + (q/2)^2) from a centre. The pitch of each region is chosen as
+below, and a group whose grid point falls on a macro or its halo is moved to
+the nearest free rows.
 
 ==================  ==============  ================  ===========  ==========
 Region              Grid            Pitch             Farthest     Groups
@@ -756,9 +758,9 @@ the slice's cells and 1.8% of the top's to the SLVT share, within its 28%.
 The ``ID`` register's revision byte and the IDCODE version field come from
 kept tie cells, one per bit, behind a wrapper in the ring node and the TAP.
 Each is placed beside its read logic with a spare tie of the other value next
-to it (the 12 partners above), so that a bit is changed by moving one M1 or M2
-connection. The Cazorla-PFE Integration Notes give the cells' names and
-places.
+to it (the 12 partners above), at most 3 um from centre to centre, so that a
+bit is changed by moving one M1 or M2 connection. The Cazorla-PFE Integration
+Notes give the cells' names and places.
 
 9 Power Grid and IR Drop
 ========================
