@@ -153,7 +153,7 @@ signoff:
 	$(MAKE) -k checks-1ghz check-faults-1ghz
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
-	$(MAKE) -k spares-1ghz spares-faults-1ghz
+	$(MAKE) -k spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch
@@ -238,15 +238,17 @@ targets-faults-1ghz:
 # ------------------------------------------------------------------------------
 
 # Both levels' spare groups against the plan, on the grade's routed layouts
-# unless the variables point elsewhere
+# unless the variables point elsewhere, and the spare lists that a metal fix
+# reads, written beside the grade's hand-off views
 SPARES_OUT          ?= $(BUILD)/spares
 SPARES_SLICE_DEF    ?= $(GRADE_SLICE_WORK)/final.def
 SPARES_TOP_DEF      ?= $(GRADE_TOP_WORK)/final.def
 SPARES_SLICE_CHAINS ?= $(dir $(SPARES_SLICE_DEF))scan_chains.json
 SPARES_TOP_CHAINS   ?= $(dir $(SPARES_TOP_DEF))scan_chains.json
 SPARES_REVISION     ?=
+SPARE_LISTS         ?= $(GRADE)/handoff
 
-.PHONY: spares-1ghz spares-faults-1ghz spare-cell-fault
+.PHONY: spares-1ghz spares-faults-1ghz spare-cell-fault spare-list-fault grade-spare-list grade-spare-list-check
 
 spares-1ghz:
 	status=0; \
@@ -256,10 +258,31 @@ spares-1ghz:
 	  --lef $(CELL_LEFS) $(if $(SPARES_REVISION),--revision-ties $(SPARES_REVISION)) || status=1; \
 	exit $$status
 
-# The slice's layout without one flop of group g03
-spares-faults-1ghz: spare-cell-fault
+grade-spare-list: $(SPARE_LISTS)/pfe_slice.spares.csv $(SPARE_LISTS)/pfe_top.spares.csv
 
-spares-faults-1ghz spare-cell-fault: TARGETS_OUT = $(SPARES_OUT)
+$(SPARE_LISTS)/pfe_slice.spares.csv: $(SPARES_SLICE_DEF) $(PROJECT)/scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
+
+$(SPARE_LISTS)/pfe_top.spares.csv: $(SPARES_TOP_DEF) $(PROJECT)/scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
+
+# Each list read back against its layout
+grade-spare-list-check:
+	status=0; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARE_LISTS)/pfe_slice.spares.csv || status=1; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_TOP_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARE_LISTS)/pfe_top.spares.csv || status=1; \
+	exit $$status
+
+# The slice's layout without one flop of group g03, and a list of the
+# slice's spares with one of them a row higher than it is placed. The
+# unchanged list must pass first, so that the failure is the fault's.
+spares-faults-1ghz: spare-cell-fault spare-list-fault
+
+spares-faults-1ghz spare-cell-fault spare-list-fault: TARGETS_OUT = $(SPARES_OUT)
 
 spare-cell-fault:
 	mkdir -p $(SPARES_OUT)/faults
@@ -270,6 +293,18 @@ spare-cell-fault:
 	  --chains $(SPARES_SLICE_CHAINS) --lef $(CELL_LEFS))
 	grep '^  group g03: flop 1 of 2$$' $(SPARES_OUT)/faults/spare_cell.log \
 	  || { echo "spare_cell: failed without 'group g03: flop 1 of 2'"; false; }
+
+spare-list-fault:
+	mkdir -p $(SPARES_OUT)/faults
+	python3 $(PROJECT)/scripts/spare_list.py write --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  -o $(SPARES_OUT)/faults/pfe_slice.spares.csv
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARES_OUT)/faults/pfe_slice.spares.csv > $(SPARES_OUT)/faults/spare_list_unchanged.log \
+	  || { cat $(SPARES_OUT)/faults/spare_list_unchanged.log; echo "spare_list: the unchanged list fails"; false; }
+	awk -f $(FAULTS)/spare_list_moved.awk $(SPARES_OUT)/faults/pfe_slice.spares.csv > $(SPARES_OUT)/faults/spare_list_moved.csv
+	$(call rejects,spare_list,^spare_list_slice_places: FAIL 1 differ,\
+	  python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARES_OUT)/faults/spare_list_moved.csv)
 
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml

@@ -762,3 +762,40 @@ Every grade view passes the 5 ps limit. The slice's largest figure is the
 late clock-to-output delay of ``bc_credit`` in shift at SS. Its ``rst_n`` is
 pessimistic by 8.4 ps at SS in the functional and BIST modes and by up to
 16.6 ps at its ends inside the slice in capture.
+
+12 Spare Cells
+==============
+
+The 1.0 GHz grade carries groups of spare cells for fixes in metal only
+(Cazorla-PFE Specification, section 8.4). ``make grade-spare-list`` lists
+each level's spares from its routed layout in
+``build/1ghz/handoff/pfe_slice.spares.csv`` and ``pfe_top.spares.csv``, and
+``make grade-spare-list-check`` reads each list back against the layout.
+Every spare has one row, with the columns below.
+
+====================  ================================================================
+Column                Value
+====================  ================================================================
+``instance``          ``spare_<group>_<type>_<k>`` in a group, or
+                      ``spare_revision_<k>`` beside a revision tie
+``type``              ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+                      ``aoi22``, ``oai22``, ``mux``, ``flop``, ``flop_sr``, ``flop_n``,
+                      ``tiehi``, ``tielo`` or ``revision``
+``master``            Kit cell
+``group``             ``g00`` to ``g15`` in the slice, ``s00`` to ``s17``, ``c00`` to
+                      ``c11``, ``ring`` and ``tap`` in the top, or ``revision``
+``x_um``, ``y_um``    Placement origin in the level's coordinates, in um
+``orientation``       DEF orientation
+``clock``             Clock port that the flop's tree starts from, empty for logic
+                      and ties, and for a flop whose clock pin is unconnected
+``hold_low``          Net that holds the data, scan and logic inputs low
+``hold_high``         Net that holds ``SETN`` and ``RESETN`` high (``flop_sr``)
+====================  ================================================================
+
+Each group's hold nets ``spare_<group>_low`` and ``spare_<group>_high`` are
+driven by its input ties ``spare_<group>_hold_low`` (``TIELOx1``) and
+``spare_<group>_hold_high`` (``TIEHIx1``), which are not listed. Every spare
+output is unconnected. A fix moves the inputs that it uses from the hold net
+to its own nets and connects the output. The slice's list holds the cells of
+one slice in the slice's own coordinates, and the four copies carry the same
+cells.

@@ -162,7 +162,9 @@ checks and their bad inputs on its final netlist with the patched tests
 (`make grade`, in `build/1ghz`), runs both of the grade's sign-off
 configurations, and the same own checks, targets and bad inputs on the
 grade's final netlists at its clock (`make checks-1ghz check-faults-1ghz
-targets-1ghz targets-faults-1ghz`).
+targets-1ghz targets-faults-1ghz`). The grade's spare cells are checked
+against the plan on both routed levels and listed for metal fixes (`make
+spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check`).
 
 `make handoff` writes the views for chip integration to `build/handoff/`,
 the engine's from the ECO's layout and the slice's from the released slice
