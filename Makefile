@@ -208,11 +208,12 @@ targets-eco:
 # reports that tools/checks.mk names for the grade. Flat timing reads the
 # project's constraints, so every session gets the grade's variables and must
 # find the grade's period in them, and the IR sum is held at the grade's
-# clock. The SLVT, cell, floorplan and chain limits are the releases'.
+# clock. The SLVT, cell, floorplan and chain limits are the releases', and
+# the cell counts leave the grade's spare cells out.
 GRADE_TARGETS ?= $(BUILD)/targets-1ghz
 
 grade_targets = $(MAKE) --no-print-directory -k TARGETS_OUT=$(GRADE_TARGETS) \
-                  TARGETS_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_ENV='$(GRADE_VARS)' \
+                  TARGETS_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_ENV='$(GRADE_VARS)' TARGETS_SPARES=1 \
                   SLICE_DEF=$(GRADE_SLICE_WORK)/final.def TOP_DEF=$(GRADE_TOP_WORK)/final.def \
                   SLICE_LEF=$(GRADE_SLICE_WORK)/views/pfe_slice.lef \
                   SLICE_CHAINS=$(GRADE_SLICE_WORK)/scan_chains.json TOP_CHAINS=$(GRADE_TOP_WORK)/scan_chains.json \
@@ -226,12 +227,13 @@ targets-1ghz:
 	$(grade_targets) targets
 
 # Bad inputs against the limits that the grade changes: the IR sum at the
-# grade's clock, the late slice clock at the grade's period, and a flat
-# session without the grade's variables. The flat runs share one parasitics
+# grade's clock, the late slice clock at the grade's period, a flat session
+# without the grade's variables, and a cell report of another layout than
+# the one whose spares are counted apart. The flat runs share one parasitics
 # file, so they run one after the other.
 targets-faults-1ghz:
 	test -n "$(GRADE_PERIOD_PS)"
-	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault
+	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault target-cells-spares-fault
 
 # ------------------------------------------------------------------------------
 # 1.0 GHz grade: spare cells

@@ -6,16 +6,20 @@
 
 """Compare the placed cell counts with the specification's.
 
-Usage: check_cells.py --slice REPORT --top REPORT
+Usage: check_cells.py --slice REPORT --top REPORT [--slice-def DEF --top-def DEF]
 
 Each REPORT is a sign-off run's report.json, whose placed_cells figure
 counts the standard cells of its own level (taps, fill and decaps not
-counted). The engine holds four slices and the top's own cells.
+counted). The engine holds four slices and the top's own cells. With each
+level's DEF, its spare cells and their input ties are counted apart, and
+the targets are held to the function's cells alone.
 """
 
 import argparse
 import json
 import sys
+
+import spare_cells
 
 SLICES = 4
 
@@ -41,6 +45,20 @@ def placed_cells(path):
     return int(figure)
 
 
+def function_cells(level, placed, path):
+    """Placed cells less the spares and input ties of the level's DEF, which
+    must hold the report's cells."""
+    try:
+        cells, spares, ties = spare_cells.cell_counts(path)
+    except spare_cells.Unreadable as error:
+        raise Unreadable(str(error))
+    if cells != placed:
+        raise Unreadable(f"{path} holds {cells} cells, the report {placed}")
+    print(f"  {level}: {placed} placed cells with {spares} spares and {ties} input ties, "
+          f"{placed - spares - ties} without")
+    return placed - spares - ties
+
+
 def result(name, count):
     target = TARGETS[name]
     off = 100.0 * (count - target) / target
@@ -54,11 +72,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slice", required=True, help="slice sign-off report.json")
     parser.add_argument("--top", required=True, help="top sign-off report.json")
+    parser.add_argument("--slice-def", help="the slice's DEF, whose spares are counted apart")
+    parser.add_argument("--top-def", help="the top's DEF, whose spares are counted apart")
     arguments = parser.parse_args()
+    if bool(arguments.slice_def) != bool(arguments.top_def):
+        parser.error("--slice-def and --top-def go together")
 
     passed = True
     try:
-        slice_cells = placed_cells(arguments.slice)
+        slice_cells = slice_placed = placed_cells(arguments.slice)
+        if arguments.slice_def:
+            slice_cells = function_cells("slice", slice_cells, arguments.slice_def)
         passed &= result("slice_cells", slice_cells)
     except Unreadable as error:
         print(f"slice_cells: FAIL cannot read {error}")
@@ -66,11 +90,15 @@ def main():
 
     # Four slices and the top's own cells
     try:
-        top_cells = placed_cells(arguments.top)
+        top_cells = top_placed = placed_cells(arguments.top)
+        if arguments.top_def:
+            top_cells = function_cells("top", top_cells, arguments.top_def)
     except Unreadable as error:
         print(f"engine_cells: FAIL cannot read {error}")
         return 1
     print(f"  engine: {SLICES} x {slice_cells} slice cells + {top_cells} top cells")
+    if arguments.slice_def:
+        print(f"  engine with spares and input ties: {SLICES * slice_placed + top_placed} cells")
     passed &= result("engine_cells", SLICES * slice_cells + top_cells)
     return 0 if passed else 1
 

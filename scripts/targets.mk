@@ -16,7 +16,7 @@ FLAT_TIMEOUT ?= 1800
 
 .PHONY: targets targets-faults target-vt target-floorplan target-chains target-cells target-ir \
         flat-timing target-vt-fault target-floorplan-fault target-chains-fault target-cells-fault \
-        target-ir-fault flat-timing-fault target-ir-period-fault flat-period-fault
+        target-ir-fault flat-timing-fault target-ir-period-fault flat-period-fault target-cells-spares-fault
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -81,8 +81,12 @@ target-chains:
 	  --slice-chains $(SLICE_CHAINS) --slice-netlist $(SLICE_FINAL_V) \
 	  --top-chains $(TOP_CHAINS) --top-netlist $(TOP_FINAL_V)
 
+# A layout with spare cells counts them apart, from each level's DEF
+TARGETS_SPARES ?=
+
 target-cells:
-	python3 $(PROJECT)/scripts/check_cells.py --slice $(SLICE_REPORT) --top $(TOP_REPORT)
+	python3 $(PROJECT)/scripts/check_cells.py --slice $(SLICE_REPORT) --top $(TOP_REPORT) \
+	  $(if $(TARGETS_SPARES),--slice-def $(SLICE_DEF) --top-def $(TOP_DEF))
 
 target-ir:
 	python3 $(PROJECT)/scripts/check_ir_sum.py --slice $(SLICE_REPORT) --top $(TOP_REPORT) \
@@ -181,6 +185,12 @@ target-chains-fault:
 target-cells-fault:
 	$(call rejects,cells,^slice_cells: FAIL 25300,\
 	  python3 $(PROJECT)/scripts/check_cells.py --slice $(FAULTS)/cells_grown.json --top $(FAULTS)/cells_grown.json)
+
+# The grown report against a layout with spares, whose cells it does not hold
+target-cells-spares-fault:
+	$(call rejects,cells_spares,^slice_cells: FAIL cannot read .* holds [0-9]+ cells. the report 25300,\
+	  python3 $(PROJECT)/scripts/check_cells.py --slice $(FAULTS)/cells_grown.json --top $(FAULTS)/cells_grown.json \
+	  --slice-def $(SLICE_DEF) --top-def $(TOP_DEF))
 
 target-ir-fault:
 	$(call rejects,ir,^ir_drop_engine_VDD: FAIL,\
