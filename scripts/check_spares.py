@@ -178,16 +178,18 @@ def main():
                          f"{len(unplaced)} unplaced)")
     else:
         worst = (-1.0, None, None)
+        beyond = 0
         for name in registers:
             point = layout.centre(name, lef)
             group, length = min(((group, spares.distance(point, centre)) for group, centre in full.items()),
                                 key=lambda item: item[1])
+            beyond += length > DISTANCE_LIMIT
             if length > worst[0]:
                 worst = (length, name, group)
         length, name, group = worst
         x, y = layout.centre(name, lef)
-        print(f"  {len(registers)} registers, farthest {name} at ({x:.2f}, {y:.2f}) um, "
-              f"{length:.2f} um from group {group}")
+        print(f"  {len(registers)} registers, {beyond} farther than {DISTANCE_LIMIT:g} um, farthest {name} "
+              f"at ({x:.2f}, {y:.2f}) um, {length:.2f} um from group {group}")
         print(f"  largest spread of a group: {spread[1]}, a cell centre {spread[0]:.2f} um from the group's")
         passed &= result(f"spare_distance_{level}", length <= DISTANCE_LIMIT, f"{length:.2f}um",
                          f"<={DISTANCE_LIMIT:g}um")
