@@ -103,3 +103,6 @@ The release run of release 1.2, which rebuilt all five signed-off layouts
 The 1.0 GHz grade's own checks were first run on release 1.1's final files,
 before the grade had a layout. That run is recorded in
 ``checks_1ghz_dev.rst``.
+
+The spare check and spare lists of the grade's first layouts with spare
+groups are recorded in ``spares_1ghz.rst``.
