@@ -153,6 +153,7 @@ signoff:
 	$(MAKE) -k checks-1ghz check-faults-1ghz
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
+	$(MAKE) -k spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check
 	$(MAKE) signoff-verdicts-fault
 	$(MAKE) signoff-verdicts
 
@@ -248,11 +249,12 @@ targets-eco:
 # reports that tools/checks.mk names for the grade. Flat timing reads the
 # project's constraints, so every session gets the grade's variables and must
 # find the grade's period in them, and the IR sum is held at the grade's
-# clock. The SLVT, cell, floorplan and chain limits are the releases'.
+# clock. The SLVT, cell, floorplan and chain limits are the releases', and
+# the cell counts leave the grade's spare cells out.
 GRADE_TARGETS ?= $(BUILD)/targets-1ghz
 
 grade_targets = $(MAKE) --no-print-directory -k TARGETS_OUT=$(GRADE_TARGETS) \
-                  TARGETS_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_ENV='$(GRADE_VARS)' \
+                  TARGETS_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_ENV='$(GRADE_VARS)' TARGETS_SPARES=1 \
                   SLICE_DEF=$(GRADE_SLICE_WORK)/final.def TOP_DEF=$(GRADE_TOP_WORK)/final.def \
                   SLICE_LEF=$(GRADE_SLICE_WORK)/views/pfe_slice.lef \
                   SLICE_CHAINS=$(GRADE_SLICE_WORK)/scan_chains.json TOP_CHAINS=$(GRADE_TOP_WORK)/scan_chains.json \
@@ -266,12 +268,86 @@ targets-1ghz:
 	$(grade_targets) targets
 
 # Bad inputs against the limits that the grade changes: the IR sum at the
-# grade's clock, the late slice clock at the grade's period, and a flat
-# session without the grade's variables. The flat runs share one parasitics
+# grade's clock, the late slice clock at the grade's period, a flat session
+# without the grade's variables, and a cell report of another layout than
+# the one whose spares are counted apart. The flat runs share one parasitics
 # file, so they run one after the other.
 targets-faults-1ghz:
 	test -n "$(GRADE_PERIOD_PS)"
-	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault
+	$(grade_targets) -j1 target-ir-period-fault flat-timing-fault flat-period-fault target-cells-spares-fault
+
+# ------------------------------------------------------------------------------
+# 1.0 GHz grade: spare cells
+# ------------------------------------------------------------------------------
+
+# Both levels' spare groups against the plan, on the grade's routed layouts
+# unless the variables point elsewhere, and the spare lists that a metal fix
+# reads, written beside the grade's hand-off views
+SPARES_OUT          ?= $(BUILD)/spares
+SPARES_SLICE_DEF    ?= $(GRADE_SLICE_WORK)/final.def
+SPARES_TOP_DEF      ?= $(GRADE_TOP_WORK)/final.def
+SPARES_SLICE_CHAINS ?= $(dir $(SPARES_SLICE_DEF))scan_chains.json
+SPARES_TOP_CHAINS   ?= $(dir $(SPARES_TOP_DEF))scan_chains.json
+SPARES_REVISION     ?=
+SPARE_LISTS         ?= $(GRADE)/handoff
+
+.PHONY: spares-1ghz spares-faults-1ghz spare-cell-fault spare-list-fault grade-spare-list grade-spare-list-check
+
+spares-1ghz:
+	status=0; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) \
+	  --lef $(CELL_LEFS) || status=1; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_TOP_DEF) --chains $(SPARES_TOP_CHAINS) \
+	  --lef $(CELL_LEFS) $(if $(SPARES_REVISION),--revision-ties $(SPARES_REVISION)) || status=1; \
+	exit $$status
+
+grade-spare-list: $(SPARE_LISTS)/pfe_slice.spares.csv $(SPARE_LISTS)/pfe_top.spares.csv
+
+$(SPARE_LISTS)/pfe_slice.spares.csv: $(SPARES_SLICE_DEF) $(PROJECT)/scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
+
+$(SPARE_LISTS)/pfe_top.spares.csv: $(SPARES_TOP_DEF) $(PROJECT)/scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
+
+# Each list read back against its layout
+grade-spare-list-check:
+	status=0; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARE_LISTS)/pfe_slice.spares.csv || status=1; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_TOP_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARE_LISTS)/pfe_top.spares.csv || status=1; \
+	exit $$status
+
+# The slice's layout without one flop of group g03, and a list of the
+# slice's spares with one of them a row higher than it is placed. The
+# unchanged list must pass first, so that the failure is the fault's.
+spares-faults-1ghz: spare-cell-fault spare-list-fault
+
+spares-faults-1ghz spare-cell-fault spare-list-fault: TARGETS_OUT = $(SPARES_OUT)
+
+spare-cell-fault:
+	mkdir -p $(SPARES_OUT)/faults
+	awk -f $(FAULTS)/spare_cell_deleted.awk $(SPARES_SLICE_DEF) > $(SPARES_OUT)/faults/spare_cell_deleted.def
+	! cmp -s $(SPARES_SLICE_DEF) $(SPARES_OUT)/faults/spare_cell_deleted.def
+	$(call rejects,spare_cell,^spare_groups_slice: FAIL 11 complete,\
+	  python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_OUT)/faults/spare_cell_deleted.def \
+	  --chains $(SPARES_SLICE_CHAINS) --lef $(CELL_LEFS))
+	grep '^  group g03: flop 1 of 2$$' $(SPARES_OUT)/faults/spare_cell.log \
+	  || { echo "spare_cell: failed without 'group g03: flop 1 of 2'"; false; }
+
+spare-list-fault:
+	mkdir -p $(SPARES_OUT)/faults
+	python3 $(PROJECT)/scripts/spare_list.py write --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  -o $(SPARES_OUT)/faults/pfe_slice.spares.csv
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARES_OUT)/faults/pfe_slice.spares.csv > $(SPARES_OUT)/faults/spare_list_unchanged.log \
+	  || { cat $(SPARES_OUT)/faults/spare_list_unchanged.log; echo "spare_list: the unchanged list fails"; false; }
+	awk -f $(FAULTS)/spare_list_moved.awk $(SPARES_OUT)/faults/pfe_slice.spares.csv > $(SPARES_OUT)/faults/spare_list_moved.csv
+	$(call rejects,spare_list,^spare_list_slice_places: FAIL 1 differ,\
+	  python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(SPARES_OUT)/faults/spare_list_moved.csv)
 
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml
