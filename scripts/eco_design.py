@@ -8,6 +8,7 @@
 
 Usage: eco_design.py --design design.json --source build/eco/src --out build/eco/design.json
        [--clock clk=1.0 ...] [--plusarg +period_ns=1.0 ...] [--file rtl/lib/new.sv ...]
+       [--bench-file tests/models/cells.sv ...]
 
 The RTL, bench, bench data and model paths are moved under the source folder,
 and each must exist there. The specification, the flow's configuration and
@@ -19,6 +20,7 @@ A speed grade also gives --clock, which sets a clock's period and target in
 nanoseconds, and --plusarg, which is added to every bench run. A clock that
 the description does not have fails the script. --file adds an RTL file that
 a patch adds to the copy, after the description's last file of its folder.
+--bench-file adds a file of the copy ahead of the bench's own files.
 """
 
 import argparse
@@ -63,6 +65,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="PORT=NS, a clock's period and target")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every bench run")
     parser.add_argument("--file", action="append", default=[], help="an RTL file that a patch adds")
+    parser.add_argument("--bench-file", action="append", default=[],
+                        help="a file added ahead of the bench's own, such as a cell model")
     arguments = parser.parse_args()
 
     try:
@@ -78,7 +82,7 @@ def main():
             design["files"] = added(design["files"], path, arguments.source)
         design["inc"] = [moved(path, arguments.source) for path in design["inc"]]
         design["model"] = moved(design["model"], arguments.source)
-        bench["files"] = [moved(path, arguments.source) for path in bench["files"]]
+        bench["files"] = [moved(path, arguments.source) for path in arguments.bench_file + bench["files"]]
         bench["inc"] = [moved(path, arguments.source) for path in bench["inc"]]
         bench["data"] = [moved(path, arguments.source) for path in bench["data"]]
 
