@@ -50,15 +50,19 @@ grade:
 
 grade-source: $(GRADE)/design.json
 
-# RTL files that the grade's patches add, for the engine's description
-GRADE_ADDED_RTL := rtl/lib/pfe_revision.sv
+# RTL files that the grade's patches add, for the engine's description. The
+# slice's bench holds the top as RTL, so it also takes the revision wrapper
+# and a model of its two tie cells, which the sign-off's runs of the slice
+# model only inside the slice.
+GRADE_ADDED_RTL   := rtl/lib/pfe_revision.sv
+GRADE_SLICE_BENCH := rtl/lib/pfe_revision.sv tests/models/revision_ties.sv
 
 # Written again only when the content of the ECO's copy or of a grade patch
 # changes
 $(GRADE)/inputs.sha256: grade-inputs
 	@mkdir -p $(@D)
 	@{ cat $(ECO)/inputs.sha256 && cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(GRADE_PATCHES)) \
-	   scripts/eco_design.py designs/pfe_slice.json && echo "added $(GRADE_ADDED_RTL)"; } > $@.new
+	   scripts/eco_design.py designs/pfe_slice.json && echo "added $(GRADE_ADDED_RTL) $(GRADE_SLICE_BENCH)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 grade-inputs: $(ECO)/design.json
@@ -82,7 +86,7 @@ $(GRADE)/design.json: $(GRADE)/inputs.sha256
 	  || exit 1; done
 	rm -rf $(GRADE_SOURCE).part
 	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source build/1ghz/src \
-	  $(GRADE_DESIGN) --out $(GRADE)/designs/pfe_slice.json
+	  $(GRADE_DESIGN) $(addprefix --bench-file ,$(GRADE_SLICE_BENCH)) --out $(GRADE)/designs/pfe_slice.json
 	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source build/1ghz/src \
 	  $(GRADE_DESIGN) $(addprefix --file ,$(GRADE_ADDED_RTL)) --out $@
 
