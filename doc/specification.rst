@@ -720,11 +720,12 @@ Region              Grid            Pitch             Farthest     Groups
 Slice core          6 x 2           23.57 x 27.0 um   17.9 um      12
 Top spine           8 x 2           37.19 x 28.08 um  23.3 um      16
 Top channel halves  1 x 2 each      10.31 x 28.08 um  15.0 um      4
+Top south strip     6 x 1           49.58 x 6.21 um   25.0 um      6
 ==================  ==============  ================  ===========  ==========
 
-The south strip of the top holds only the mesh port buffers and no register,
-so it has no group of its own. A fix there is a buffer change, served by the
-groups of the spine and the channels. The ring node and the TAP's corner get
+The south strip holds the mesh port buffers, and the record builder's output
+and landing registers are placed there too, beside the record ports, so it
+has groups of its own. The ring node and the TAP's corner get
 a group each of flops on their own clocks: two ``SDFHx1`` and one
 ``DFFASRHQNx1`` on ``ring_clk``, and two ``DFFASRHQNx1`` and one
 ``DFFHQNx1`` on ``tck``. Each is placed at the centroid of its clock's flops.
@@ -742,7 +743,7 @@ listed apart.
 Level               Groups      Spares       Input ties   Share of function
 ==================  ==========  ===========  ===========  ==================
 Slice               12 full     204          24           0.9%, 1.0% with ties
-Top                 20 full,    358          44           2.1%, 2.4% with ties
+Top                 26 full,    460          56           2.8%, 3.1% with ties
                     ring, TAP,
                     12 partners
 ==================  ==========  ===========  ===========  ==================
@@ -750,10 +751,12 @@ Top                 20 full,    358          44           2.1%, 2.4% with ties
 The shares are of the grade's function cells in release 1.2 (22,588 in the
 slice, 16,665 in the top). The top takes about twice the slice's share
 because its logic is more varied and has no copies, so a fix there cannot be
-spread over four instances. The slice's 12 groups add 29.7 um2 of cells, which
+spread over four instances. Its share is above the 2% aimed at because its
+standard cells are spread over four regions (spine, two channel halves and
+strip), each of which needs its own groups to meet the 25 um distance. The slice's 12 groups add 29.7 um2 of cells, which
 raises its utilization by 0.5 points, within the 51 to 53% window. The SLVT
 spares (15 in a full group, three in the ring's and the TAP's) add 0.8% of
-the slice's cells and 1.8% of the top's to the SLVT share, within its 28%.
+the slice's cells and 2.4% of the top's to the SLVT share, within its 28%.
 
 The ``ID`` register's revision byte and the IDCODE version field come from
 kept tie cells, one per bit, behind a wrapper in the ring node and the TAP.

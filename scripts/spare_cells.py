@@ -43,6 +43,7 @@ PLAN = {
     "pfe_top": {
         **{f"s{row}{column}": (FULL, "clk") for row in range(2) for column in range(8)},
         **{name: (FULL, "clk") for name in ("c00", "c01", "c10", "c11")},
+        **{f"t{column}": (FULL, "clk") for column in range(6)},
         "ring": (RING, "ring_clk"),
         "tap": (TAP, "tck"),
     },

@@ -37,6 +37,13 @@ foreach {half base} [list c0 $south_y0 c1 $north_y0] {
   }
 }
 
+# South strip: six groups in a row, at most 25.0 um from a centre
+set core [$::spare_block getCoreArea]
+set strip_y [expr {([$core yMin] / double($::spare_dbu) + $south_y0) / 2}]
+for {set column 0} {$column < 6} {incr column} {
+  lappend groups [list t$column [expr {($column + 0.5) * $die_x1 / 6}] $strip_y clk full]
+}
+
 # Ring node and TAP flops, at the centroid of each clock's flops
 lassign [spare_clock_centroid ring_clk] ring_x ring_y
 lassign [spare_clock_centroid tck] tap_x tap_y
