@@ -777,7 +777,7 @@ Every spare has one row, with the columns below.
 Column                Value
 ====================  ================================================================
 ``instance``          ``spare_<group>_<type>_<k>`` in a group, or
-                      ``spare_revision_<k>`` beside a revision tie
+                      ``spare_revision_<unit>_<bit>`` beside a revision tie
 ``type``              ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
                       ``aoi22``, ``oai22``, ``mux``, ``flop``, ``flop_sr``, ``flop_n``,
                       ``tiehi``, ``tielo`` or ``revision``

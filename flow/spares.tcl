@@ -236,8 +236,11 @@ proc spare_revision_partners {pattern} {
         [$iterm getNet] setDoNotTouch 1
       }
     }
+    if {![regexp {u_([a-z]+)\.u_revision\.g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> unit bit]} {
+      utl::error FLW 1006 "spares: revision tie [$inst getName] is not named for its unit and bit"
+    }
     set other [expr {[string match TIEHI* $master_name] ? $::spare_tie_low : $::spare_tie_high}]
-    set partner [odb::dbInst_create $::spare_block [spare_master $other] spare_revision_$partners]
+    set partner [odb::dbInst_create $::spare_block [spare_master $other] spare_revision_${unit}_$bit]
     lassign [$inst getLocation] x y
     $partner setOrient [$inst getOrient]
     $partner setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y

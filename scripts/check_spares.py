@@ -11,6 +11,7 @@ Usage: check_spares.py --def DEF --chains JSON --lef LEF... [--revision-ties N]
 
 import argparse
 import collections
+import re
 import sys
 
 import spare_cells as spares
@@ -291,17 +292,18 @@ def main():
     partner_faults = []
     for name in revision:
         value = layout.components[name]["master"][:5]
-        point = layout.centre(name, lef)
-        choices = sorted((spares.distance(point, centre), partner) for partner, centre in partners.items()
-                         if not layout.components[partner]["master"].startswith(value))
-        if not choices or choices[0][0] > PARTNER_LIMIT:
-            partner_faults.append(f"{name} ({value}): nearest partner of the other value "
-                                  + (f"{choices[0][1]} at {choices[0][0]:.2f} um" if choices else "missing"))
+        unit_bit = re.match(r"u_([a-z]+)\.u_revision\.g_bit\\?\[(\d+)\\?\]", name)
+        partner = f"spare_revision_{unit_bit[1]}_{unit_bit[2]}" if unit_bit else None
+        if partner not in partners:
+            partner_faults.append(f"{name} ({value}): no partner named for its unit and bit")
             continue
-        length, partner = choices[0]
+        length = spares.distance(layout.centre(name, lef), partners.pop(partner))
+        if layout.components[partner]["master"].startswith(value) or length > PARTNER_LIMIT:
+            partner_faults.append(f"{name} ({value}): partner {partner} "
+                                  f"({layout.components[partner]['master']}) at {length:.2f} um")
+            continue
         same_row = layout.components[partner]["place"][1] == layout.components[name]["place"][1]
         paired.append((length, same_row))
-        del partners[partner]
     if paired:
         print(f"  {len(paired)} revision ties paired, {sum(row for _, row in paired)} in the same row, "
               f"farthest {max(length for length, _ in paired):.2f} um")

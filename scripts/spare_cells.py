@@ -55,7 +55,7 @@ LEVELS = {"pfe_slice": "slice", "pfe_top": "top"}
 
 SPARE = re.compile(r"^spare_([a-z0-9]+)_(" + "|".join(sorted(MASTERS, key=len, reverse=True)) + r")_(\d+)$")
 HOLD_TIE = re.compile(r"^spare_([a-z0-9]+)_hold_(low|high)$")
-PARTNER = re.compile(r"^spare_revision_(\d+)$")
+PARTNER = re.compile(r"^spare_revision_([a-z]+)_(\d+)$")
 
 # Flops and latches by master name, clock gates left out
 REGISTER = re.compile(r"^(SDF|DFF|DLL|DHL|ASYNC)")
@@ -81,7 +81,7 @@ def classify(name):
         return "hold", found[1], found[2], 0
     found = PARTNER.match(name)
     if found:
-        return "spare", "revision", "revision", int(found[1])
+        return "spare", "revision", "revision", int(found[2])
     if name.startswith("spare_"):
         return "unknown", "", "", 0
     return None
