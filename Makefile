@@ -311,6 +311,20 @@ $(SPARE_LISTS)/pfe_top.spares.csv: $(SPARES_TOP_DEF) $(PROJECT)/scripts/spare_li
 	mkdir -p $(@D)
 	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
 
+# Pictures of both levels' placement with the spare groups marked, from the
+# DEFs written after detailed placement (doc/images)
+SPARE_PICTURE_LEFS = $(CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef \
+                     $(KIT)/lef/fakeram7_64x256.lef $(GRADE)/pfe_slice/views/pfe_slice.lef
+
+.PHONY: grade-spare-pictures
+
+grade-spare-pictures:
+	for level in pfe_slice pfe_top; do \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/placement_picture.py \
+	    -rd def=$(GRADE)/$$level/placed.def -rd lefs="$(SPARE_PICTURE_LEFS)" \
+	    -rd png=$(PROJECT)/doc/images/$${level}_1ghz_spares.png -rd width=1000 || exit 1; \
+	done
+
 # Each list read back against its layout
 grade-spare-list-check:
 	status=0; \
