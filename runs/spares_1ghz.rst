@@ -92,3 +92,34 @@ Both bad inputs failed as they must on inputs A, B and E. The slice without
 and F (204 and 358 rows) read back with every line passing. The cell check's
 new bad input gave ``slice_cells: FAIL cannot read`` against input B, whose
 22,919 cells differ from the report's 25,300.
+
+5 Strip Groups and Final Layouts
+================================
+
+The plan now gives the south strip six full groups on a 49.58 um pitch
+(Specification, section 8.4), and the top was placed and routed again from
+the same floorplan with them (run top-1ghz-6). The revision partners were
+then named for their unit and bit (``spare_revision_ring_0`` to ``_7``,
+``spare_revision_tap_0`` to ``_3``), and the check pairs each revision tie
+with its named partner instead of the nearest tie of the other value. The
+first check with names failed on ``u_tap.u_revision.g_bit[0]``, whose
+nearest partner was bit 2's, although its own was 0.81 um away. The placement
+is unchanged by the names (run top-1ghz-7). The final layouts are slice-1ghz-4
+and top-1ghz-7.
+
+=======================================  ==================  ===================
+Item (``make spares-1ghz``)              slice-1ghz-4        top-1ghz-7
+=======================================  ==================  ===================
+Spares, complete full groups             204, 12             460, 26 (and ring,
+                                                             TAP)
+Input ties                               24                  56
+Farthest register from a full group      17.70 um            24.05 um
+Spare flops on their trees               36 of 36            84 of 84
+Spare flops in the chains                0                   0
+Revision ties paired with their partner  none in the slice   12 of 12, farthest
+                                                             1.06 um, 3 in the
+                                                             same row
+=======================================  ==================  ===================
+
+Both spare lists (204 and 460 rows) read back with every line passing, and
+both bad inputs still fail.
