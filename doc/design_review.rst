@@ -10,7 +10,10 @@ had no part in it. They worked concrete cases through it and reported only the
 faults that they could show, each with its failing case. A second review of
 the specification later added four cases (DR-11 to DR-14), and a read of the
 signed-off layouts and their constraints added two more (DR-15 and DR-16),
-and a read of the release 1.0 hand-off views two more (DR-17 and DR-18). Each finding is
+and a read of the release 1.0 hand-off views two more (DR-17 and DR-18). A
+reviewer given only the requirements and the specification then checked the
+spare plan of the 1.0 GHz base (section 8.4) and reported ten findings (DR-19
+to DR-28). The figures of the plan's tables were recomputed and agree. Each finding is
 listed below with its severity, the fix now in Cazorla-PFE Specification and
 the testbench run or check that covers it. Testbench runs are named by their
 plusargs.
@@ -209,3 +212,100 @@ plusargs.
        at SS, TT and FF, and no arc is optimistic by more than 2.1 ps.
      - ``make handoff-check`` (view against flat timing) and
        ``make handoff-timing-fault``
+   * - DR-19
+     - Every full group carries a ``DFFASRHQNx1``, but the core's flops have
+       a synchronous reset or none. A fix that used it for core state would
+       leave an asynchronously reset register that scan cannot load. The
+       TAP group had no falling-edge flop, though ``tdo`` takes the falling
+       edge of ``tck``.
+     - Serious
+     - Section 8.4 states that a core fix uses ``SDFHx1`` with a NAND2 or
+       NOR2 for its reset, and keeps the ``DFFASRHQNx1`` for a fix at a
+       reset synchronizer. The TAP group gains a ``DFFLQNx1``.
+     - ``make spares-1ghz`` (counts by type and group) on top-1ghz-8
+   * - DR-20
+     - The plan claimed distances, complete groups, clocks and chain
+       membership that nothing measured, and did not say how a fix is held
+       to metal only.
+     - Serious
+     - The spare check measures each claim on the routed layouts and has a
+       bad input. Section 8.4 states that a fix is signed off with a frozen
+       table that keeps the base layers. The sign-off's equivalence proofs
+       pass with the spare flops in.
+     - ``make spares-1ghz``, ``make spares-faults-1ghz``, sign-off
+       ``equiv`` and ``frozen`` on slice-1ghz-4 and top-1ghz-8
+   * - DR-21
+     - The 25 um limit is a straight line, but wires run along the routing
+       directions: the spine's farthest point is 32.6 um away that way, and
+       a detour there and back costs far more than a 20 ps slack.
+     - Moderate
+     - Section 8.4 gives both distances for every region and states that a
+       fix with little slack must use a near group. The grid was not made
+       denser, since the spine would need about twice its groups.
+     - Section 8.4; the measured worst register is 24.05 um in a straight
+       line (``make spares-1ghz``)
+   * - DR-22
+     - The plan did not say where on a gated clock the spare flops sit, and
+       there is no spare clock gate, so an enable fix has to rebuild gating
+       in logic.
+     - Moderate
+     - The flops sit on the ungated root, and a gated register is rebuilt
+       with an enable through the group's multiplexer (section 8.4). No
+       spare clock gate was added; this stays a stated limit.
+     - ``make spares-1ghz`` (flops traced to their clock port through
+       buffers only)
+   * - DR-23
+     - The spares were called untested with no list, so a coverage figure
+       would count them undetected, and a used spare flop would stay off
+       the chains.
+     - Moderate
+     - The spare lists name every spare, a coverage figure leaves them out,
+       and a used ``SDFHx1`` can be stitched into a chain by metal
+       (section 8.4, Integration Notes section 12).
+     - ``make grade-spare-list grade-spare-list-check`` and
+       ``make spare-list-fault``
+   * - DR-24
+     - With its data input tied, a spare flop has no timing path, so nothing
+       shows the hold margin that a fix will meet, and a group has one
+       buffer for hold delay.
+     - Moderate
+     - Not changed. A fix closes its own timing in all four modes at both
+       corners, with the group's buffer and inverter pairs for hold delay.
+       The spare flops' clock latency against their neighbours was not
+       measured and is listed as open.
+     - Not covered; listed in the README's known limits
+   * - DR-25
+     - The SLVT and utilization claims gave no base figure, so a grade near
+       28% SLVT or 53% utilization could pass the plan and fail the target.
+     - Moderate
+     - Section 8.4 gives release 1.2's figures (51.8%, 3.3% and 10.3%) and
+       the spares' share, and notes that their leakage is in the measured
+       power.
+     - ``make target-vt target-floorplan`` on slice-1ghz-4 and top-1ghz-8
+   * - DR-26
+     - One low tie drives 36 spare inputs, which repair might split, and the
+       plan did not say how the spares are kept or how one input is freed.
+     - Moderate
+     - Spares, input ties and hold nets are dont_touch. No fanout limit
+       applies to a tie net, and a fix moves one pin off the hold net, which
+       stays driven (section 8.4).
+     - ``make spares-1ghz`` (inputs on the hold nets, hold nets driven by
+       their ties alone); sign-off ``electrical``
+   * - DR-27
+     - There is no spare latch for a lockup at a new chain crossing, and no
+       drive stronger than x2 for a long detour.
+     - Minor
+     - Not changed. A fix that needs a lockup latch or a strong driver
+       takes a spare of the base's function cells only by changing cells,
+       which a metal fix cannot, so such a fix is out of the plan's reach.
+     - Not covered; listed in the README's known limits
+   * - DR-28
+     - The plan said the 12 slice groups followed from distance, which a
+       4 x 2 grid already meets, gave a wrong reason for the top's larger
+       share, counted the revision partners as spares and gave the strip two
+       heights.
+     - Minor
+     - Section 8.4 sets the slice's count by the 1% aim, the top's by
+       distance over four regions, lists the partners apart, and gives the
+       strip's rows as 6.21 um from the core's edge.
+     - Section 8.4

@@ -779,7 +779,7 @@ Column                Value
 ``instance``          ``spare_<group>_<type>_<k>`` in a group, or
                       ``spare_revision_<unit>_<bit>`` beside a revision tie
 ``type``              ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
-                      ``aoi22``, ``oai22``, ``mux``, ``flop``, ``flop_sr``, ``flop_n``,
+                      ``aoi22``, ``oai22``, ``mux``, ``flop``, ``flop_sr``, ``flop_n``, ``flop_l``,
                       ``tiehi``, ``tielo`` or ``revision``
 ``master``            Kit cell
 ``group``             ``g00`` to ``g15`` in the slice, ``s00`` to ``s17``, ``c00`` to

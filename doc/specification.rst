@@ -676,8 +676,9 @@ carry only power.
 The 1.0 GHz grade is the tapeout base, and a logic fix to it must be
 possible by changing metal only. Both of its levels therefore carry groups of
 spare cells, placed after the first global placement and kept through repair,
-clock tree synthesis and routing. Every spare is counted apart from the
-function's cells in each cell figure. The 900 MHz releases have no spares.
+clock tree synthesis and routing as dont_touch cells on dont_touch nets.
+Every spare is counted apart from the function's cells in each cell figure.
+The 900 MHz releases have no spares.
 
 A full group holds the cells below, enough for a small fix of a datapath or
 control bit: a gate or two of logic, a buffer, a multiplexer and a flop.
@@ -686,84 +687,126 @@ control bit: a gate or two of logic, a buffer, a multiplexer and a flop.
 Cell                        Count  Use
 ==========================  =====  =============================================
 ``INVx2``                   2      Inversion, and the select complement of a mux
-``BUFx2``                   1      Buffering
-``NAND2x1``, ``NOR2x1``     2, 2   Two-input logic
+``BUFx2``                   1      Buffering, and hold delay with an inverter pair
+``NAND2x1``, ``NOR2x1``     2, 2   Two-input logic, and a synchronous reset term
 ``AOI21x1``, ``OAI21x1``    1, 1   Three-input logic
 ``AOI22x1``, ``OAI22x1``    1, 1   Four-input logic
 ``AO22x1``                  1      2:1 multiplexer, with one group inverter
-``SDFHx1``                  2      Flop of the design's main type, no reset
+``SDFHx1``                  2      Flop of the design's main type
 ``DFFASRHQNx1``             1      Flop with asynchronous set and reset
 ``TIEHIx1``, ``TIELOx1``    1, 1   Constants for a fix
 ==========================  =====  =============================================
 
-The kit's only 2:1 multiplexers are half-drive cells, which the design does
-not use for routability, so the multiplexer is an ``AO22x1`` whose second
-select comes from an inverter. Each group also has a low tie, which holds every
-data, scan-enable, scan-in and logic input of its spares low, and a high tie,
-which holds the set and reset pins inactive. Spare outputs are left
-unconnected. Logic and flops are SLVT, the fastest flavour, because a metal
-fix cannot change a cell's threshold and may have to meet a 1.0 GHz path with
-under 20 ps of slack. The ties are LVT, as the design's are.
+The design's flops outside the TAP have a synchronous reset or none
+(section 6.2), so a fix in the core uses an ``SDFHx1`` with one of the
+group's NAND2 or NOR2 gates on its data input for a reset. The
+``DFFASRHQNx1`` is the reset synchronizers' type, for a fix at a
+synchronizer, and must not be used for core state, which would leave a
+register with an asynchronous reset that scan cannot load. The kit's only
+2:1 multiplexers are half-drive cells, which the design does not use for
+routability, so the multiplexer is an ``AO22x1`` whose second select comes
+from an inverter.
+
+Each group also has a low tie, which holds every data, scan-enable, scan-in
+and logic input of its spares low (36 pins), and a high tie, which holds the
+set and reset pins inactive. The kit and the sign-off set no fanout limit,
+and a tie net has no timing. A fix frees a spare input by moving that pin's
+connection from the hold net to its own net, and the rest of the hold net
+stays driven. Spare outputs are left unconnected. Logic and flops are SLVT,
+the fastest flavour, because a metal fix cannot change a cell's threshold
+and may have to meet a 1.0 GHz path with under 20 ps of slack. The ties are
+LVT, as the design's are.
 
 A group is 9.2 um of row, 2.5 um2, placed in two rows of about 4.6 um. The
 groups are spread so that no register is farther than 25 um from a full group,
-measured from the register's centre to the group's centre, which is the mean
-of its cells' centres. Only a full group with all of its cells and both ties
-counts. On a grid of pitch p by q the farthest point of a cell's area is
-sqrt((p/2)^2 + (q/2)^2) from a centre. The pitch of each region is chosen as
+measured in a straight line from the register's centre to the group's
+centre, which is the mean of its cells' centres. Only a full group with all
+of its cells and both ties counts. On a grid of pitch p by q the farthest
+point of a cell's area is sqrt((p/2)^2 + (q/2)^2) from a centre, and
+p/2 + q/2 along the routing directions. The pitch of each region is chosen as
 below, and a group whose grid point falls on a macro or its halo is moved to
 the nearest free rows.
 
-==================  ==============  ================  ===========  ==========
-Region              Grid            Pitch             Farthest     Groups
-==================  ==============  ================  ===========  ==========
-Slice core          6 x 2           23.57 x 27.0 um   17.9 um      12
-Top spine           8 x 2           37.19 x 28.08 um  23.3 um      16
-Top channel halves  1 x 2 each      10.31 x 28.08 um  15.0 um      4
-Top south strip     6 x 1           49.58 x 6.21 um   25.0 um      6
-==================  ==============  ================  ===========  ==========
+==================  ==============  ================  ===========  ===========  ======
+Region              Grid            Pitch             Farthest     Farthest     Groups
+.                   .               .                 (straight)   (routed)     .
+==================  ==============  ================  ===========  ===========  ======
+Slice core          6 x 2           23.57 x 27.0 um   17.9 um      25.3 um      12
+Top spine           8 x 2           37.19 x 28.08 um  23.3 um      32.6 um      16
+Top channel halves  1 x 2 each      10.31 x 28.08 um  15.0 um      19.2 um      4
+Top south strip     6 x 1           49.58 x 6.21 um   25.0 um      27.9 um      6
+==================  ==============  ================  ===========  ===========  ======
+
+The strip's rows are 6.21 um high, from the core's lower edge at 0.27 um to
+the south slices at 6.48 um. A fix that reaches a far group pays for the
+detour, about 1 ps per um of repeated wire at SS and more on the slice's
+lower metals, so a fix on a path with little slack must use a near group.
+The distance limit rests on the straight line, which the grid meets with a
+margin in the slice and in the channels.
 
 The south strip holds the mesh port buffers, and the record builder's output
 and landing registers are placed there too, beside the record ports, so it
-has groups of its own. The ring node and the TAP's corner get
-a group each of flops on their own clocks: two ``SDFHx1`` and one
-``DFFASRHQNx1`` on ``ring_clk``, and two ``DFFASRHQNx1`` and one
-``DFFHQNx1`` on ``tck``. Each is placed at the centroid of its clock's flops.
+has groups of its own. The ring node and the TAP's corner get a group each
+of flops on their own clocks, placed at the centroid of each clock's flops.
+The ring's group has two ``SDFHx1`` and one ``DFFASRHQNx1`` on ``ring_clk``,
+the types of the ring node and its reset synchronizer. The TAP's group has
+two ``DFFASRHQNx1`` and one ``DFFHQNx1`` on ``tck``, the types of the TAP's
+registers and of its synchronizers, and one ``DFFLQNx1`` that takes the
+falling edge, as ``tdo`` does, without a change to the tree.
 
-Each spare flop is clocked by the clock of the logic around it, ``clk`` in
-every full group, and joins that clock's tree, so that a fix never needs a
-change to the tree. Its data input and reset are tied inactive, and it stays
-off the scan chains, so the chains keep their lengths and balance. The spares
-are untested by scan.
+Each spare flop is clocked from the ungated root of the clock of the logic
+around it, ``clk`` in every full group, and joins that clock's tree, so that a
+fix never needs a change to the tree. A fix to a register behind a clock gate
+rebuilds the gating as an enable with the group's multiplexer. There is no
+spare clock gate. Each spare flop's data input and reset are tied inactive,
+and it stays off the scan chains, so the chains keep their lengths and
+balance. The spares are untested spare logic: the spare lists of the
+Cazorla-PFE Integration Notes, section 12, name every one of them, and a
+coverage figure must leave them out. An ``SDFHx1`` that a fix uses can be
+stitched into the nearest chain by metal, through its ``SI`` and ``SE``
+pins, since one more flop changes a chain's length by under 0.1%.
 
 The counts follow from the groups, with the ties that hold the spares' inputs
-listed apart.
+and the revision partners (below) listed apart.
 
-==================  ==========  ===========  ===========  ==================
-Level               Groups      Spares       Input ties   Share of function
-==================  ==========  ===========  ===========  ==================
-Slice               12 full     204          24           0.9%, 1.0% with ties
-Top                 26 full,    460          56           2.8%, 3.1% with ties
-                    ring, TAP,
-                    12 partners
-==================  ==========  ===========  ===========  ==================
+==================  ==========  ===========  ===========  ========  ==================
+Level               Groups      Spares       Input ties   Partners  Share of function
+==================  ==========  ===========  ===========  ========  ==================
+Slice               12 full     204          24           none      0.9%, 1.0% with ties
+Top                 26 full,    449          56           12        2.7%, 3.1% with ties
+                    ring, TAP                                       and partners
+==================  ==========  ===========  ===========  ========  ==================
 
 The shares are of the grade's function cells in release 1.2 (22,588 in the
-slice, 16,665 in the top). The top takes about twice the slice's share
-because its logic is more varied and has no copies, so a fix there cannot be
-spread over four instances. Its share is above the 2% aimed at because its
-standard cells are spread over four regions (spine, two channel halves and
-strip), each of which needs its own groups to meet the 25 um distance. The slice's 12 groups add 29.7 um2 of cells, which
-raises its utilization by 0.5 points, within the 51 to 53% window. The SLVT
-spares (15 in a full group, three in the ring's and the TAP's) add 0.8% of
-the slice's cells and 2.4% of the top's to the SLVT share, within its 28%.
+slice, 16,665 in the top). The slice's 25 um limit would be met by a 4 x 2
+grid, so its 12 groups are set by the aim of about 1% of its cells, and the
+margin lets a group move off a macro. The top's groups are set by the
+distance limit. Its standard cells lie in four regions (spine, two channel
+halves and strip), and its grid covers the whole spine, much of which holds
+only scattered cells, so its share is above the 2% aimed at.
+
+Before the spares, the grade's slice had 51.8% utilization and 3.3% SLVT, and
+its top 10.3% SLVT (release 1.2). The slice's 12 groups add 29.7 um2 of
+cells, 0.5 points of utilization, within the 51 to 53% window. The SLVT
+spares (15 in a full group, three or four in the ring's and the TAP's) are
+0.8% of the slice's cells and 2.4% of the top's. Their leakage is part of the
+power that the sign-off measures on the final netlist, and of the drop
+analysis that uses it.
 
 The ``ID`` register's revision byte and the IDCODE version field come from
 kept tie cells, one per bit, behind a wrapper in the ring node and the TAP.
 Each is placed beside its read logic with a spare tie of the other value next
-to it (the 12 partners above), at most 3 um from centre to centre, so that a
-bit is changed by moving one M1 or M2 connection. The Cazorla-PFE Integration
-Notes give the cells' names and places.
+to it (the 12 partners), at most 3 um from centre to centre, so that a bit is
+changed by moving one M1 or M2 connection. The Cazorla-PFE Integration Notes
+give the cells' names and places.
+
+A metal fix is signed off with a frozen table that keeps the base layers
+(the same cells in the same places) against the base's final layout, so a
+fix that moves or adds a cell fails. The spare check (``make spares-1ghz``)
+measures every claim above on the routed layouts: the counts by type and
+group, the distance from each register to the nearest full group, the tied
+inputs and unloaded outputs, the flops' clocks and their absence from the
+chains, and each revision tie's partner.
 
 9 Power Grid and IR Drop
 ========================

@@ -40,6 +40,7 @@ set ::spare_kinds [dict create \
   tap {
     DFFASRHQNx1_ASAP7_75t_SL flop_sr 2
     DFFHQNx1_ASAP7_75t_SL    flop_n  1
+    DFFLQNx1_ASAP7_75t_SL    flop_l  1
   }]
 
 set ::spare_tie_low  TIELOx1_ASAP7_75t_L

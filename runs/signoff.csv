@@ -16,19 +16,19 @@ pfe_slice,timed_endpoints,36130
 pfe_slice,wire_length_um,104126
 pfe_slice_1ghz,bench_flush_gbps,256
 pfe_slice_1ghz,bench_record_latency_cycles,10
-pfe_slice_1ghz,cell_area_um2,3336.56
+pfe_slice_1ghz,cell_area_um2,3374.05
 pfe_slice_1ghz,core_area_um2,7637
 pfe_slice_1ghz,die_area_um2,8063.79
 pfe_slice_1ghz,excepted_endpoints,4232
 pfe_slice_1ghz,exceptions,6
-pfe_slice_1ghz,hold_slack_ns,0.009851
+pfe_slice_1ghz,hold_slack_ns,0.010839
 pfe_slice_1ghz,max_delays_ns,1
 pfe_slice_1ghz,period_ns,1
-pfe_slice_1ghz,power_mw,35.7832
-pfe_slice_1ghz,setup_slack_ns,0.017717
+pfe_slice_1ghz,power_mw,35.8812
+pfe_slice_1ghz,setup_slack_ns,0.019359
 pfe_slice_1ghz,synth_cells,20566
 pfe_slice_1ghz,timed_endpoints,36132
-pfe_slice_1ghz,wire_length_um,105181
+pfe_slice_1ghz,wire_length_um,105477
 pfe_top,bench_flush_gbps,230.42
 pfe_top,bench_record_latency_cycles,10
 pfe_top,cell_area_um2,2234.41

@@ -25,17 +25,18 @@ MASTERS = {
     "flop":    "SDFHx1_ASAP7_75t_SL",
     "flop_sr": "DFFASRHQNx1_ASAP7_75t_SL",
     "flop_n":  "DFFHQNx1_ASAP7_75t_SL",
+    "flop_l":  "DFFLQNx1_ASAP7_75t_SL",
     "tiehi":   "TIEHIx1_ASAP7_75t_L",
     "tielo":   "TIELOx1_ASAP7_75t_L",
 }
-FLOPS = ("flop", "flop_sr", "flop_n")
+FLOPS = ("flop", "flop_sr", "flop_n", "flop_l")
 TIE_LOW = "TIELOx1_ASAP7_75t_L"
 TIE_HIGH = "TIEHIx1_ASAP7_75t_L"
 
 FULL = {"inv": 2, "buf": 1, "nand2": 2, "nor2": 2, "aoi21": 1, "oai21": 1, "aoi22": 1, "oai22": 1,
         "mux": 1, "flop": 2, "flop_sr": 1, "tiehi": 1, "tielo": 1}
 RING = {"flop": 2, "flop_sr": 1}
-TAP = {"flop_sr": 2, "flop_n": 1}
+TAP = {"flop_sr": 2, "flop_n": 1, "flop_l": 1}
 
 # Groups of each level: name -> (contents, clock port)
 PLAN = {
