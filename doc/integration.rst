@@ -804,7 +804,7 @@ cells.
 12.1 Groups as Built
 --------------------
 
-The groups of the base's layouts (runs slice-1ghz-4 and top-1ghz-7) are
+The groups of the base's layouts (runs slice-1ghz-4 and top-1ghz-8) are
 listed below by region. The centre is the mean of the group's cell centres,
 in the level's coordinates. Every full group holds 17 spares and clocks its
 flops from ``clk``.
@@ -819,25 +819,25 @@ Slice   Core, north row     g10 (11.7, 41.6), g11 (35.8, 41.4),        ``clk``
                             g12 (59.0, 41.7), g13 (82.5, 41.6),
                             g14 (106.2, 41.6), g15 (130.0, 41.6)
 Top     Spine, south row    s00 to s07 at y 76.6 to 76.8, x 17.8,      ``clk``
-                            54.9, 92.1, 129.2, 166.4, 203.4, 240.9,
+                            55.0, 92.1, 129.2, 166.3, 203.5, 240.8,
                             282.9
 Top     Spine, north row    s10 to s17 at y 104.5 to 104.7, x 17.9,    ``clk``
-                            54.8, 92.0, 129.0, 166.3, 203.6, 240.8,
-                            283.0
-Top     South channel       c00 (147.8, 20.7), c01 (147.9, 48.2)       ``clk``
+                            54.8, 92.1, 129.2, 166.3, 203.7, 240.6,
+                            283.1
+Top     South channel       c00 (147.9, 20.6), c01 (147.8, 48.2)       ``clk``
 Top     North channel       c10 (147.9, 132.8), c11 (147.9, 160.9)     ``clk``
-Top     South strip         t0 to t5 at y 3.1 to 3.3, x 23.7, 73.4,    ``clk``
-                            123.1, 172.5, 222.3, 271.8
-Top     Ring node           ring (124.1, 89.1): two ``SDFHx1``, one    ``ring_clk``
+Top     South strip         t0 to t5 at y 3.1 to 3.3, x 23.5, 73.4,    ``clk``
+                            123.1, 172.5, 222.2, 271.8
+Top     Ring node           ring (124.3, 89.0): two ``SDFHx1``, one    ``ring_clk``
                             ``DFFASRHQNx1``
-Top     TAP                 tap (132.1, 100.6): two ``DFFASRHQNx1``,   ``tck``
-                            one ``DFFHQNx1``
+Top     TAP                 tap (132.2, 100.6): two ``DFFASRHQNx1``,   ``tck``
+                            one ``DFFHQNx1``, one ``DFFLQNx1``
 ======  ==================  =========================================  ======================
 
 The slice's groups g02 and g03, and g12 and g13, sit beside each other in
 the channel between the register files, where their grid points fell on the
 macros. No register of the slice is more than 17.7 um from a full group, and
-none of the top more than 24.1 um (``make spares-1ghz``).
+none of the top more than 23.5 um (``make spares-1ghz``).
 
 12.2 Revision Cells
 -------------------
@@ -851,18 +851,18 @@ which is one M1 or M2 edit, and the partner then drives the net alone.
 ==========================================  =========  ================  ==========================  ================
 Tie cell                                    Drives     Place (um)        Partner                     Place (um)
 ==========================================  =========  ================  ==========================  ================
-``u_ring.u_revision.g_bit[0].g_tie.u_tie``  ID bit 0   148.014, 87.480   ``spare_revision_ring_0``   148.014, 87.210
-``u_ring.u_revision.g_bit[1].g_tie.u_tie``  ID bit 1   144.450, 88.560   ``spare_revision_ring_1``   144.018, 88.290
-``u_ring.u_revision.g_bit[2].g_tie.u_tie``  ID bit 2   148.392, 87.480   ``spare_revision_ring_2``   147.366, 87.210
-``u_ring.u_revision.g_bit[3].g_tie.u_tie``  ID bit 3   147.096, 87.480   ``spare_revision_ring_3``   147.204, 87.210
-``u_ring.u_revision.g_bit[4].g_tie.u_tie``  ID bit 4   145.476, 87.750   ``spare_revision_ring_4``   145.638, 87.750
-``u_ring.u_revision.g_bit[5].g_tie.u_tie``  ID bit 5   144.450, 88.020   ``spare_revision_ring_5``   144.666, 87.750
-``u_ring.u_revision.g_bit[6].g_tie.u_tie``  ID bit 6   142.722, 88.560   ``spare_revision_ring_6``   142.344, 88.830
-``u_ring.u_revision.g_bit[7].g_tie.u_tie``  ID bit 7   134.352, 89.100   ``spare_revision_ring_7``   135.000, 88.830
-``u_tap.u_revision.g_bit[0].g_tie.u_tie``   IDCODE 28  130.680, 101.520  ``spare_revision_tap_0``    131.490, 101.520
-``u_tap.u_revision.g_bit[1].g_tie.u_tie``   IDCODE 29  131.814, 100.170  ``spare_revision_tap_1``    130.950, 99.900
-``u_tap.u_revision.g_bit[2].g_tie.u_tie``   IDCODE 30  131.004, 100.980  ``spare_revision_tap_2``    130.842, 100.980
-``u_tap.u_revision.g_bit[3].g_tie.u_tie``   IDCODE 31  130.032, 100.710  ``spare_revision_tap_3``    130.896, 100.440
+``u_ring.u_revision.g_bit[0].g_tie.u_tie``  ID bit 0   147.906, 87.480   ``spare_revision_ring_0``   148.014, 87.210
+``u_ring.u_revision.g_bit[1].g_tie.u_tie``  ID bit 1   144.126, 88.560   ``spare_revision_ring_1``   144.288, 88.560
+``u_ring.u_revision.g_bit[2].g_tie.u_tie``  ID bit 2   147.312, 87.210   ``spare_revision_ring_2``   147.852, 87.210
+``u_ring.u_revision.g_bit[3].g_tie.u_tie``  ID bit 3   146.934, 87.480   ``spare_revision_ring_3``   147.096, 87.210
+``u_ring.u_revision.g_bit[4].g_tie.u_tie``  ID bit 4   145.098, 87.750   ``spare_revision_ring_4``   145.530, 87.750
+``u_ring.u_revision.g_bit[5].g_tie.u_tie``  ID bit 5   144.720, 88.020   ``spare_revision_ring_5``   144.666, 87.750
+``u_ring.u_revision.g_bit[6].g_tie.u_tie``  ID bit 6   142.236, 88.560   ``spare_revision_ring_6``   142.290, 88.830
+``u_ring.u_revision.g_bit[7].g_tie.u_tie``  ID bit 7   135.000, 88.560   ``spare_revision_ring_7``   135.378, 88.830
+``u_tap.u_revision.g_bit[0].g_tie.u_tie``   IDCODE 28  130.734, 101.520  ``spare_revision_tap_0``    131.706, 101.250
+``u_tap.u_revision.g_bit[1].g_tie.u_tie``   IDCODE 29  131.976, 100.440  ``spare_revision_tap_1``    132.138, 100.440
+``u_tap.u_revision.g_bit[2].g_tie.u_tie``   IDCODE 30  130.842, 100.980  ``spare_revision_tap_2``    131.598, 100.980
+``u_tap.u_revision.g_bit[3].g_tie.u_tie``   IDCODE 31  130.194, 100.710  ``spare_revision_tap_3``    129.978, 100.980
 ==========================================  =========  ================  ==========================  ================
 
 The revision ties are ``TIEHIx1_ASAP7_75t_R`` for a 1 (ID bit 1, IDCODE bit

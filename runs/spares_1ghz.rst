@@ -104,22 +104,24 @@ then named for their unit and bit (``spare_revision_ring_0`` to ``_7``,
 with its named partner instead of the nearest tie of the other value. The
 first check with names failed on ``u_tap.u_revision.g_bit[0]``, whose
 nearest partner was bit 2's, although its own was 0.81 um away. The placement
-is unchanged by the names (run top-1ghz-7). The final layouts are slice-1ghz-4
-and top-1ghz-7.
+is unchanged by the names (run top-1ghz-7). A design review of the plan
+(DR-19) then gave the TAP's group a falling-edge ``DFFLQNx1``, and the top was
+placed and routed once more (run top-1ghz-8). The final layouts are
+slice-1ghz-4 and top-1ghz-8.
 
 =======================================  ==================  ===================
-Item (``make spares-1ghz``)              slice-1ghz-4        top-1ghz-7
+Item (``make spares-1ghz``)              slice-1ghz-4        top-1ghz-8
 =======================================  ==================  ===================
-Spares, complete full groups             204, 12             460, 26 (and ring,
-                                                             TAP)
+Spares, complete full groups             204, 12             449 and 12 partners,
+                                                             26 (and ring, TAP)
 Input ties                               24                  56
-Farthest register from a full group      17.70 um            24.05 um
-Spare flops on their trees               36 of 36            84 of 84
+Farthest register from a full group      17.70 um            23.47 um
+Spare flops on their trees               36 of 36            85 of 85
 Spare flops in the chains                0                   0
 Revision ties paired with their partner  none in the slice   12 of 12, farthest
-                                                             1.06 um, 3 in the
+                                                             1.01 um, 5 in the
                                                              same row
 =======================================  ==================  ===================
 
-Both spare lists (204 and 460 rows) read back with every line passing, and
+Both spare lists (204 and 461 rows) read back with every line passing, and
 both bad inputs still fail.
