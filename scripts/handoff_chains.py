@@ -695,9 +695,14 @@ def coverage_faults(design, chains):
     faults = []
     if len(on_chains) != len(set(on_chains)):
         faults.append("a scan flop is on more than one chain")
-    missing = all_flops - set(on_chains)
+    # Spare flops of the 1.0 GHz grade stay off the chains
+    spares = {name for name in all_flops if name.rsplit("/", 1)[-1].startswith("spare_")}
+    missing = all_flops - spares - set(on_chains)
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    chained = spares & set(on_chains)
+    if chained:
+        faults.append(f"{len(chained)} spare flops are on a chain, such as {sorted(chained)[0]}")
     return faults
 
 
