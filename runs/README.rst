@@ -60,6 +60,13 @@ slice-1ghz-2    GDS, views     +17.7 s     0          +9.9 s       0         0  
 top-1ghz-1      GDS            +40.4 s     0          +11.5 s      0         0      --            ``grade_1ghz.rst``
 top-1ghz-2      GDS            +38.6 s     0          +10.5 s      0         110    --            ``grade_1ghz.rst``
 top-1ghz-3      GDS            +32.1 s     0          +11.3 s      0         0      2,330 (13.4)  ``grade_1ghz.rst``
+slice-1ghz-3    GDS, views     --          --         --           0         0      --            ``base_1_3.rst``
+slice-1ghz-4    GDS, views     +19.4 s     0          +10.8 s      0         0      3,410 (52.4)  ``base_1_3.rst``
+top-1ghz-4      placed         --          --         --           --        --     --            ``base_1_3.rst``
+top-1ghz-5      GDS            +17.2 f     0          --           0         0      --            ``base_1_3.rst``
+top-1ghz-6      GDS            --          --         --           0         0      --            ``base_1_3.rst``
+top-1ghz-7      GDS            --          --         --           0         0      --            ``base_1_3.rst``
+top-1ghz-8      GDS            TOPSETUP s  0          TOPHOLD s    0         0      --            ``base_1_3.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -106,3 +113,9 @@ before the grade had a layout. That run is recorded in
 
 The spare check and spare lists of the grade's first layouts with spare
 groups are recorded in ``spares_1ghz.rst``.
+
+The release 1.3 base, the grade laid out again with spare groups and
+revision cells, is recorded in ``base_1_3.rst`` (runs ``slice-1ghz-3`` to
+``-4`` and ``top-1ghz-4`` to ``-8``). The clean rebuild of the three 900 MHz
+layouts whose DEF sums were compared with release 1.2's record is in the
+same record, section 6.
