@@ -7,10 +7,11 @@
 # PFE_DB, PFE_PROJECT, PFE_KIT and PFE_LIBS (that corner's libraries) set.
 # With several corners loaded the fast view would take the slow
 # clock-to-output, so each corner has a session of its own. The constraints
-# leave out the drivers, which would count into every arc.
+# leave out the drivers, which would count into every arc. PFE_VIEWS names
+# another folder than views/ for the written view.
 
 set corner $::env(PFE_CORNER)
-set views  views
+set views  [expr {[info exists ::env(PFE_VIEWS)] ? $::env(PFE_VIEWS) : "views"}]
 file mkdir $views
 
 foreach lib $::env(PFE_LIBS) {
@@ -30,9 +31,9 @@ if {[info exists ::env(PFE_SPEF)]} {
 
 write_timing_model -library_name pfe_slice_$corner $views/pfe_slice_$corner.lib
 
-# A grade's views take the reset pin's checks with ideal clocks, as the
-# hand-off views do (flow/ideal_reset_pins.tcl); release 1.0's views keep
-# the model's own
+# A grade's views and the top sign-off's views take the reset pin's checks
+# with ideal clocks, as the hand-off views do (flow/ideal_reset_pins.tcl).
+# The views that the released tops were laid out with keep the model's own.
 if {[info exists ::env(PFE_VIEW_IDEAL_RESET)] && [info exists ::pfe_view_unlatched_ports]} {
   source [file join [file dirname [info script]] ideal_reset_pins.tcl]
   set view $views/pfe_slice_$corner.lib
