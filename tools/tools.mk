@@ -17,7 +17,7 @@ LAYPNR  := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
 .PHONY: synth-slice place-slice route-slice ci-slice ci-layout equivalence-slice views-slice \
-        synth-top place-top route-top
+        views-slice-signoff synth-top place-top route-top
 
 # ------------------------------------------------------------------------------
 # Sources and libraries
@@ -257,6 +257,35 @@ $(SLICE_VIEWS) &: $(SLICE_VIEWS_FROM) $(PROJECT)/flow/views.tcl $(PROJECT)/flow/
 	$(call slice_view,fast,$(SLICE_FAST))
 	cd $(BUILD)/pfe_slice && PFE_DB=$(SLICE_VIEWS_FROM) \
 	  $(LAYPNR) -exit $(PROJECT)/flow/abstract.tcl > abstract.log 2>&1 || (tail -30 abstract.log; false)
+
+# The engine's sign-off reads a second set of slice views, from the routed
+# slice alone, with the reset pin's checks taken with ideal clocks. The views
+# above stay as the released tops were laid out with them, because their
+# rst_n checks take the slice's clock insertion delay off a bound that
+# ignores clock latency. A session whose log does not report the ideal-clock
+# checks fails and leaves no view.
+SIGNOFF_VIEWS       := $(BUILD)/pfe_slice/views_signoff
+SLICE_SIGNOFF_VIEWS := $(foreach corner,slow typical fast,$(SIGNOFF_VIEWS)/pfe_slice_$(corner).lib)
+
+# $(call slice_signoff_view,corner,libraries)
+define slice_signoff_view
+	cd $(BUILD)/pfe_slice && PFE_CORNER=$(1) PFE_DB=$(SLICE_ROUTED) PFE_SPEF=$(call results,pfe_slice)/6_final.spef \
+	  PFE_PROJECT=$(PROJECT) PFE_KIT=$(KIT) PFE_LIBS='$(2)' PFE_VIEWS=$(SIGNOFF_VIEWS) PFE_VIEW_IDEAL_RESET=1 \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/views.tcl > views_signoff_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/pfe_slice/views_signoff_$(1).log; rm -f $(SIGNOFF_VIEWS)/pfe_slice_$(1).lib; false; }
+	grep 'checks of rst_n taken with ideal clocks' $(BUILD)/pfe_slice/views_signoff_$(1).log \
+	  || { rm -f $(SIGNOFF_VIEWS)/pfe_slice_$(1).lib; false; }
+endef
+
+views-slice-signoff: $(SLICE_SIGNOFF_VIEWS)
+
+$(SLICE_SIGNOFF_VIEWS) &: $(SLICE_ROUTED) $(call results,pfe_slice)/6_final.spef $(PROJECT)/flow/views.tcl \
+                          $(PROJECT)/flow/ideal_reset_pins.tcl $(PROJECT)/constraints/pfe_slice.views.sdc \
+                          $(PROJECT)/constraints/pfe_slice.sdc
+	rm -rf $(SIGNOFF_VIEWS)
+	$(call slice_signoff_view,slow,$(SLICE_LIBS))
+	$(call slice_signoff_view,typical,$(SLICE_TYP))
+	$(call slice_signoff_view,fast,$(SLICE_FAST))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
