@@ -60,10 +60,12 @@ early-slice:
 	signoff run signoff/pfe_slice.toml --early build/pfe_slice/global.def \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.early
 
+# The slice's sign-off views need the routed slice, so the top's early check
+# reads the views of the placed slice
 early-top:
 	$(MAKE) -j1 place-slice
 	$(MAKE) -j1 synth-top
-	signoff run signoff/pfe_top.toml --early build/pfe_top/synth/pfe_top.v \
+	signoff run signoff/pfe_top.toml --early build/pfe_top/synth/pfe_top.v -D slice_views=build/pfe_slice/views \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.early
 
 # ------------------------------------------------------------------------------
@@ -126,9 +128,11 @@ $(ECO)/design.json: $(ECO)/inputs.sha256
 
 # Every level from the committed files to GDS, the sign-off command on each,
 # then the project's own checks on the final netlists and the IDCODE fields
-# on the RTL. The release 1.1 ECO follows on the routed 1.0 top, with its own
-# sign-off and the same checks on its final netlist, and then the 1.0 GHz
-# grade's two levels, their sign-off and the checks on their netlists.
+# on the RTL. The 900 MHz tops are signed off with the slice's sign-off
+# views, written once the top is routed. The release 1.1 ECO follows on the
+# routed 1.0 top, with its own sign-off and the same checks on its final
+# netlist, and then the 1.0 GHz grade's two levels, their sign-off and the
+# checks on their netlists.
 FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
 FINAL_TOP   := build/signoff/pfe_top/layout/final.v
 FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
@@ -136,6 +140,7 @@ FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
 signoff:
 	$(MAKE) -j1 route-slice
 	$(MAKE) -j1 route-top
+	$(MAKE) -j1 views-slice-signoff
 	$(MAKE) bumps-check
 	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
 	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)

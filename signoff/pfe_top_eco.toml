@@ -10,6 +10,11 @@ design  = "build/eco/design.json"
 # default time
 patience = 3
 
+# CI has no routed slice, and its early check reads the placed slice's views
+# from build/pfe_slice/views
+[vars]
+slice_views = "build/pfe_slice/views_signoff"
+
 [files]
 synth = "build/eco/synth/pfe_top.v"
 def   = "build/eco/pfe_top/final.def"
@@ -77,11 +82,15 @@ sdc  = ["constraints/pfe_top.bist.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The slice's timing is read from its sign-off views, not from the views
+# that the layout used, whose rst_n check takes the slice's clock insertion
+# delay off a bound that ignores clock latency (147 ps optimistic at SS,
+# Cazorla-PFE Design Review, DR-18)
 [[macro]]
 name = "pfe_slice"
 lef  = "build/pfe_slice/views/pfe_slice.lef"
 gds  = "build/pfe_slice/final.gds"
-lib  = { slow = "build/pfe_slice/views/pfe_slice_slow.lib", typical = "build/pfe_slice/views/pfe_slice_typical.lib", fast = "build/pfe_slice/views/pfe_slice_fast.lib" }
+lib  = { slow = "$slice_views/pfe_slice_slow.lib", typical = "$slice_views/pfe_slice_typical.lib", fast = "$slice_views/pfe_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
