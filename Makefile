@@ -141,6 +141,7 @@ signoff:
 	$(MAKE) -j1 route-slice
 	$(MAKE) -j1 route-top
 	$(MAKE) -j1 views-slice-signoff
+	$(MAKE) signoff-slice-views
 	$(MAKE) bumps-check
 	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
 	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
@@ -680,3 +681,17 @@ release-slice-view-SS:
 grade-slice-views-fault:
 	$(call rejects,release_slice_view,^release_slice_view_SS_optimism: FAIL,\
 	  $(MAKE) --no-print-directory release-slice-view-SS)
+
+# ------------------------------------------------------------------------------
+# Slice views that the 900 MHz tops are signed off with
+# ------------------------------------------------------------------------------
+
+# The same comparison on build/pfe_slice/views_signoff. Its bad input is the
+# one of grade-slice-views-fault: the views that the released tops were laid
+# out with, which are 136 ps optimistic at rst_n.
+.PHONY: signoff-slice-views signoff-slice-view-SS signoff-slice-view-FF
+
+signoff-slice-views: signoff-slice-view-SS signoff-slice-view-FF
+
+signoff-slice-view-SS signoff-slice-view-FF: signoff-slice-view-%: $(SLICE_SIGNOFF_VIEWS)
+	$(call slice_view_check,signoff_slice_view_$*,$(SIGNOFF_VIEWS),$(call results,pfe_slice),$*,)
