@@ -60,6 +60,8 @@ slice-1ghz-2    GDS, views     +17.7 s     0          +9.9 s       0         0  
 top-1ghz-1      GDS            +40.4 s     0          +11.5 s      0         0      --            ``grade_1ghz.rst``
 top-1ghz-2      GDS            +38.6 s     0          +10.5 s      0         110    --            ``grade_1ghz.rst``
 top-1ghz-3      GDS            +32.1 s     0          +11.3 s      0         0      2,330 (13.4)  ``grade_1ghz.rst``
+top-views-1     sign-off       +60.1 s     0          +9.2 s       0         0      2,321 (13.3)  ``rv9_top_views.rst``
+top-views-2     sign-off       +59.5 s     0          +9.2 s       --        0      2,320 (13.3)  ``rv9_top_views.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -94,6 +96,11 @@ hand-off now writes from it, are compared with flat timing in
 ``release_1_1.rst``. The timing views of the shift, capture and BIST modes
 from ``slice-route-14`` and ``top-eco-1``, and the 1.0 GHz grade's hand-off
 from ``slice-1ghz-2`` and ``top-1ghz-3``, are recorded in ``views_modes.rst``.
+
+``top-views-1`` and ``top-views-2`` made no layout. They are the whole
+sign-off runs of ``top-route-20`` and ``top-eco-1`` with the slice read
+through its sign-off views, whose ``rst_n`` check is taken with ideal
+clocks, and the other columns are those of the layouts.
 
 The release run of release 1.2, which rebuilt all five signed-off layouts
 (``slice-route-14``, ``top-route-20``, ``top-eco-1``, ``slice-1ghz-2`` and
