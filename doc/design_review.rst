@@ -206,6 +206,9 @@ plusargs.
      - Serious
      - The views take the reset pins' checks from an ideal-clock model
        written in the same session. Each view is compared with flat timing
-       at SS, TT and FF, and no arc is optimistic by more than 2.1 ps.
+       at SS, TT and FF, and no arc is optimistic by more than 2.1 ps. The
+       sign-off of the 900 MHz tops reads slice views written in the same
+       way.
      - ``make handoff-check`` (view against flat timing) and
-       ``make handoff-timing-fault``
+       ``make handoff-timing-fault``; ``make signoff-slice-views`` and
+       ``make grade-slice-views-fault``

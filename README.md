@@ -116,12 +116,13 @@ open. These limits stay open:
   M9 leave chip wires only short pieces between the straps.
 - The timing views' port delays count from the clock edge at the clock
   pins, not from the mean register arrival that the budgets use.
-- The slice's own timing view that release 1.1's top layout and sign-off
-  read (`build/pfe_slice/views`) still has the optimistic reset check that
-  the hand-off views no longer have (147 ps at SS on `rst_n`). Flat timing
-  of the engine, which passes, times the real path. The grade's slice view
-  bounds the reset pin as the hand-off views do (`runs/grade_1ghz.rst`,
-  section 5).
+- The slice's timing views that the 900 MHz tops were synthesized and laid
+  out with (`build/pfe_slice/views`) keep the optimistic reset check (147 ps
+  at SS on `rst_n`), so that the released layouts rebuild unchanged. The
+  sign-off of both tops reads the slice's sign-off views instead
+  (`build/pfe_slice/views_signoff`), which bound `rst_n` with ideal clocks
+  as the hand-off and grade views do. No slack of either top changed
+  (`runs/rv9_top_views.rst`).
 - The grade's margins are thinner than the release's: setup +17.7 ps in the
   slice and +32.1 ps at the top at SS, and the top's VSS drop is 1.776% of
   its 1.9% share.
@@ -148,8 +149,10 @@ levels. A clean clone of commit dba85fa with an empty `HOME` ran `.ci/run`
 in 10 minutes 20 seconds with exit status 0, while the release 1.2 run
 shared the machine.
 
-`make signoff` rebuilds both levels from the committed files to GDS, runs
-the sign-off command on each, and then the project's own checks on the final
+`make signoff` rebuilds both levels from the committed files to GDS, writes
+the slice's sign-off views and compares them with flat timing
+(`make views-slice-signoff signoff-slice-views`), runs the sign-off command
+on each level, and then the project's own checks on the final
 netlists: the four-state reset check, BIST over the TAP, the scan shift
 through every chain, the IDCODE fields, the targets that the command does
 not measure, and flat timing across the hierarchy, with each check's bad
