@@ -296,10 +296,10 @@ bist-period-fault:
 
 # The tie of IDCODE bit 28 is turned to a TIEHI in a copy of the grade's top
 # netlist, so the BIST run's IDCODE read must give version 3. The same run on
-# the netlist as built must pass. The synthesized netlists serve until the
-# grade's final ones are built.
-REVISION_NETLIST_TOP   ?= $(GRADE)/pfe_top/synth/pfe_top.v
-REVISION_NETLIST_SLICE ?= $(GRADE)/pfe_slice/synth/pfe_slice.v
+# the netlist as built must pass. The sign-off's final netlists are used
+# where they exist, the synthesized ones before.
+REVISION_NETLIST_TOP   ?= $(firstword $(wildcard $(GRADE_TOP_SIGNOFF)/layout/final.v) $(GRADE)/pfe_top/synth/pfe_top.v)
+REVISION_NETLIST_SLICE ?= $(firstword $(wildcard $(GRADE_SLICE_SIGNOFF)/layout/final.v) $(GRADE)/pfe_slice/synth/pfe_slice.v)
 REVISION_FLIP          := $(PROJECT)/tests/faults/revision_version_flipped.sed
 REVISION_CHECKS         = $(CHECKS)/revision_flip
 
