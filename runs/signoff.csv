@@ -46,19 +46,19 @@ pfe_top,timed_endpoints,25545
 pfe_top,wire_length_um,189511
 pfe_top_1ghz,bench_flush_gbps,256
 pfe_top_1ghz,bench_record_latency_cycles,10
-pfe_top_1ghz,cell_area_um2,2243.75
+pfe_top_1ghz,cell_area_um2,2337.92
 pfe_top_1ghz,core_area_um2,51887.5
 pfe_top_1ghz,die_area_um2,52048.2
 pfe_top_1ghz,excepted_endpoints,1504
 pfe_top_1ghz,exceptions,17
-pfe_top_1ghz,hold_slack_ns,0.011251
+pfe_top_1ghz,hold_slack_ns,0.009869
 pfe_top_1ghz,max_delays_ns,1
 pfe_top_1ghz,period_ns,1
-pfe_top_1ghz,power_mw,159.73
-pfe_top_1ghz,setup_slack_ns,0.032114
-pfe_top_1ghz,synth_cells,9753
+pfe_top_1ghz,power_mw,160.38
+pfe_top_1ghz,setup_slack_ns,0.029307
+pfe_top_1ghz,synth_cells,9809
 pfe_top_1ghz,timed_endpoints,25545
-pfe_top_1ghz,wire_length_um,187505
+pfe_top_1ghz,wire_length_um,190432
 pfe_top_eco,bench_flush_gbps,230.42
 pfe_top_eco,bench_record_latency_cycles,10
 pfe_top_eco,cell_area_um2,2233.23
