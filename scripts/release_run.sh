@@ -50,8 +50,16 @@ step() {
   return $code
 }
 
-# Build and sign off
+# Build and sign off, then the layouts against the recorded sums
 step signoff make signoff THREADS=8 SIGNOFF_JOBS=12
+step defs make def-sums DEF_SUMS=$logs/defs.sha256
+
+# More DRC draws of the grade
+step drc-slice-1ghz-seed4 signoff run signoff/pfe_slice_1ghz.toml --only drc --seed 4 -j 6 \
+  --out build/signoff/pfe_slice_1ghz.seed4 &
+step drc-top-1ghz-seed4 signoff run signoff/pfe_top_1ghz.toml --only drc --seed 4 -j 6 \
+  --out build/signoff/pfe_top_1ghz.seed4 &
+wait
 
 # Release bars beside the hand-offs
 step release-slice-1ghz signoff run signoff/pfe_slice_1ghz.toml --release -j 4 \
@@ -66,19 +74,9 @@ step release-top-eco signoff run signoff/pfe_top_eco.toml --release -j 6 \
 } &
 wait
 
-# More DRC draws of the grade
-step drc-slice-1ghz-seed4 signoff run signoff/pfe_slice_1ghz.toml --only drc --seed 4 -j 8 \
-  --out build/signoff/pfe_slice_1ghz.seed4 &
-step drc-top-1ghz-seed4 signoff run signoff/pfe_top_1ghz.toml --only drc --seed 4 -j 6 \
-  --out build/signoff/pfe_top_1ghz.seed4 &
-wait
-
 # Bad inputs of the hand-off and the ECO
 step faults make check-faults-eco handoff-check-faults grade-handoff-check-faults THREADS=4 \
   NETLIST_SLICE=build/signoff/pfe_slice/layout/final.v NETLIST_TOP=build/signoff/pfe_top_eco/layout/final.v
-
-# Final layouts against the recorded sums
-step defs make def-sums DEF_SUMS=$logs/defs.sha256
 
 if awk -F'\t' 'NR > 1 && $2 != 0 { failed = 1 } END { exit !failed }' "$status"; then
   echo "release run: a step failed, see $status"
