@@ -689,14 +689,18 @@ def cross_check(chains, layout_path, block_layout_path):
 # ------------------------------------------------------------------------------
 
 
+def is_spare(name):
+    """Whether a flop is one of the 1.0 GHz grade's spares, which stay off the chains."""
+    return name.rsplit("/", 1)[-1].startswith("spare_")
+
+
 def coverage_faults(design, chains):
     on_chains = [element["instance"] for elements in chains.values() for element in elements if element["kind"] == "flop"]
     all_flops = scan_flops(design)
     faults = []
     if len(on_chains) != len(set(on_chains)):
         faults.append("a scan flop is on more than one chain")
-    # Spare flops of the 1.0 GHz grade stay off the chains
-    spares = {name for name in all_flops if name.rsplit("/", 1)[-1].startswith("spare_")}
+    spares = {name for name in all_flops if is_spare(name)}
     missing = all_flops - spares - set(on_chains)
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
@@ -757,7 +761,7 @@ def check(arguments):
                 if given[key] != chain[key]:
                     faults.append(f"chain {chain['chain']}: {key} differ from the netlist")
         listed_flops = sum(chain["length"] for chain in data["chains"])
-        netlist_flops = len(scan_flops(design))
+        netlist_flops = len([name for name in scan_flops(design) if not is_spare(name)])
         if listed_flops != netlist_flops:
             faults.append(f"{listed_flops} flops on the chains, {netlist_flops} scan flops in the netlist")
     except (KeyError, TypeError) as error:
