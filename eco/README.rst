@@ -173,7 +173,9 @@ capture gate in front of ``data_shift[28 + N]``.
 6.2 Changing a Bit
 ------------------
 
-The layout places a spare tie of the other value beside each revision tie.
+The layout places a spare tie of the other value beside each revision tie,
+named for its unit and bit (``spare_revision_ring_0`` to ``_7`` and
+``spare_revision_tap_0`` to ``_3``).
 A bit is changed by moving its net from the revision tie's output to the
 spare's, which takes one via or one M1 or M2 wire. The revision tie is then
 left without a load, and no other net changes. The next RTL change sets
@@ -206,7 +208,10 @@ kept its name, net and loads through ``2_1_floorplan.odb`` and
 
 ``scripts/eco_design.py --file rtl/lib/pfe_revision.sv`` adds the wrapper to
 the engine's description (``build/1ghz/design.json``), after the last file of
-``rtl/lib``. The slice's description does not need it.
+``rtl/lib``. The slice's sign-off runs the engine's testbench with the top as
+RTL, and models kit cells only in the slice's own RTL, so the slice's
+description takes the wrapper and ``tests/models/revision_ties.sv``, a model
+of the two tie cells, as bench files (``--bench-file``).
 
 The project's RTL runs of the grade read the copy's own file list and the
 kit's RVT models of the tie cells (``make checks-rtl-1ghz`` for the reset,
@@ -216,6 +221,7 @@ netlist checks). The releases' runs read the same files as before.
 ``TIEHIx1`` in a copy of the grade's top netlist and runs the BIST
 testbench, which reads the IDCODE first. The run on the netlist as built
 must pass, and the run on the copy must fail with ``IDCODE reads 3f1e0001,
-expected 2f1e0001``. It reads the synthesized netlists of both levels
-unless ``REVISION_NETLIST_TOP`` and ``REVISION_NETLIST_SLICE`` name others,
-such as the final ones.
+expected 2f1e0001``. It reads the sign-off's final netlists of both levels
+where they exist, else the synthesized ones, unless ``REVISION_NETLIST_TOP``
+and ``REVISION_NETLIST_SLICE`` name others. The layout's partner ties are
+listed in the Cazorla-PFE Integration Notes, section 12.2.

@@ -75,20 +75,74 @@ ahead of the bench files, and the bench, gate-level runs and activity pass.
 4 Sign-off
 ==========
 
-Both grade configurations were run whole with ``--record``. The figures
-below are the recorded ones, against release 1.2's grade.
+Both grade configurations were run whole with ``--record``, the slice at
+``-j 5`` (31 min) and the engine at ``-j 8`` (51 min), and both ended SIGNOFF
+PASS: 29 checks of the slice and 30 of the engine, with ``record`` not
+applicable in a recording run. Equivalence with the synthesized netlist,
+the match with the RTL, structure and crossings pass with the spares in, and
+the sign-off needed no entry for them. The recorded figures are compared
+below with release 1.2's grade.
 
 =====================  ================  ================  ================  ================
 Figure                 slice-1ghz-2      slice-1ghz-4      top-1ghz-3        top-1ghz-8
 =====================  ================  ================  ================  ================
-Verdict                PASS              PASS, 29 checks   PASS              (see below)
-Setup slack, SS        +17.7 ps          +19.4 ps          +32.1 ps
-Hold slack, FF         +9.9 ps           +10.8 ps          +11.3 ps
-Power                  35.78 mW          35.88 mW          159.7 mW
-Cell area              3,336.6 um2       3,374.1 um2
-Wire length            105,181 um        105,477 um
+Setup slack, SS        +17.7 ps          +19.4 ps          +32.1 ps          +29.3 ps
+Hold slack, FF         +9.9 ps           +10.8 ps          +11.3 ps          +9.9 ps
+Power                  35.78 mW          35.88 mW          159.73 mW         160.38 mW
+Cell area              3,336.6 um2       3,374.1 um2       2,243.8 um2       2,337.9 um2
+Wire length            105,181 um        105,477 um        187,505 um        190,432 um
+Synthesized cells      20,566            20,566            9,753             9,809
 =====================  ================  ================  ================  ================
 
-The slice's whole run took 31 min at ``-j 5``. Equivalence with the
-synthesized netlist, the match with the RTL, structure and crossings pass
-with the spares in, and the sign-off needed no entry for them.
+The top's 56 more synthesized cells are the revision wrapper's 12 ties and
+the read logic that now takes their nets instead of constants. Every mode's
+worst setup path at SS is the same in func, capture and bist (+29.3 ps), and
+shift has +837.2 ps. The top's drop is 1.781% of its 1.9% share, the slice's
+0.398% of its 0.5%.
+
+5 Own Checks
+============
+
+The project's checks ran on the base's final netlists (the sign-off's
+``layout/final.v`` of both levels) and layouts, at the grade's clock.
+
+=======================================================  =========================================
+Check                                                    Result
+=======================================================  =========================================
+Reset, four states (``make checks-1ghz``)                control outputs known in 10,114 samples
+BIST from the TAP at 1000 ps, and six faulted macros     pass, each faulted macro's bit set
+Scan shift, 16 chains                                    pass, chains of up to 1,434 flops
+IDCODE fields on the RTL                                 pass
+Revision flip (``make revision-flip-fault``)             built netlist passes, flipped IDCODE bit
+                                                         28 fails with ``IDCODE reads 3f1e0001``
+Flat timing, four modes, SS and FF (``targets-1ghz``)    setup +33.8 ps (func, capture, bist) and
+                                                         +837.2 ps (shift), hold +9.9 ps (func)
+                                                         and +10.5 ps (shift) at FF
+Engine drop at 1.25 x power                              2.51% VDD, 2.53% VSS (limit 3%)
+Cells without and with spares                            slice 22,610 and 22,838, engine 107,432
+                                                         and 108,861
+SLVT share, spares counted                               slice 4.5%, top 12.4%, engine 5.8%
+Utilization, channels, chains                            52.4%, 10.31 um, 0.00% and 0.16%
+Spare check (``make spares-1ghz``)                       every item passes (``spares_1ghz.rst``)
+=======================================================  =========================================
+
+Every bad input of ``make check-faults-1ghz`` and ``make
+targets-faults-1ghz`` failed as it must, among them the revision flip and the
+spare check's deleted flop.
+
+6 DEF Sums of the Released Layouts
+==================================
+
+A clean clone of commit 2369ce7, with an empty ``HOME`` and build folder,
+ran ``make route-slice``, ``make route-top`` and ``make eco`` at 8 threads
+(13 min 51 s). The three final DEFs equal the sums that the release 1.2
+run recorded, so the released layouts rebuild byte for byte from this
+release's files.
+
+.. code-block:: text
+
+   c6255505ae4086615953dcdd3681410f04f5692618d4d46bd4e822c7569a6558  build/pfe_slice/final.def: OK
+   46f0f9d6f573642678808deb6b63f64998ad2a954ba2a8c1109dd0bf573ffad4  build/pfe_top/final.def: OK
+   2cea86d494acca0698a461a34f273761b34618c1d42cd1ce706e9938855e055f  build/eco/pfe_top/final.def: OK
+
+``make def-sums`` makes the same comparison in every release run.

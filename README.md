@@ -20,7 +20,22 @@ The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
 top-1ghz-3), with the same floorplan, is drawn the same way in
 `doc/images/pfe_top_1ghz.png`.
 
-**Status: release 1.2, signed off.** Release 1.2 adds a 1.0 GHz speed
+**Status: release 1.3 base signed off, its clean release run not yet
+complete.** Release 1.3 lays out the 1.0 GHz grade again as the tapeout
+base: both levels carry spare cell groups for metal-only fixes
+(Specification, section 8.4), and the `ID` register's revision byte and the
+IDCODE version field come from kept tie cells, each with a spare tie of the
+other value beside it (`eco/README.rst`, section 6). Function, outline,
+ports, pin places and chains are release 1.2's. `make grade` builds the
+base. Its two whole sign-off runs give SIGNOFF PASS with their figures
+recorded: the slice on run slice-1ghz-4 and the engine on run top-1ghz-8
+(`runs/base_1_3.rst`). The project's own checks and the spare check pass on
+the base's final netlists and layouts. The 900 MHz tops' sign-off now reads
+slice views that bound the reset pin (`runs/top_slice_views.rst`), and both
+pass again with unchanged figures. Release 1.2 (commit a3b9beb) stays
+buildable from its own commit.
+
+Release 1.2 added a 1.0 GHz speed
 grade of release 1.1's engine beside the 900 MHz part. The grade has release
 1.1's function, outline, ports, pin places and chains, and both levels were
 laid out again at the faster clock from the same sources and flow scripts
@@ -54,10 +69,15 @@ limits).
 
 Every release figure below comes from the runs slice-route-14, top-route-20
 (release 1.0) and top-eco-1 (release 1.1), whose sign-off figures were
-recorded at commit f155b23. The grade's figures come from slice-1ghz-2 and
-top-1ghz-3, recorded at commits 95d5a80 (slice) and 3aef958 (engine). The
-release 1.2 run rebuilt all five layouts from commit dba85fa, and their
-sign-off figures came out equal to the recorded ones (see Release). Each
+recorded at commit f155b23, and recorded again with equal figures at commit
+7e6fc8d once the tops' sign-off read the bounded slice views. The 1.0 GHz
+column gives the release 1.3 base, runs slice-1ghz-4 and top-1ghz-8,
+recorded at commits 1193404 (slice) and fe8042a (engine); the targets that
+the sign-off does not measure were read on them with `make targets-1ghz`
+(commit fe8042a). Release 1.2's grade (slice-1ghz-2 and top-1ghz-3) is
+recorded in `runs/grade_1ghz.rst`. The release 1.2 run rebuilt all five
+layouts from commit dba85fa, and their sign-off figures came out equal to
+the recorded ones (see Release). Each
 figure names its run; the runs are listed in `runs/README.rst`, and
 "sign-off" means the whole run of the sign-off command on that layout.
 Where the grade's target differs from the release's, the Specification
@@ -65,29 +85,30 @@ column gives it after "grade". Paths through the register files and
 memories rest on their typical-only timing views, so the slacks and the
 power that include them are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | 1.0 GHz grade | Run | State |
+| Target | Specification | Release 1.0 | Release 1.1 | 1.0 GHz base (release 1.3) | Run | State |
 |---|---|---|---|---|---|---|
-| Setup at SS, every mode | 1111 ps (grade 1000 ps), 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice +17.7 ps (slice-1ghz-2), top +32.1 ps (top-1ghz-3) | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
-| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | slice +9.9 ps, top +11.3 ps | same | met (estimates) |
-| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | setup +19.2 ps (func, capture, bist) and +799.3 ps (shift) at SS, hold +9.9 ps at FF; slices' registers within 18.3 ps of the top's mean clock arrival | top-route-20, top-eco-1, top-1ghz-3, `make flat-timing`, `make targets-eco`, `make targets-1ghz` | met |
+| Setup at SS, every mode | 1111 ps (grade 1000 ps), 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice +19.4 ps (slice-1ghz-4), top +29.3 ps (top-1ghz-8) | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
+| Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | slice +10.8 ps, top +9.9 ps | same | met (estimates) |
+| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | setup +33.8 ps (func, capture, bist) and +837.2 ps (shift) at SS, hold +9.9 ps at FF; slices' registers within 8.6 ps of the top's mean clock arrival | top-route-20, top-eco-1, top-1ghz-3, `make flat-timing`, `make targets-eco`, `make targets-1ghz` | met |
 | Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | same | same | sign-off | met |
 | Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock | same | same | sign-off | met |
 | Throughput | at least 230 GB/s (grade 255.5 GB/s, bench at `+period_ns=1.0`) | 230.42 GB/s | 230.42 GB/s | 256 GB/s | testbench `+test=workload`, sign-off | met |
 | Last acknowledgment to record | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | testbench `+test=latency`, sign-off | met |
-| Slice utilization | 52% | 51.9% | slice unchanged | 51.8% (slice-1ghz-2) | slice-route-14, `make target-floorplan` | met (window 51 to 53%) |
+| Slice utilization | 52% | 51.9% | slice unchanged | 52.4% with the spares (slice-1ghz-4) | slice-route-14, `make target-floorplan` | met (window 51 to 53%) |
 | Slice die area | at most 8,070 um2 | 8,064 um2 (143.586 x 56.16 um) | unchanged | unchanged (frozen outline) | slice-route-14, sign-off goal and frozen table | met |
-| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | same | slice 3.3%, top 10.3%, engine 4.4% | `make target-vt` | met |
+| SLVT share | at most 28% of cells | slice 1.5%, top 3.6%, engine 1.8% | same | slice 4.5%, top 12.4%, engine 5.8%, spares counted | `make target-vt` | met |
 | Channels between slices | at most 12 um | 10.31 um | 10.31 um | 10.31 um | `make target-floorplan` | met |
-| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | unchanged | 0.253% VDD, 0.381% VSS (slice-1ghz-2) | slice-route-14, sign-off | met |
-| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | 1.67% VDD, 1.80% VSS | 1.606% VDD, 1.776% VSS (top-1ghz-3) | top-route-20, top-eco-1, sign-off | met |
-| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | 2.40% VDD, 2.51% VSS | 2.32% VDD, 2.70% VSS | `make target-ir`, `make targets-1ghz` | met |
+| Static IR drop, slice's share | 0.5% | 0.249% VDD, 0.214% VSS | unchanged | 0.398% VDD, 0.242% VSS (slice-1ghz-4) | slice-route-14, sign-off | met |
+| Static IR drop, top's share | 1.9% | 1.67% VDD, 1.80% VSS | 1.67% VDD, 1.80% VSS | 1.610% VDD, 1.781% VSS (top-1ghz-8) | top-route-20, top-eco-1, sign-off | met |
+| Static IR drop, engine at 1.25 x power | at most 3% | 2.40% VDD, 2.51% VSS | 2.40% VDD, 2.51% VSS | 2.51% VDD, 2.53% VSS | `make target-ir`, `make targets-1ghz` | met |
 | Scan chains | 16, within 2% per level, lockups | slice 3 x 1,434 (0.00%), top 4 of 627 and 628 (0.16%) | unchanged, definitions equal file for file; 16 chains shifted | slice 3 x 1,434 (0.00%), top 0.16%, 16 chains shifted | `make target-chains`, `make checks-eco`, `make checks-1ghz` | met |
 | Memory BIST | March C- on 18 macros from the TAP (grade at 1.0 GHz) | pass, faulted macros fail | pass, IDCODE 0x2F1E0001 read first | pass at a 1000 ps clock, faulted macros fail | `make checks-netlist`, `make checks-eco`, `make checks-1ghz` | met |
-| Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | slice 22,588, engine 107,017 | `make target-cells` | met |
+| Placed cells | slice 22,000, engine 106,000 | slice 22,762, engine 108,018 | engine 108,002 (+1.9%) | function cells slice 22,610, engine 107,432; with spares and their ties slice 22,838, engine 108,861 | `make target-cells` | met |
 | ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | top-eco-1, sign-off goals | met |
-| Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.8 mW, engine 159.7 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, three draws of each level's windows | sign-off | met |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS, both again with `--release` | slice-route-14, top-route-20, top-eco-1, slice-1ghz-2, top-1ghz-3 | met |
+| Spare cells | about 1% of the slice, 2% of the top, no register over 25 um from a full group | | | slice 204 in 12 groups (0.9%), top 449 in 28 groups and 12 revision partners (2.7%), farthest register 17.7 and 23.5 um; revision bits flip by one M1 or M2 edit | slice-1ghz-4, top-1ghz-8, `make spares-1ghz` | met; the top above 2% for its four regions (Specification, section 8.4) |
+| Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.9 mW, engine 160.4 mW | sign-off | recorded (estimates) |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean on the default draw (more draws in the release run) | sign-off | met |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS (`--release` in section Release) | slice-route-14, top-route-20, top-eco-1, slice-1ghz-4, top-1ghz-8 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
 the whole runs' default draws, five more draws of the slice (`--seed 2` to
@@ -99,8 +120,8 @@ were not read (`runs/outline_closure.rst`, section 6, and
 
 ## Known limits
 
-Every target in the table is met at both grades, and no sign-off check is
-open. These limits stay open:
+Every target in the table is met at both grades and on the base, and no
+sign-off check is open. These limits stay open:
 
 - The memories have typical timing views only. The sign-off derates them by
   10% at both corners and notes every path that touches them as an estimate.
@@ -123,9 +144,17 @@ open. These limits stay open:
   (`build/pfe_slice/views_signoff`), which bound `rst_n` with ideal clocks
   as the hand-off and grade views do. No slack of either top changed
   (`runs/top_slice_views.rst`).
-- The grade's margins are thinner than the release's: setup +17.7 ps in the
-  slice and +32.1 ps at the top at SS, and the top's VSS drop is 1.776% of
-  its 1.9% share.
+- The base's margins are thinner than the release's: setup +19.4 ps in the
+  slice and +29.3 ps at the top at SS, hold +9.9 ps at the top at FF, and
+  the top's VSS drop is 1.781% of its 1.9% share.
+- The spare plan leaves these open (design review DR-22, DR-24 and DR-27):
+  there is no spare clock gate, latch or driver stronger than x2; the spare
+  flops' clock latency against their neighbours, which sets the hold margin
+  that a fix will meet, was not measured; and a fix that reaches a far group
+  pays for the detour, up to 32.6 um along the routing directions in the
+  spine. The spares are untested by scan and listed as such.
+- The release 1.3 run on a clean clone (`scripts/release_run.sh`) had not
+  finished when these figures were written; see Release.
 - The issue that asked for the grade expected `wb_ready[1]` into slice 1
   among the failing groups of release 1.1 at 1.0 ns. The reading of the
   released layouts found it passing, so it needed no fix
@@ -169,6 +198,17 @@ targets-1ghz targets-faults-1ghz`). The grade's spare cells are checked
 against the plan on both routed levels and listed for metal fixes (`make
 spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check`).
 
+`make signoff` ends with `make signoff-verdicts`, which fails unless every
+whole run's report says SIGNOFF PASS, since each run may fail without
+stopping the steps after it. `make def-sums` writes the SHA-256 sums of the
+five final DEFs and compares the three 900 MHz ones with release 1.2's
+record. `scripts/release_run.sh COMMIT CLONE BUILD LOGS` is the release run:
+it clones the commit, runs `make signoff`, the DEF comparison, more DRC
+draws of the grade, the release bars, both hand-offs and their bad inputs
+with an empty `HOME`, and writes each step's exit status, start and end to
+`LOGS/status.tsv`. `make grade-spare-pictures` draws both levels' placement
+with the spare groups (`doc/images/pfe_*_1ghz_spares.png`).
+
 `make handoff` writes the views for chip integration to `build/handoff/`,
 the engine's from the ECO's layout and the slice's from the released slice
 (Integration Notes, section 7), `make handoff-check` reads each view back
@@ -182,7 +222,15 @@ rebuilt from the committed files.
 
 ## Release
 
-Release 1.2 adds to release 1.1 the 1.0 GHz grade's configurations, flow
+Release 1.3 makes the 1.0 GHz grade a tapeout base with spare cells and
+revision cells, and closes three findings on the released parts: the 900
+MHz tops' sign-off reads slice views that bound `rst_n`, the release run
+keeps every step's exit status, and the release run compares the 900 MHz
+DEFs with release 1.2's record. A clean clone of commit 2369ce7 rebuilt
+slice-route-14, top-route-20 and top-eco-1 with byte-identical DEFs
+(`runs/base_1_3.rst`, section 6). RELEASE13_STATUS
+
+Release 1.2 added to release 1.1 the 1.0 GHz grade's configurations, flow
 settings and build (`tools/grade.mk`), the timing views of every mode, and
 their records. It changes no source, script or setting of the released
 layouts. A clean clone of commit dba85fa, whose build equals that of the
