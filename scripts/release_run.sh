@@ -7,7 +7,9 @@
 # Usage: scripts/release_run.sh COMMIT CLONE BUILD LOGS
 #
 # Clones the project at COMMIT into CLONE, links its build folder to BUILD
-# (both must not exist), and runs the release steps with an empty HOME.
+# (both must not exist), and runs the release steps with an empty HOME. CLONE
+# must sit beside the project's checkout, or the sign-off cannot compare the
+# locked files and leaves its lock check out.
 # LOGS gets one log per step and status.tsv, a line per step with its exit
 # status, start, end and seconds. Steps after a failure still run, and the
 # script exits 1 if any step failed. Nothing here is replaced while it runs.

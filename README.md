@@ -228,7 +228,13 @@ MHz tops' sign-off reads slice views that bound `rst_n`, the release run
 keeps every step's exit status, and the release run compares the 900 MHz
 DEFs with release 1.2's record. A clean clone of commit 2369ce7 rebuilt
 slice-route-14, top-route-20 and top-eco-1 with byte-identical DEFs
-(`runs/base_1_3.rst`, section 6). RELEASE13_STATUS
+(`runs/base_1_3.rst`, section 6). Release 1.3 is not yet released: its clean release run
+(`scripts/release_run.sh`) was started on commit e0f7eb7 and had not
+finished when this README was written, so there is no tag `v1.3` and the
+base's `--release` passes and hand-off below were run in the working build
+on the same layouts (`runs/base_1_3.rst`, section 7). The release run's clone
+must sit beside the project's checkout, so that the sign-off also compares
+the locked files.
 
 Release 1.2 added to release 1.1 the 1.0 GHz grade's configurations, flow
 settings and build (`tools/grade.mk`), the timing views of every mode, and
