@@ -146,3 +146,49 @@ release's files.
    2cea86d494acca0698a461a34f273761b34618c1d42cd1ce706e9938855e055f  build/eco/pfe_top/final.def: OK
 
 ``make def-sums`` makes the same comparison in every release run.
+
+7 Release Bars, Hand-off and DRC Draws
+======================================
+
+In the working build, on the layouts signed off above:
+
+=====================================================  =========================================
+Run                                                    Result
+=====================================================  =========================================
+``signoff run signoff/pfe_slice_1ghz.toml --release``  SIGNOFF PASS, 30 checks
+``signoff run signoff/pfe_top_1ghz.toml --release``    SIGNOFF PASS, 31 checks
+``--only drc --seed 2`` and ``--seed 3``, slice        both pass (23 and 23 min)
+``--only drc --seed 2`` and ``--seed 3``, engine       TOPDRC
+``make grade-handoff grade-handoff-check``             316 lines, all PASS, views at most +2.9 ps
+                                                       optimistic against flat timing
+``make grade-handoff-check-faults``                    all nine bad inputs fail as they must
+``make grade-spare-list grade-spare-list-check``       204 and 461 rows, read back
+=====================================================  =========================================
+
+The grade's hand-off first stopped on the chain definitions, whose tracing
+counted the 24 spare ``SDFHx1`` of the slice as scan flops on no chain, and
+then on the read-back, which compared the chains' 4,302 flops with the
+netlist's 4,326. Both now leave the spares out of the count and fail if a
+spare is on a chain. The other 314 lines had passed in the same run.
+
+8 Release Run
+=============
+
+``scripts/release_run.sh`` writes every step's exit status to
+``status.tsv``, and ``make signoff`` now fails at its end on any whole run
+whose verdict is not SIGNOFF PASS (``make signoff-verdicts``, with two bad
+inputs in ``make signoff-verdicts-fault``). The release run of 1.3 was
+started on a clean clone of commit e0f7eb7 with an empty ``HOME``.
+RELEASERUN
+
+9 Open
+======
+
+- The clean release run of release 1.3 has not completed (section 8), so
+  release 1.3 is not tagged.
+- The base's mutant run leaves one new survivor on the ring's copy clock
+  gate, a listed miss with the locked testbench (``tests/README.rst``).
+- The spare plan's open items DR-22, DR-24 and DR-27 (no spare clock gate,
+  latch or strong driver; the spare flops' clock latency not measured).
+- The DRC deck reads drawn windows only: three draws of each level of the
+  base were read.
