@@ -743,25 +743,26 @@ clock, 1.0 GHz in the grade. The IDCODE is 0x2F1E0001 in both parts, so a
 tester tells them apart only by the part's marking.
 
 The grade's views are written by ``make grade-handoff`` from the grade's own
-layouts (runs slice-1ghz-2 and top-1ghz-3) for all four modes at the three
-corners, with the grade's period and budgets in every constraint. The
-engine's views come from top-1ghz-3 itself, since the grade has no ECO.
-``make grade-handoff-check`` compares each view with flat timing of the
-grade's layout under the grade's constraints of its mode, as section 7.3
-describes. The most optimistic check of each level and mode over the three
-corners is listed below, in ps.
+layouts for all four modes at the three corners, with the grade's period and
+budgets in every constraint. Since release 1.3 these are the tapeout base's
+layouts, with spare cells and revision cells (runs slice-1ghz-4 and
+top-1ghz-8, section 12). The engine's views come from top-1ghz-8 itself,
+since the grade has no ECO. ``make grade-handoff-check`` compares each view
+with flat timing of the grade's layout under the grade's constraints of its
+mode, as section 7.3 describes. The most optimistic check of each level and
+mode over the three corners is listed below, in ps.
 
 =======  ======  =======  =========  ======
 Level    func    shift    capture    bist
 =======  ======  =======  =========  ======
-engine   +1.8    +1.8     +1.8       +1.8
-slice    +1.7    +2.9     +0.4       +1.7
+engine   +1.5    +1.5     +1.8       +1.5
+slice    +0.8    +2.9     +0.2       +0.8
 =======  ======  =======  =========  ======
 
-Every grade view passes the 5 ps limit. The slice's largest figure is the
-late clock-to-output delay of ``bc_credit`` in shift at SS. Its ``rst_n`` is
-pessimistic by 8.4 ps at SS in the functional and BIST modes and by up to
-16.6 ps at its ends inside the slice in capture.
+Every grade view passes the 5 ps limit. The spare cells' outputs are
+unconnected, so they add dangling outputs without wires to the parasitics
+and change no port's timing. Release 1.2's grade views (runs slice-1ghz-2
+and top-1ghz-3) were within +2.9 ps as well.
 
 12 Spare Cells
 ==============
