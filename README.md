@@ -16,9 +16,11 @@ The picture shows the release 1.1 layout of the engine (297.5 x 175.0 um,
 run top-eco-1): the spine of top logic and memories across the middle, two
 slices above and two mirrored below, and the 10.3 um channel between them.
 The M7 mesh links and the M8 and M9 grid are left out. It was drawn by
-`scripts/layout_picture.py` (`-rd upto=M6`). The 1.0 GHz grade's engine (run
-top-1ghz-3), with the same floorplan, is drawn the same way in
-`doc/images/pfe_top_1ghz.png`.
+`scripts/layout_picture.py` (`-rd upto=M6`). The 1.0 GHz base's engine (run
+top-1ghz-8), with the same floorplan, is drawn the same way in
+`doc/images/pfe_top_1ghz.png`, and its placement with the spare groups
+marked in `doc/images/pfe_top_1ghz_spares.png` and
+`doc/images/pfe_slice_1ghz_spares.png`.
 
 **Status: release 1.3 base signed off, its clean release run not yet
 complete.** Release 1.3 lays out the 1.0 GHz grade again as the tapeout
@@ -89,7 +91,7 @@ power that include them are estimates.
 |---|---|---|---|---|---|---|
 | Setup at SS, every mode | 1111 ps (grade 1000 ps), 33 ps uncertainty, 5% OCV | slice +60.1 ps, top +60.1 ps | top +59.5 ps | slice +19.4 ps (slice-1ghz-4), top +29.3 ps (top-1ghz-8) | slice-route-14, top-route-20, top-eco-1, sign-off | met (estimates) |
 | Hold at FF, every mode | 8 ps uncertainty | slice +9.5 ps, top +9.2 ps | top +9.2 ps | slice +10.8 ps, top +9.9 ps | same | met (estimates) |
-| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | setup +33.8 ps (func, capture, bist) and +837.2 ps (shift) at SS, hold +9.9 ps at FF; slices' registers within 8.6 ps of the top's mean clock arrival | top-route-20, top-eco-1, top-1ghz-3, `make flat-timing`, `make targets-eco`, `make targets-1ghz` | met |
+| Flat timing across the levels | every mode, both corners | setup +60.1 ps at SS, hold +7.3 ps at FF | setup +59.5 ps (func, capture, bist) and +923.6 ps (shift) at SS, hold +7.4 ps at FF; slices' registers within 14.1 ps of the top's mean clock arrival | setup +33.8 ps (func, capture, bist) and +837.2 ps (shift) at SS, hold +9.9 ps at FF; slices' registers within 8.6 ps of the top's mean clock arrival | top-route-20, top-eco-1, top-1ghz-8, `make flat-timing`, `make targets-eco`, `make targets-1ghz` | met |
 | Ring and test clocks | 200 MHz, 50 MHz, asynchronous | bounded crossings, timed in every mode | same | same | sign-off | met |
 | Reset pins in test | timed where patterns pulse them | shift mode times each as a tester-driven input of its clock | same | same | sign-off | met |
 | Throughput | at least 230 GB/s (grade 255.5 GB/s, bench at `+period_ns=1.0`) | 230.42 GB/s | 230.42 GB/s | 256 GB/s | testbench `+test=workload`, sign-off | met |
