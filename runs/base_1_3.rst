@@ -158,7 +158,7 @@ Run                                                    Result
 ``signoff run signoff/pfe_slice_1ghz.toml --release``  SIGNOFF PASS, 30 checks
 ``signoff run signoff/pfe_top_1ghz.toml --release``    SIGNOFF PASS, 31 checks
 ``--only drc --seed 2`` and ``--seed 3``, slice        both pass (23 and 23 min)
-``--only drc --seed 2`` and ``--seed 3``, engine       TOPDRC
+``--only drc --seed 2`` and ``--seed 3``, engine       both pass (38 and 39 min)
 ``make grade-handoff grade-handoff-check``             316 lines, all PASS, views at most +2.9 ps
                                                        optimistic against flat timing
 ``make grade-handoff-check-faults``                    all nine bad inputs fail as they must

@@ -109,14 +109,15 @@ power that include them are estimates.
 | ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | top-eco-1, sign-off goals | met |
 | Spare cells | about 1% of the slice, 2% of the top, no register over 25 um from a full group | | | slice 204 in 12 groups (0.9%), top 449 in 28 groups and 12 revision partners (2.7%), farthest register 17.7 and 23.5 um; revision bits flip by one M1 or M2 edit | slice-1ghz-4, top-1ghz-8, `make spares-1ghz` | met; the top above 2% for its four regions (Specification, section 8.4) |
 | Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.9 mW, engine 160.4 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean on the default draw (more draws in the release run) | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, three draws of each level's windows (default, seeds 2 and 3) | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS (`--release` in section Release) | slice-route-14, top-route-20, top-eco-1, slice-1ghz-4, top-1ghz-8 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
 the whole runs' default draws, five more draws of the slice (`--seed 2` to
 `6`), four of the release 1.0 engine (`--seed 2` to `5`) and three of the
 ECO's engine (`--seed 2` to `4`) passed, and so did two more of each of
-the grade's levels (`--seed 2` and `3`). The windows that no draw reached
+the grade's levels (`--seed 2` and `3`), in release 1.2 and again on the
+base. The windows that no draw reached
 were not read (`runs/outline_closure.rst`, section 6, and
 `runs/eco_1_1.rst`, section 6).
 
