@@ -143,25 +143,30 @@ signoff:
 	$(MAKE) -j1 views-slice-signoff
 	$(MAKE) signoff-slice-views
 	$(MAKE) bumps-check
-	-signoff run signoff/pfe_slice.toml -j $(SIGNOFF_JOBS)
-	-signoff run signoff/pfe_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco
+	$(MAKE) grade
+	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_slice signoff-whole-pfe_slice_1ghz
+	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_top signoff-whole-pfe_top_eco signoff-whole-pfe_top_1ghz
 	$(MAKE) -k checks-netlist idcode-rtl check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
 	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
 	$(MAKE) -k -j 4 targets
 	$(MAKE) -k targets-faults
-	$(MAKE) eco
-	-signoff run signoff/pfe_top_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks-eco check-faults-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
 	$(MAKE) -k -j 4 targets-eco eco-endpoints
-	$(MAKE) grade
-	-signoff run signoff/pfe_slice_1ghz.toml -j $(SIGNOFF_JOBS)
-	-signoff run signoff/pfe_top_1ghz.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks-1ghz check-faults-1ghz
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
 	$(MAKE) -k spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check
 	$(MAKE) signoff-verdicts-fault
 	$(MAKE) signoff-verdicts
+
+# Whole sign-off runs, the slices' before the tops', whose level check reads
+# them. SIGNOFF_WAVE runs that many of a wave side by side, each at
+# SIGNOFF_JOBS; a run that fails does not stop the others.
+SIGNOFF_WAVE ?= 1
+
+signoff-whole-%:
+	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # Each whole run above may fail without stopping the steps after it, so the
 # target ends by failing on any verdict but PASS, or on a missing report

@@ -53,7 +53,7 @@ step() {
 }
 
 # Build and sign off, then the layouts against the recorded sums
-step signoff make signoff THREADS=8 SIGNOFF_JOBS=12
+step signoff make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_WAVE=3
 step defs make def-sums DEF_SUMS=$logs/defs.sha256
 
 # More DRC draws of the grade

@@ -201,7 +201,10 @@ targets-1ghz targets-faults-1ghz`). The grade's spare cells are checked
 against the plan on both routed levels and listed for metal fixes (`make
 spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check`).
 
-`make signoff` ends with `make signoff-verdicts`, which fails unless every
+`make signoff` lays out every level first and then runs the whole sign-offs
+in two waves, the slices' and then the tops'; `SIGNOFF_WAVE=3` runs a
+wave's runs side by side (one at a time by default). It ends with
+`make signoff-verdicts`, which fails unless every
 whole run's report says SIGNOFF PASS, since each run may fail without
 stopping the steps after it. `make def-sums` writes the SHA-256 sums of the
 five final DEFs and compares the three 900 MHz ones with release 1.2's
