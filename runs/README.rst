@@ -68,7 +68,7 @@ top-1ghz-4      placed         --          --         --           --        -- 
 top-1ghz-5      GDS            +17.2 f     0          --           0         0      --            ``base_1_3.rst``
 top-1ghz-6      GDS            --          --         --           0         0      --            ``base_1_3.rst``
 top-1ghz-7      GDS            --          --         --           0         0      --            ``base_1_3.rst``
-top-1ghz-8      GDS            TOPSETUP s  0          TOPHOLD s    0         0      --            ``base_1_3.rst``
+top-1ghz-8      GDS            +29.3 s     0          +9.9 s       0         0      --            ``base_1_3.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
