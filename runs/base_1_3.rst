@@ -177,9 +177,42 @@ spare is on a chain. The other 314 lines had passed in the same run.
 ``scripts/release_run.sh`` writes every step's exit status to
 ``status.tsv``, and ``make signoff`` now fails at its end on any whole run
 whose verdict is not SIGNOFF PASS (``make signoff-verdicts``, with two bad
-inputs in ``make signoff-verdicts-fault``). The release run of 1.3 was
-started on a clean clone of commit e0f7eb7 with an empty ``HOME``.
-RELEASERUN
+inputs in ``make signoff-verdicts-fault``). Two release runs of 1.3 were
+started on clean clones with an empty ``HOME``, and neither could finish
+within the session.
+
+The first, on commit e0f7eb7 (00:58), ran ``make signoff`` in its old serial
+order. It rebuilt the three 900 MHz layouts with DEFs equal to release 1.2's
+record, and the whole runs of ``pfe_slice`` and ``pfe_top`` gave SIGNOFF
+PASS with their record checks passing. Their lock checks were not
+applicable, because the clone did not sit beside the project's checkout. It
+was stopped during the ECO's sign-off (02:37), for two reasons: its commit
+lacked the fix of the hand-off chain read-back (section 7), so its hand-off
+step would have failed, and ``make signoff`` was then changed to lay out
+all levels first and run the whole sign-offs in two waves, side by side,
+which shortens the run by about an hour.
+
+The second, on commit def348c (02:37), uses the waves, with the clone beside
+the checkout. It laid out all five levels in 19 minutes. Every final DEF
+equals the one signed off: the three 900 MHz ones release 1.2's record, and
+the base's two the layouts of slice-1ghz-4 and top-1ghz-8, so the base
+rebuilds byte for byte from the committed files. The base's sums are below,
+for the next release run to compare.
+
+.. code-block:: text
+
+   08f362e6dbf2dba65a40d007973a12629842ad0cc99387c02a905e3b0c2e1126  build/1ghz/pfe_slice/final.def
+   ea03ccb6074e4f02d1065635b6277c933e590460432716653b98603d20efe746  build/1ghz/pfe_top/final.def
+
+The two waves of whole sign-off runs then took 20 and 58 minutes, and all
+five runs gave SIGNOFF PASS with their lock and record checks passing:
+``pfe_slice`` 29 checks, ``pfe_slice_1ghz`` 30, ``pfe_top`` 30,
+``pfe_top_eco`` 31 and ``pfe_top_1ghz`` 31, so every recorded figure came out
+within the record's tolerance from the clean build. The run was still in
+``make signoff``'s own checks when the session had to end, so its exit
+status, the extra DRC draw, the release bars and the hand-offs of the clean
+clone were not reached, and ``status.tsv`` holds no finished step. The next
+release run must run to its end before release 1.3 is tagged.
 
 9 Open
 ======

@@ -156,8 +156,8 @@ sign-off check is open. These limits stay open:
   that a fix will meet, was not measured; and a fix that reaches a far group
   pays for the detour, up to 32.6 um along the routing directions in the
   spine. The spares are untested by scan and listed as such.
-- The release 1.3 run on a clean clone (`scripts/release_run.sh`) had not
-  finished when these figures were written; see Release.
+- The release 1.3 run on a clean clone (`scripts/release_run.sh`) has not
+  run to its end; see Release.
 - The issue that asked for the grade expected `wb_ready[1]` into slice 1
   among the failing groups of release 1.1 at 1.0 ns. The reading of the
   released layouts found it passing, so it needed no fix
@@ -234,11 +234,13 @@ MHz tops' sign-off reads slice views that bound `rst_n`, the release run
 keeps every step's exit status, and the release run compares the 900 MHz
 DEFs with release 1.2's record. A clean clone of commit 2369ce7 rebuilt
 slice-route-14, top-route-20 and top-eco-1 with byte-identical DEFs
-(`runs/base_1_3.rst`, section 6). Release 1.3 is not yet released: its clean release run
-(`scripts/release_run.sh`) was started on commit e0f7eb7 and had not
-finished when this README was written, so there is no tag `v1.3` and the
-base's `--release` passes and hand-off below were run in the working build
-on the same layouts (`runs/base_1_3.rst`, section 7). The release run's clone
+(`runs/base_1_3.rst`, section 6). Release 1.3 is not yet released, and there is no tag `v1.3`. Its clean
+release run (`scripts/release_run.sh`, commit def348c) rebuilt all five
+layouts with DEFs equal to the signed-off ones and gave SIGNOFF PASS on all
+five whole runs, lock and record checks included, but had not finished
+`make signoff`'s own checks when the session ended (`runs/base_1_3.rst`,
+section 8). The base's `--release` passes and hand-off were run in the
+working build on the same layouts (section 7 of that record). The release run's clone
 must sit beside the project's checkout, so that the sign-off also compares
 the locked files.
 
