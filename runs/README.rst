@@ -125,4 +125,8 @@ The release 1.3 base, the grade laid out again with spare groups and
 revision cells, is recorded in ``base_1_3.rst`` (runs ``slice-1ghz-3`` to
 ``-4`` and ``top-1ghz-4`` to ``-8``). The clean rebuild of the three 900 MHz
 layouts whose DEF sums were compared with release 1.2's record is in the
-same record, section 6.
+same record, section 6. The release run of release 1.3, which rebuilt all
+five signed-off layouts (``slice-route-14``, ``top-route-20``,
+``top-eco-1``, ``slice-1ghz-4`` and ``top-1ghz-8``) from a clean clone of
+commit 0c0c911 and signed each off again, is recorded in
+``release_1_3.rst``.

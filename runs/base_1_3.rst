@@ -211,17 +211,23 @@ five runs gave SIGNOFF PASS with their lock and record checks passing:
 within the record's tolerance from the clean build. The run was still in
 ``make signoff``'s own checks when the session had to end, so its exit
 status, the extra DRC draw, the release bars and the hand-offs of the clean
-clone were not reached, and ``status.tsv`` holds no finished step. The next
-release run must run to its end before release 1.3 is tagged.
+clone were not reached, and ``status.tsv`` holds no finished step.
+
+The third, on commit 0c0c911 (04:44), whose sources and settings equal
+def348c's, ran to its end: every step exited 0, the three 900 MHz DEFs equal
+release 1.2's record, the base's two DEFs equal the sums above, the five
+whole runs and the three release runs gave SIGNOFF PASS, a fourth DRC draw
+of each level passed, and both hand-offs were written and read back. Its
+record is ``runs/release_1_3.rst``. Release 1.3 is tagged ``v1.3`` on the
+commit that lands that record.
 
 9 Open
 ======
 
-- The clean release run of release 1.3 has not completed (section 8), so
-  release 1.3 is not tagged.
 - The base's mutant run leaves one new survivor on the ring's copy clock
   gate, a listed miss with the locked testbench (``tests/README.rst``).
 - The spare plan's open items DR-22, DR-24 and DR-27 (no spare clock gate,
   latch or strong driver; the spare flops' clock latency not measured).
-- The DRC deck reads drawn windows only: three draws of each level of the
-  base were read.
+- The DRC deck reads drawn windows only: four draws of each level of the
+  base were read (seeds 2 and 3 here, the default and seed 4 in the release
+  run).

@@ -22,8 +22,8 @@ top-1ghz-8), with the same floorplan, is drawn the same way in
 marked in `doc/images/pfe_top_1ghz_spares.png` and
 `doc/images/pfe_slice_1ghz_spares.png`.
 
-**Status: release 1.3 base signed off, its clean release run not yet
-complete.** Release 1.3 lays out the 1.0 GHz grade again as the tapeout
+**Status: release 1.3 released (tag `v1.3`; its release run is of commit
+0c0c911, recorded in `runs/release_1_3.rst`).** Release 1.3 lays out the 1.0 GHz grade again as the tapeout
 base: both levels carry spare cell groups for metal-only fixes
 (Specification, section 8.4), and the `ID` register's revision byte and the
 IDCODE version field come from kept tie cells, each with a spare tie of the
@@ -77,9 +77,10 @@ column gives the release 1.3 base, runs slice-1ghz-4 and top-1ghz-8,
 recorded at commits 1193404 (slice) and fe8042a (engine); the targets that
 the sign-off does not measure were read on them with `make targets-1ghz`
 (commit fe8042a). Release 1.2's grade (slice-1ghz-2 and top-1ghz-3) is
-recorded in `runs/grade_1ghz.rst`. The release 1.2 run rebuilt all five
-layouts from commit dba85fa, and their sign-off figures came out equal to
-the recorded ones (see Release). Each
+recorded in `runs/grade_1ghz.rst`. The release 1.3 run rebuilt all five
+layouts from commit 0c0c911 with DEFs equal to the signed-off ones, and
+their sign-off figures came out within the record's tolerance, so every
+figure below holds for that commit (see Release). Each
 figure names its run; the runs are listed in `runs/README.rst`, and
 "sign-off" means the whole run of the sign-off command on that layout.
 Where the grade's target differs from the release's, the Specification
@@ -109,7 +110,7 @@ power that include them are estimates.
 | ECO size | no start cell moved | | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | top-eco-1, sign-off goals | met |
 | Spare cells | about 1% of the slice, 2% of the top, no register over 25 um from a full group | | | slice 204 in 12 groups (0.9%), top 449 in 28 groups and 12 revision partners (2.7%), farthest register 17.7 and 23.5 um; revision bits flip by one M1 or M2 edit | slice-1ghz-4, top-1ghz-8, `make spares-1ghz` | met; the top above 2% for its four regions (Specification, section 8.4) |
 | Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.9 mW, engine 160.4 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, three draws of each level's windows (default, seeds 2 and 3) | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, four draws of each level's windows (default, seeds 2 to 4) | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS (`--release` in section Release) | slice-route-14, top-route-20, top-eco-1, slice-1ghz-4, top-1ghz-8 | met |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
@@ -117,7 +118,8 @@ the whole runs' default draws, five more draws of the slice (`--seed 2` to
 `6`), four of the release 1.0 engine (`--seed 2` to `5`) and three of the
 ECO's engine (`--seed 2` to `4`) passed, and so did two more of each of
 the grade's levels (`--seed 2` and `3`), in release 1.2 and again on the
-base. The windows that no draw reached
+base, and a fourth of each level of the base (`--seed 4`) in the release
+1.3 run (`runs/release_1_3.rst`, section 5). The windows that no draw reached
 were not read (`runs/outline_closure.rst`, section 6, and
 `runs/eco_1_1.rst`, section 6).
 
@@ -156,8 +158,6 @@ sign-off check is open. These limits stay open:
   that a fix will meet, was not measured; and a fix that reaches a far group
   pays for the detour, up to 32.6 um along the routing directions in the
   spine. The spares are untested by scan and listed as such.
-- The release 1.3 run on a clean clone (`scripts/release_run.sh`) has not
-  run to its end; see Release.
 - The issue that asked for the grade expected `wb_ready[1]` into slice 1
   among the failing groups of release 1.1 at 1.0 ns. The reading of the
   released layouts found it passing, so it needed no fix
@@ -234,15 +234,27 @@ MHz tops' sign-off reads slice views that bound `rst_n`, the release run
 keeps every step's exit status, and the release run compares the 900 MHz
 DEFs with release 1.2's record. A clean clone of commit 2369ce7 rebuilt
 slice-route-14, top-route-20 and top-eco-1 with byte-identical DEFs
-(`runs/base_1_3.rst`, section 6). Release 1.3 is not yet released, and there is no tag `v1.3`. Its clean
-release run (`scripts/release_run.sh`, commit def348c) rebuilt all five
-layouts with DEFs equal to the signed-off ones and gave SIGNOFF PASS on all
-five whole runs, lock and record checks included, but had not finished
-`make signoff`'s own checks when the session ended (`runs/base_1_3.rst`,
-section 8). The base's `--release` passes and hand-off were run in the
-working build on the same layouts (section 7 of that record). The release run's clone
-must sit beside the project's checkout, so that the sign-off also compares
-the locked files.
+(`runs/base_1_3.rst`, section 6).
+
+The release run of release 1.3 (`scripts/release_run.sh`) was made on a
+clean clone of commit 0c0c911, beside the project's checkout, with an empty
+`HOME` and an empty build folder; the last commit before it to change a
+source, script or setting is def348c. It caught every step's exit status,
+and every step exited 0 (`runs/release_1_3.rst`, section 1). `make signoff`
+rebuilt all five layouts: the three 900 MHz DEFs equal release 1.2's record,
+and the base's two equal the signed-off layouts of slice-1ghz-4 and
+top-1ghz-8. All five whole sign-off runs gave SIGNOFF PASS with their lock
+and record checks passing, every own check and the spare check passed on
+the three engine netlists, and every bad input failed as it must. A fourth
+DRC draw of each level of the base (`--seed 4`) passed. `signoff run
+--release` passed on both of the grade's configurations and on the ECO's.
+`make handoff handoff-check` and `make grade-handoff grade-handoff-check`
+wrote both grades' views and read each back (316 lines each, all PASS, at
+most 2.6 ps and 2.9 ps optimistic against flat timing), and the spare list
+was written and read back. The run's clone must sit beside the project's
+checkout, so that the sign-off also compares the locked files. Earlier
+release runs of 1.3 that did not finish are recorded in `runs/base_1_3.rst`,
+section 8.
 
 Release 1.2 added to release 1.1 the 1.0 GHz grade's configurations, flow
 settings and build (`tools/grade.mk`), the timing views of every mode, and
@@ -264,12 +276,15 @@ run is recorded in `runs/release_1_2.rst`.
 
 Tags do not carry over into this repository, so each release is named by
 its commit as well: release 1.0 is commit 3e8f986 (tag `v1.0`), release 1.1
-commit c9de0c9 (tag `v1.1`), and release 1.2 the commit that records its
-release run in `runs/release_1_2.rst` (tag `v1.2`, annotated). The releases
+commit c9de0c9 (tag `v1.1`), release 1.2 the commit that records its
+release run in `runs/release_1_2.rst` (tag `v1.2`, annotated), and release
+1.3 the commit that records its release run in `runs/release_1_3.rst` (tag
+`v1.3`, annotated). The releases
 leave every source of the earlier layouts as it was, so `make` on any of
-them rebuilds those layouts. To rebuild release 1.2:
+them rebuilds those layouts. To rebuild release 1.3, or release 1.2 with
+`v1.2`:
 
-    git clone REPOSITORY && cd REPOSITORY && git checkout v1.2
+    git clone REPOSITORY && cd REPOSITORY && git checkout v1.3
     make signoff THREADS=8 SIGNOFF_JOBS=12
     make handoff handoff-check grade-handoff grade-handoff-check
 
