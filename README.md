@@ -177,9 +177,8 @@ ECO on its patched sources and of the 1.0 GHz grade at its own clock (the
 bench measures the grade with `+period_ns=1.0`), takes the slice through
 global placement with its checks and the equivalence proof, checks the
 floorplan check's bad input, and runs the early constraint checks of both
-levels. A clean clone of commit 0d9df09 with an empty `HOME` ran `.ci/run`
-in 9 minutes 59 seconds with exit status 0, while the release 1.3 run shared
-the machine.
+levels. A clean clone of commit 926ae32 (release 1.3, tag `v1.3`) with an
+empty `HOME` ran `.ci/run` in 9 minutes 21 seconds with exit status 0.
 
 `make signoff` rebuilds both levels from the committed files to GDS, writes
 the slice's sign-off views and compares them with flat timing
