@@ -23,7 +23,8 @@ SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
         idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault \
-        checks-eco check-faults-eco idcode-version-fault checks-1ghz checks-rtl-1ghz check-faults-1ghz bist-period-fault
+        checks-eco check-faults-eco idcode-version-fault checks-1ghz checks-rtl-1ghz check-faults-1ghz bist-period-fault \
+        checks-rev3 checks-rtl-rev3 check-faults-rev3 rev3-check-faults bist-any-fail-fault idcode-rev3-fault
 
 checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
@@ -249,6 +250,8 @@ GRADE_SLICE_WORK    ?= $(GRADE)/pfe_slice
 GRADE_TOP_WORK      ?= $(GRADE)/pfe_top
 GRADE_SLICE_SIGNOFF ?= $(BUILD)/signoff/pfe_slice_1ghz
 GRADE_TOP_SIGNOFF   ?= $(BUILD)/signoff/pfe_top_1ghz
+GRADE_NETLIST_SLICE ?= $(GRADE_SLICE_SIGNOFF)/layout/final.v
+GRADE_NETLIST_TOP   ?= $(GRADE_TOP_SIGNOFF)/layout/final.v
 
 # The grade's sources are written first, unless another copy is given
 grade_source_first = $(if $(filter command line,$(origin GRADE_CHECK_SOURCE)),,grade-source)
@@ -259,7 +262,7 @@ GRADE_CELL_MODELS := $(wildcard $(CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_*.v)
 
 grade_checks = $(MAKE) --no-print-directory -k CHECK_SOURCE=$(GRADE_CHECK_SOURCE) CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) \
                  RTL_ROOT=$(GRADE_CHECK_SOURCE)/rtl RTL_CELL_MODELS='$(GRADE_CELL_MODELS)' \
-                 NETLIST_SLICE=$(GRADE_SLICE_SIGNOFF)/layout/final.v NETLIST_TOP=$(GRADE_TOP_SIGNOFF)/layout/final.v \
+                 NETLIST_SLICE=$(GRADE_NETLIST_SLICE) NETLIST_TOP=$(GRADE_NETLIST_TOP) \
                  SCAN_CHAINS_SLICE=$(GRADE_SLICE_WORK)/scan_chains.json SCAN_CHAINS_TOP=$(GRADE_TOP_WORK)/scan_chains.json
 
 checks-1ghz: $(grade_source_first)
@@ -319,3 +322,47 @@ revision-flip:
 	$(call passes,$(REVISION_CHECKS)/built,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST))
 	$(call take_netlists,$(REVISION_CHECKS)/flipped,$(REVISION_CHECKS)/flipped.v $(REVISION_NETLIST_SLICE))
 	$(call catches,$(REVISION_CHECKS)/flipped,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST),IDCODE reads 3f1e0001$(comma) expected 2f1e0001)
+
+# ------------------------------------------------------------------------------
+# Revision 3 of the 1.0 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's checks with revision 3's patched RTL and tests, on revision 3's
+# final netlist of the top and the grade slice's. The metal fix keeps every
+# chain, and its layout writes the top's chain file again. NETLIST_TOP and
+# NETLIST_SLICE given on the command line replace the final netlists, such as
+# revision 3's synthesized top before its layout exists.
+REV3_CHECKS      ?= $(BUILD)/checks_rev3
+REV3_TOP_SIGNOFF ?= $(BUILD)/signoff/pfe_top_1ghz_eco
+
+given_netlist = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
+
+rev3_settings = GRADE_CHECK_SOURCE=$(REV3_SOURCE) GRADE_CHECKS=$(abspath $(REV3_CHECKS)) \
+                GRADE_TOP_SIGNOFF=$(REV3_TOP_SIGNOFF) GRADE_TOP_WORK=$(REV3)/pfe_top \
+                GRADE_NETLIST_TOP=$(call given_netlist,NETLIST_TOP,$(REV3_TOP_SIGNOFF)/layout/final.v) \
+                GRADE_NETLIST_SLICE=$(call given_netlist,NETLIST_SLICE,$(GRADE_SLICE_SIGNOFF)/layout/final.v)
+
+checks-rev3: rev3-source
+	$(MAKE) --no-print-directory checks-1ghz $(rev3_settings)
+
+# The RTL runs alone, which need no netlist
+checks-rtl-rev3: rev3-source
+	$(MAKE) --no-print-directory checks-rtl-1ghz $(rev3_settings)
+
+# The grade's bad inputs other than the revision flip, whose tie revision 3
+# no longer reads, and two of revision 3's own
+check-faults-rev3: rev3-source
+	$(MAKE) --no-print-directory rev3-check-faults $(rev3_settings)
+
+rev3-check-faults:
+	test -n "$(GRADE_PERIOD_PS)"
+	$(grade_checks) check-faults bist-period-fault bist-any-fail-fault idcode-rev3-fault CHECKS=$(GRADE_CHECKS)/faults
+
+# Bit 20 taken from macro 0 alone, so a fault in macro 5 leaves it clear
+bist-any-fail-fault:
+	$(call take_rtl,$(CHECKS)/bist_any_fail_fault,$(PROJECT)/tests/faults/rev3_status_any_fail_first_macro.patch)
+	$(call catches,$(CHECKS)/bist_any_fail_fault,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) +ram_fault=u_slice1.u_acked_ram.u_macro +expect_fail=5,bit 20 reads 0)
+
+idcode-rev3-fault:
+	$(call take_rtl,$(CHECKS)/idcode_rev3_fault,$(PROJECT)/tests/faults/rev3_tap_version_former.patch)
+	$(call catches,$(CHECKS)/idcode_rev3_fault,idcode,pfe_idcode_tb,$(IDCODE_TB) $(CLK_OPTION),version field reads)
