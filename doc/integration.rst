@@ -358,10 +358,11 @@ and Register Map, section 8. A BIST run is started and read as follows:
    its data register and pass Update-DR to start the run.
 #. The engine closes its command port and completes the work that it has
    accepted, then runs March C- on all 18 macros at the core clock.
-#. Load ``BIST_STATUS`` (1001) and read its 20 bits until done (bit 18) is
-   set.
-#. Bits 17 to 0 are the fail flags of the macros. The command port reopens
-   when done is set.
+#. Load ``BIST_STATUS`` (1001) and read its 21 bits until done (bit 18) is
+   set. Revisions 1 and 2 (releases 1.0 to 1.3) have 20 bits.
+#. Bits 17 to 0 are the fail flags of the macros. In revision 3 bit 20 is
+   set when any of them is, so a tester can judge the run from that bit
+   alone. The command port reopens when done is set.
 
 The march itself takes about 2,600 core cycles, set by the ten operations on
 each of the fence-order table's 256 words. The wait for accepted work to

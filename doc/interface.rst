@@ -192,7 +192,7 @@ The registers are listed below. All are 32 bits.
 =======  ================  ======  ===========  ===========================================
 Address  Name              Access  Reset        Function
 =======  ================  ======  ===========  ===========================================
-0x00     ``ID``            RO      0x50464502   Engine identity (0x50464501 in release 1.0)
+0x00     ``ID``            RO      0x50464503   Engine identity, revision in [7:0] (section 10)
 0x04     ``SCRATCH``       RW      0            No effect
 0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset
 0x0C     ``STATUS``        RO      --           [0] core out of reset, [1] BIST running,
@@ -253,21 +253,20 @@ Instruction      Code   Length  Data register
 ===============  =====  ======  ===================================================
 ``IDCODE``       0001   32      Identity code, fields below
 ``BIST_START``   1000   1       Update-DR with 1 starts a BIST run
-``BIST_STATUS``  1001   20      [17:0] fail per macro, [18] done, [19] running
+``BIST_STATUS``  1001   21      Run status, fields below (20 bits before revision 3)
 ``BYPASS``       1111   1       Bypass; every other code selects it too
 ===============  =====  ======  ===================================================
 
 The IDCODE register's fields are listed below. The part number and the
 manufacturer identity are parameters of ``pfe_top``, which chip integration
-sets. The version is fixed in ``pfe_pkg``: 2 from release 1.1, and 1 in
-release 1.0. With the default parameters the register reads 0x2F1E0001
-(0x1F1E0001 in release 1.0), whose manufacturer field of zero is not a JEDEC
-code.
+sets. The version is the engine's revision (section 10), 3 in release 1.4.
+With the default parameters the register reads 0x3F1E0001, whose
+manufacturer field of zero is not a JEDEC code.
 
 =======  =====================  =======  ===============================================
 Bits     Field                  Default  Source
 =======  =====================  =======  ===============================================
-[31:28]  Version                0x2      ``TAP_VERSION`` in ``pfe_pkg``
+[31:28]  Version                0x3      ``TAP_VERSION`` in ``pfe_pkg``
 [27:12]  Part number            0xF1E0   Parameter ``IDCODE_PART``, 16 bits
 [11:1]   Manufacturer identity  0x000    Parameter ``IDCODE_MANUFACTURER``, 11 bits
 [0]      Fixed                  1
@@ -285,9 +284,33 @@ and line sum), the fence sequence number and the counters are kept. A start
 while a run is in progress is ignored. A core reset ends a run and clears the
 status. ``STATUS`` bit 4 (idle) is the condition that the march waits for.
 
+The ``BIST_STATUS`` fields are listed below. Capture-DR takes all 21 bits
+at once, and Shift-DR moves ``tdi`` into bit 20 while bit 0 leaves first on
+``tdo``.
+
+=======  ===========  ==============================================================
+Bits     Field        Value
+=======  ===========  ==============================================================
+[17:0]   Fail         1 for each macro that failed the last run, 0 while done is 0
+[18]     Done         The last run has ended. Cleared when the next run starts.
+[19]     Running      A run has been started and has not ended
+[20]     Any fail     OR of bits [17:0] of the same capture
+=======  ===========  ==============================================================
+
+Bit 20 is therefore 0 before a run ends and after a run in which no macro
+failed, and 1 after a run in which one or more macros failed. Revisions 1
+and 2 have no bit 20, so their register is 20 bits long and ``tdi`` enters
+at bit 19.
+
 Macro numbers in ``BIST_STATUS`` are: slice ``s`` macros ``4*s`` (issued
 counts), ``4*s+1`` (acknowledged counts), ``4*s+2`` (tag bank 0), ``4*s+3``
 (tag bank 1); 16 the fence-order table; 17 the record buffer.
+
+A core reset clears done, running and the fail bits, so ``BIST_STATUS``
+reads 0 after it, and after a power-on reset that asserts ``rst_n`` together
+with ``por_n``. ``por_n`` alone resets the TAP but not the run's result,
+which the core domain holds. Once the TAP has left Test-Logic-Reset,
+``BIST_STATUS`` reads the same value as before the reset, bit 20 included.
 
 9 Scan
 ======
@@ -296,3 +319,25 @@ counts), ``4*s+1`` (acknowledged counts), ``4*s+2`` (tag bank 0), ``4*s+3``
 Chains ``3*s`` to ``3*s+2`` run through slice ``s`` and chains 12 to 15 through
 the top. ``scan_en`` selects shift. Clock gates take ``scan_en`` as their test
 enable, so that their functional enables control the clock in capture.
+
+10 Revisions
+============
+
+The engine's revision is read from the low byte of ``ID`` and from the
+IDCODE version field, which always agree. The parts and their revisions are
+listed below.
+
+=======  ===========  ========  ==========  ==========  =============  =========
+Release  Core clock   Revision  ``ID``      IDCODE      BIST_STATUS    Ring node
+=======  ===========  ========  ==========  ==========  =============  =========
+1.0      900 MHz      1         0x50464501  0x1F1E0001  20 bits        2
+1.1      900 MHz      2         0x50464502  0x2F1E0001  20 bits        6
+1.2      1.0 GHz      2         0x50464502  0x2F1E0001  20 bits        6
+1.3      1.0 GHz      2         0x50464502  0x2F1E0001  20 bits        6
+1.4      1.0 GHz      3         0x50464503  0x3F1E0001  21 bits        6
+=======  ===========  ========  ==========  ==========  =============  =========
+
+The IDCODE values are those of the default parameters. Revision 3 adds bit
+20 of ``BIST_STATUS`` and changes nothing else at the ports or registers.
+Releases 1.2 and 1.3 carry the same revision as release 1.1, so a tester
+tells them from it by the part's marking only.

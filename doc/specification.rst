@@ -26,6 +26,26 @@ Cazorla-PFE Interface and Register Map, and are not repeated here. Cell counts,
 areas and delays given below are plan figures unless a run is named. They are
 replaced by measured results as the runs are recorded.
 
+The engine is released at two core clocks, 900 MHz and 1.0 GHz, and in three
+revisions. The revision is the low byte of the ring register ``ID`` and the
+version field of the IDCODE. The releases are listed below.
+
+=======  ==========  ========  ==========  ==========  ==================================
+Release  Core clock  Revision  ``ID``      IDCODE      Change
+=======  ==========  ========  ==========  ==========  ==================================
+1.0      900 MHz     1         0x50464501  0x1F1E0001  First release
+1.1      900 MHz     2         0x50464502  0x2F1E0001  Ring node 6, new identity
+1.2      1.0 GHz     2         0x50464502  0x2F1E0001  Release 1.1 laid out at 1.0 GHz
+1.3      1.0 GHz     2         0x50464502  0x2F1E0001  Spare cells and revision ties
+1.4      1.0 GHz     3         0x50464503  0x3F1E0001  ``BIST_STATUS`` bit 20, new identity
+=======  ==========  ========  ==========  ==========  ==================================
+
+The IDCODE values are those of the default parameters. Revision 3 lengthens
+``BIST_STATUS`` from 20 to 21 bits. The new bit 20 is the OR of the 18 fail
+bits in the same capture, so it is set after a run in which any macro failed
+and reads 0 otherwise. Release 1.4 is made by a change of metal and vias on
+release 1.3's layout, with the spare cells and revision ties of section 8.4.
+
 2 Slice
 =======
 
@@ -334,7 +354,8 @@ register are empty. It raises ``bist_start`` to the slices, runs March C- on
 the top's two macros, collects the slices' ``bist_done`` and ``bist_fail``,
 holds the 18 fail bits and done, drops ``bist_start`` and reopens the intake.
 The open group keeps its number, its line sum and its error flag. The status
-crosses back to ``tck`` through synchronizers with the data held stable.
+crosses back to ``tck`` through synchronizers with the data held stable. In
+revision 3 the TAP's capture adds the OR of the fail bits that it has taken.
 
 4 Sizing Parameter
 ==================
@@ -860,7 +881,8 @@ spare logic.
 A ``BIST_START`` through the TAP runs March C- on all 18 macros at the core
 clock, through the wrappers' multiplexers. Each slice's BIST engine tests its
 four macros, and the top's controller tests the other two and collects the
-slices' results. The TAP reads one pass or fail bit per macro and a done bit
+slices' results. The TAP reads one pass or fail bit per macro, a done bit, a
+running bit and, from revision 3, a bit that is set when any macro failed
 (Cazorla-PFE Interface and Register Map, section 8). All macros end the run
 cleared. The flops, the group counters among them, keep their values.
 
