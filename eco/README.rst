@@ -8,7 +8,8 @@ IDCODE reads 0x2F1E0001. The change is made as an ECO on the released
 layout. The released RTL, testbench and scripts are left as they are, so
 that ``make`` still rebuilds the release 1.0 layouts, and the changes to the
 RTL and to the tests are kept as two patches in this folder. The 1.0 GHz
-grade's own patches follow in section 6.
+grade's own patches follow in section 6, and those of its revision 3 in
+section 7.
 
 ``make eco-source`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to
 ``build/eco/src/``, applies both release 1.1 patches to the copy with
@@ -225,3 +226,320 @@ expected 2f1e0001``. It reads the sign-off's final netlists of both levels
 where they exist, else the synthesized ones, unless ``REVISION_NETLIST_TOP``
 and ``REVISION_NETLIST_SLICE`` name others. The layout's partner ties are
 listed in the Cazorla-PFE Integration Notes, section 12.2.
+
+7 Revision 3 Patches
+====================
+
+Revision 3 of the 1.0 GHz grade is release 1.4. It sets the ``ID`` register
+to 0x50464503 and the IDCODE version to 3, so that the default IDCODE reads
+0x3F1E0001, and lengthens ``BIST_STATUS`` to 21 bits. The new bit 20 is set
+when any macro failed the last run. ``make rev3-source`` copies the grade's
+patched copy (``build/1ghz/src``) to ``build/1ghz_eco/src``, applies the two
+patches below in order with ``patch --fuzz=0`` and writes
+``build/1ghz_eco/design.json``, which ``signoff/pfe_top_1ghz_eco.toml``
+reads. The grade's copy is left as it is, so release 1.3 still builds.
+
+7.1 Patches
+-----------
+
+The patches are listed below.
+
+=====================  ======================================================
+Patch                  Change
+=====================  ======================================================
+``rev3_rtl.patch``     ``ENGINE_ID`` 0x50464503 and ``TAP_VERSION`` 3 in
+                       ``rtl/pfe_pkg.sv``, and the 21-bit ``BIST_STATUS`` in
+                       ``rtl/top/pfe_top_tap.sv``
+``rev3_bench.patch``   The reference model, the case files written from it,
+                       the testbench and the simulator checks that read the
+                       IDCODE and ``BIST_STATUS``
+=====================  ======================================================
+
+The revision fields still come from the wrappers of section 6.1. The RTL
+patch therefore places a ``TIEHIx1`` for ``ID`` bit 0 and for IDCODE bit 28,
+which the layout makes by moving each net to its partner tie (section 6.2).
+Bit 20 is captured as the OR of the 18 fail bits that the TAP holds, and
+Shift-DR moves ``tdi`` into bit 20 instead of bit 19. No port, macro, clock,
+scan chain or constraint changes, and the slice is the grade's.
+
+The bench patch changes the files below.
+
+=================================  ==========================================
+File                               Change
+=================================  ==========================================
+``model/pfe_model.py``             ``ENGINE_ID`` 0x50464503, and
+                                   ``bist_status``, the register's value
+                                   after a run with given fail bits
+``model/make_cases.py``            The TAP runs' cases carry the value of
+                                   ``BIST_STATUS`` after their run
+``tests/cases/ring.txt``,          Written again by ``model/make_cases.py``
+``tests/cases/tap_bist.txt``,      from the patched model
+``tests/cases/bist_fault.txt``
+``tb/pfe_tb.sv``                   IDCODE 0x3F1E0001 and the 21-bit
+                                   ``BIST_STATUS``, read with a fill shifted
+                                   in behind it
+``tests/bist/pfe_bist_tb.sv``      IDCODE 0x3F1E0001, 21 bits read, bit 20
+                                   against the expected fail bits
+``tests/idcode/pfe_idcode_tb.sv``  Version field 3
+=================================  ==========================================
+
+7.2 Tests of the Change
+-----------------------
+
+Every changed item is tested through the ports by the runs below. The
+testbench checks the whole register by shifting 32 bits, so the 11 bits of
+fill that follow bit 20 out of ``tdo`` show that ``tdi`` enters at bit 20.
+
+==============================================  ==================================
+Item                                            Run
+==============================================  ==================================
+``ID`` reads 0x50464503                         ``+test=ring``
+IDCODE 0x3F1E0001 through the TAP               ``+test=tap_bist``, ``make
+                                                checks-rev3`` (BIST and IDCODE)
+``BIST_STATUS`` 21 bits, ``tdi`` at bit 20      ``+test=tap_bist``,
+                                                ``+test=bist_fault``
+Bit 20 clear after the power-on reset           ``+test=tap_bist``, ``make
+                                                checks-rev3`` (BIST)
+Bit 20 clear until a run ends                   Every status read of
+                                                ``+test=tap_bist`` and
+                                                ``+test=bist_fault``, ``make
+                                                checks-rev3`` (BIST)
+Bit 20 clear after a run without a fault        ``+test=tap_bist``, ``make
+                                                checks-rev3`` (BIST)
+Bit 20 set with ten macros faulted              ``+test=bist_fault``
+Bit 20 set with one macro faulted               ``make checks-rev3`` (BIST, macros
+                                                0, 5, 10, 15, 16 and 17 in turn)
+Bit 20 clear after a core reset                 ``+test=tap_bist``,
+                                                ``+test=bist_fault``
+Result and bit 20 kept through ``por_n`` alone  ``+test=bist_fault``
+==============================================  ==================================
+
+The testbench's fault run is the grade's (``+ram_fault=_ram.u_macro``, macros
+0, 1, 4, 5, 8, 9, 12, 13, 16 and 17), and the design description already
+holds the twelve runs that the sign-off allows. Only the BIST check of
+``make checks-rev3`` therefore faults a single macro other than macro 0. A
+bit 20 taken from macro 0 alone passes the testbench and fails that check.
+
+7.3 Own Checks
+--------------
+
+``make checks-rev3`` runs the grade's checks (section 6.4) with revision 3's
+copy: the four-state reset check, BIST over the TAP and the scan shift
+through all 16 chains on revision 3's final top netlist
+(``build/signoff/pfe_top_1ghz_eco/layout/final.v``) with the grade slice's
+(``build/signoff/pfe_slice_1ghz/layout/final.v``), and the IDCODE check on
+the RTL. The top's chains are read from
+``build/1ghz_eco/pfe_top/scan_chains.json``, which the metal fix writes and
+which must equal the grade's. ``NETLIST_TOP`` and ``NETLIST_SLICE`` given on
+the command line replace the final netlists, such as the synthesized top
+``build/1ghz_eco/synth/pfe_top.v`` (``make rev3-synth``) before the layout
+exists. ``make checks-rtl-rev3`` runs the reset, BIST and IDCODE checks on
+the RTL alone.
+
+``make check-faults-rev3`` runs the grade's bad inputs with revision 3's
+copy, except the revision flip, whose tie revision 3 no longer reads, and
+two of its own from ``tests/faults``.
+``rev3_status_any_fail_first_macro.patch`` takes bit 20 from macro 0 alone,
+and the BIST check must fail with ``bit 20 reads 0`` on a fault in macro 5.
+``rev3_tap_version_former.patch`` sets the version back to 2, and the
+IDCODE check must fail with ``version field reads``.
+
+8 Revision 3 Metal Fix
+======================
+
+Revision 3 is made on the routed base top (run top-1ghz-8) by moving pins
+between nets. Every cell stays as it is, where it is: the fix uses spare
+cells of two groups, the two revision partners, and six pins of logic that
+the base already has. Only the changed nets are routed again, on M2 to M5,
+so the masks of M6 to M9 and of the vias above M5 are made again unchanged.
+The slice does not change, and slice-1ghz-4 is revision 3's slice.
+
+8.1 Revision 3 RTL and Synthesis
+--------------------------------
+
+``rev3_rtl.patch`` (section 7) changes ``ENGINE_ID`` and ``TAP_VERSION`` in
+``rtl/pfe_pkg.sv``, and in ``rtl/top/pfe_top_tap.sv`` lengthens
+``BIST_STATUS`` by one bit and captures the OR of the fail copies into it.
+``make rev3-synth`` synthesizes the patched top as the grade's top is
+synthesized, at the grade's clock and against the grade slice's views, into
+``build/1ghz_eco/synth/pfe_top.v``. That netlist is the sign-off's
+``files.synth``, so the equivalence check proves the fix against the new
+RTL. The revision wrappers of the new netlist place a ``TIEHIx1`` on
+``u_ring.revision[0]`` and on ``u_tap.version[0]``.
+
+8.2 Logic Difference
+--------------------
+
+``scripts/eco_compare.py`` simulates the base's routed netlist and the
+revision 3 netlist together on random words, with registers paired by name.
+It finds four changed register inputs: ``u_ring.read_value[0]`` and
+``u_tap.data_shift[28]``, which differ only by the two revision bits, and
+``u_tap.data_shift[19]`` and ``u_tap.data_shift[20]``. No register is added
+or removed. The data shift register is 32 bits long for the IDCODE, so bit
+20 is an existing register that ``BIST_STATUS`` did not use before, and the
+fix needs no spare flop.
+
+The base computes the two changed inputs with the gates below. Flops of the
+TAP keep their complement (``QN``), and the names are those of the routed
+netlist.
+
+======================  ============================================================
+Net                     Function in the base
+======================  ============================================================
+``_08427_``             State is Shift-DR
+``_08433_``             Shift-DR with ``IDCODE`` or ``BIST_STATUS`` selected
+``_08486_``             Shift-DR with ``IDCODE`` selected
+``_08425_``             Capture-DR with ``BIST_STATUS`` selected
+``_08434_``             Capture-DR with ``IDCODE`` selected
+``_08480_``             ``data_shift[20]``
+``_08485_``             ``data_shift[21]``
+``_08481_``             ``AO32 _15379_``: ``IDCODE`` and bit 20, or ``BIST_STATUS``
+                        and ``tdi``
+``_08484_``             ``AO21 _15382_``, input of bit 19: ``_08427_`` and
+                        ``_08481_``, or the hold and capture terms
+``_08487_``             ``AO221 _15385_``, input of bit 20: bit 20 held, or
+                        ``_08486_`` and bit 21, or ``_08434_``
+======================  ============================================================
+
+Revision 3 shifts bit 20 into bit 19 under both instructions, shifts
+``tdi`` into bit 20 under ``BIST_STATUS``, and captures the OR of the fail
+copies into bit 20. Six pin moves on the three gates above make the shift
+paths, and the AND-OR that ``_08481_`` already computes becomes bit 20's
+shift input once its bit 20 is replaced by bit 21.
+
+====================  ====  ==============  ===================  ==================================
+Instance              Pin   From            To                   Effect
+====================  ====  ==============  ===================  ==================================
+``_15379_`` (AO32)    A2    ``_08480_``     ``_08485_``          ``_08481_`` is now ``IDCODE`` and
+                                                                 bit 21, or ``BIST_STATUS`` and
+                                                                 ``tdi``
+``_15382_`` (AO21)    A1    ``_08427_``     ``_08433_``          Bit 19 shifts bit 20 under either
+                                                                 instruction
+``_15382_`` (AO21)    A2    ``_08481_``     ``_08480_``
+``_15385_`` (AO221)   B1    ``_08485_``     ``_08481_``          Bit 20 shifts ``_08481_`` in
+                                                                 Shift-DR
+``_15385_`` (AO221)   B2    ``_08486_``     ``_08427_``
+``_15385_`` (AO221)   C     ``_08434_``     ``rev3_capture_20``  Capture term of bit 20
+====================  ====  ==============  ===================  ==================================
+
+The capture term is ``_08434_`` or ``_08425_`` and the OR of the 18 fail
+copies. The OR is a tree of 17 two-input spare gates, with the fail copies'
+``QN`` nets as its leaves, so that NAND-type gates take the leaves and
+NOR-type gates their outputs. Gates with more inputs than the tree needs
+keep their spare inputs on the group's hold net, low, which turns an AOI21,
+an AOI22, an OAI21 and an OAI22 into a NAND2 and an AO22 into an AND2. Two
+inverters of each group mend the polarity where three branches meet. The
+group's AO22 makes the capture term, with both of its B inputs on
+``_08434_``. The spare cells used are listed below.
+
+==================  ========  =====  =======================================  =====================
+Instance            Type      Group  Function                                 Output net
+==================  ========  =====  =======================================  =====================
+spare_s14_nand2_1   nand2     s14    fail 4 or 5                              ``rev3_or_45``
+spare_s14_nand2_2   nand2     s14    fail 6 or 7                              ``rev3_or_67``
+spare_s14_nor2_1    nor2      s14    none of 4 to 7                           ``rev3_nor_4to7``
+spare_s14_oai21_1   oai21     s14    fail 12 or 13 (A2 low)                   ``rev3_or_1213``
+spare_s14_oai22_1   oai22     s14    fail 14 or 15 (A2, B2 low)               ``rev3_or_1415``
+spare_s14_nor2_2    nor2      s14    none of 12 to 15                         ``rev3_nor_12to15``
+spare_s14_mux_1     mux       s14    neither 16 nor 17 (B1, B2 low)           ``rev3_nor_1617``
+spare_s14_aoi21_1   aoi21     s14    any of 4 to 7 or 12 to 15 (B low)        ``rev3_or_4to15``
+spare_s14_inv_1     inv       s14    none of 4 to 7 or 12 to 15               ``rev3_nor_4to15``
+spare_s14_aoi22_1   aoi22     s14    any of 4 to 7 or 12 to 17 (B1, B2 low)   ``rev3_or_east``
+spare_s13_nand2_1   nand2     s13    fail 0 or 1                              ``rev3_or_01``
+spare_s13_nand2_2   nand2     s13    fail 2 or 3                              ``rev3_or_23``
+spare_s13_nor2_1    nor2      s13    none of 0 to 3                           ``rev3_nor_0to3``
+spare_s13_oai21_1   oai21     s13    fail 8 or 9 (A2 low)                     ``rev3_or_89``
+spare_s13_oai22_1   oai22     s13    fail 10 or 11 (A2, B2 low)               ``rev3_or_1011``
+spare_s13_nor2_2    nor2      s13    none of 8 to 11                          ``rev3_nor_8to11``
+spare_s13_aoi21_1   aoi21     s13    any of 0 to 3 or 8 to 11 (B low)         ``rev3_or_west``
+spare_s13_inv_1     inv       s13    none of 0 to 3 or 8 to 11                ``rev3_nor_west``
+spare_s13_inv_2     inv       s13    none of the east bits                    ``rev3_nor_east``
+spare_s13_aoi22_1   aoi22     s13    any fail bit (B1, B2 low)                ``rev3_any_fail``
+spare_s13_mux_1     mux       s13    capture term of bit 20                   ``rev3_capture_20``
+==================  ========  =====  =======================================  =====================
+
+The two revision bits move to their partner ties (section 6.2):
+``u_ring.revision[0]`` from ``u_ring.u_revision.g_bit[0].g_tie.u_tie``
+(``TIELOx1``) to ``spare_revision_ring_0`` (``TIEHIx1``), and
+``u_tap.version[0]`` from ``u_tap.u_revision.g_bit[0].g_tie.u_tie`` to
+``spare_revision_tap_0``. The two former ties are left without a load.
+
+``eco/rev3_edits.txt`` holds all 72 pin moves, each with the net that the pin
+leaves and the net that it joins: 41 spare inputs moved off the hold nets
+``spare_s13_low`` and ``spare_s14_low``, 21 spare outputs and two partner
+outputs connected, the six pins above, and the two former ties' outputs
+left open. No pin moves onto a hold-high net. ``make rev3-plan-check``
+applies the list to the base's routed netlist (``scripts/eco_edits.py``)
+and runs the comparison again, which finds no changed register input.
+``make rev3-plan-fault`` shows the comparison finding the four changed
+inputs on the base's netlist as it is. Random words almost never leave all
+18 fail bits low, so the comparison cannot tell the OR from a constant; the
+sign-off's equivalence check proves it.
+
+8.3 Nets Rerouted
+-----------------
+
+The fix changes the pins of 51 nets, which are all routed again:
+
+=====================================  =====  ==========================================
+Nets                                   Count  Change
+=====================================  =====  ==========================================
+New nets of the spare outputs          21     Joined to the tree and the capture term
+Fail copies' ``QN`` nets               18     Each joins one input of the tree
+``_08425_``, ``_08427_``, ``_08433_``  8      Each gains or loses a pin of the six moves
+``_08434_``, ``_08480_``, ``_08481_``
+``_08485_``, ``_08486_``
+``spare_s13_low``, ``spare_s14_low``   2      Used inputs leave the hold nets
+``u_ring.revision[0]``,                2      Driven by the partner tie
+``u_tap.version[0]``
+=====================================  =====  ==========================================
+
+The bound of the sign-off's ``nets_rerouted`` goal is this count with no
+margin. The layout stage holds every other net's wires as fixed shapes while
+it routes, so the router cannot mend a neighbour, and a net that it would
+have to move fails the stage instead.
+
+8.4 Choice of Spares
+--------------------
+
+The fail copies sit in two clusters, 12 of them around the TAP's own
+registers (x 131 to 137 um, y 98 to 105 um) and six further east (x 143.6 to
+146.7 um, y 93.2 to 95.9 um). Group s13, 3 um from the first cluster, is the
+nearest full group to both, and the TAP's own group holds flops only. A full
+group has nine gates that can merge two inputs, and the tree and the
+capture term need 18, so a second group takes the six east bits and four
+of the first cluster. Groups s14 (east) and s03 (south) are both about 25 um
+from the east cluster. Routed by the same stage, the changed nets are 533 um
+long with s14 and 564 um with s03, so s14 is used. Paths through the tree
+run from ``tck`` registers to ``tck`` registers, whose period is 20 ns, so
+the wire length costs no slack that matters; the slack of the new paths is
+given in the run record (``runs/rev3_eco.rst``). The hold margin of the
+shortened path from bit 20 to bit 19, one AO32 less than before, is read
+there too.
+
+8.5 Layout Stage
+----------------
+
+``make grade-eco`` writes the revision 3 sources and synthesis, and then
+the layout in ``build/1ghz_eco/pfe_top``:
+
+#. ``flow/rev3_fix.tcl`` reads the base's routed database, makes the pin
+   moves of ``eco/rev3_edits.txt`` (clearing the dont_touch marks of the
+   used spares, ties and hold nets for the move), and takes the wires off
+   the 51 changed nets. Every other net becomes a special net whose wires
+   are special shapes, so that the router holds them where they are, and
+   the changed nets are routed globally and in detail on M2 to M5. The stage
+   fails on a routing violation or an unrouted net.
+#. ``scripts/def_splice.py`` writes the base's final DEF with the entries
+   of the changed nets taken from the routed one and the new nets added. It
+   fails if the two DEFs' via definitions differ or a changed net has no
+   route. Every other line is the base's.
+#. ``flow/def_db.tcl`` reads the spliced DEF into a database and writes the
+   final DEF from it. The scan chains are read from the database and must
+   equal the base's file byte for byte, and the floorplan check runs on the
+   routed DEF.
+#. The flow's GDS step writes the top's GDS from the final DEF, and the
+   slice's GDS is merged in. ``flow/handoff_netlists.tcl`` writes the final
+   netlist.
+
+The stage takes about 20 seconds.
