@@ -18,7 +18,7 @@ REV3_LEFS    := $(CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_6
                 $(GRADE)/pfe_slice/views/pfe_slice.lef
 REV3_SLICE_GDS := $(GRADE)/pfe_slice/final.gds
 
-.PHONY: grade-eco grade-eco-layout rev3-plan-check rev3-plan-fault
+.PHONY: grade-eco grade-eco-layout rev3-plan-check rev3-plan-fault rev3-components rev3-components-fault
 
 grade-eco:
 	$(MAKE) --no-print-directory rev3-source
@@ -114,3 +114,36 @@ $(REV3_WORK)/final.v: $(REV3_WORK)/final.def $(PROJECT)/flow/handoff_netlists.tc
 	cd $(REV3_WORK) && PFE_DB=$(REV3_RESULTS)/6_final.odb PFE_LIBS='$(REV3_LIBS)' PFE_NETLIST=$@ \
 	  PFE_PG_NETLIST=$(REV3_WORK)/final.pg.v $(LAYPNR) -exit $(PROJECT)/flow/handoff_netlists.tcl \
 	  > netlists.log 2>&1 || (tail -20 netlists.log; false)
+
+# ------------------------------------------------------------------------------
+# Cells unchanged
+# ------------------------------------------------------------------------------
+
+# The COMPONENTS sections of the base's and revision 3's final DEFs must be
+# equal line for line: every cell, fill included, with its master, place and
+# orientation
+# $(call compare_components,base DEF,fix DEF,folder)
+define compare_components
+	mkdir -p $(3)
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $(1) > $(3)/components.base
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $(2) > $(3)/components.eco
+	test -s $(3)/components.base
+	cmp $(3)/components.base $(3)/components.eco
+	@echo "rev3-components: $$(grep -c '^ *- ' $(3)/components.eco) cells, each with its master, place and orientation unchanged"
+endef
+
+rev3-components: $(REV3_WORK)/final.def
+	$(call compare_components,$(GRADE)/pfe_top/final.def,$(REV3_WORK)/final.def,$(REV3)/plan)
+
+# Bad input: one spare moved by a site must fail
+REV3_COMPONENTS_FAULTS := $(BUILD)/faults/rev3_components
+
+rev3-components-fault: $(REV3_WORK)/final.def
+	rm -rf $(REV3_COMPONENTS_FAULTS) && mkdir -p $(REV3_COMPONENTS_FAULTS)
+	sed -f $(PROJECT)/tests/faults/rev3_spare_moved.sed $(REV3_WORK)/final.def > $(REV3_COMPONENTS_FAULTS)/final.def
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $(GRADE)/pfe_top/final.def > $(REV3_COMPONENTS_FAULTS)/components.base
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $(REV3_COMPONENTS_FAULTS)/final.def > $(REV3_COMPONENTS_FAULTS)/components.eco
+	! cmp $(REV3_COMPONENTS_FAULTS)/components.base $(REV3_COMPONENTS_FAULTS)/components.eco \
+	  > $(REV3_COMPONENTS_FAULTS)/check.log 2>&1
+	grep -q 'differ' $(REV3_COMPONENTS_FAULTS)/check.log
+	@echo "rev3-components-fault: the moved spare failed"
