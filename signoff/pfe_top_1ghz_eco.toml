@@ -23,6 +23,9 @@ keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 reason = "revision 3 is a metal-only fix of the base's lower metal and via masks"
 
+# No cell is added, removed, resized or moved. The plan changes the pins of
+# 51 nets (Source Patches, section 8.3), and every other net is held as it is
+# routed, so the bound has no margin for neighbours.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -41,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 51
 
 # ------------------------------------------------------------------------------
 # Modes
