@@ -445,17 +445,17 @@ spare_s14_mux_1     mux       s14    neither 16 nor 17 (B1, B2 low)           ``
 spare_s14_aoi21_1   aoi21     s14    any of 4 to 7 or 12 to 15 (B low)        ``rev3_or_4to15``
 spare_s14_inv_1     inv       s14    none of 4 to 7 or 12 to 15               ``rev3_nor_4to15``
 spare_s14_aoi22_1   aoi22     s14    any of 4 to 7 or 12 to 17 (B1, B2 low)   ``rev3_or_east``
-spare_s13_nand2_1   nand2     s13    fail 0 or 1                              ``rev3_or_01``
-spare_s13_nand2_2   nand2     s13    fail 2 or 3                              ``rev3_or_23``
-spare_s13_nor2_1    nor2      s13    none of 0 to 3                           ``rev3_nor_0to3``
-spare_s13_oai21_1   oai21     s13    fail 8 or 9 (A2 low)                     ``rev3_or_89``
-spare_s13_oai22_1   oai22     s13    fail 10 or 11 (A2, B2 low)               ``rev3_or_1011``
-spare_s13_nor2_2    nor2      s13    none of 8 to 11                          ``rev3_nor_8to11``
-spare_s13_aoi21_1   aoi21     s13    any of 0 to 3 or 8 to 11 (B low)         ``rev3_or_west``
-spare_s13_inv_1     inv       s13    none of 0 to 3 or 8 to 11                ``rev3_nor_west``
-spare_s13_inv_2     inv       s13    none of the east bits                    ``rev3_nor_east``
-spare_s13_aoi22_1   aoi22     s13    any fail bit (B1, B2 low)                ``rev3_any_fail``
-spare_s13_mux_1     mux       s13    capture term of bit 20                   ``rev3_capture_20``
+spare_c10_nand2_1   nand2     c10    fail 0 or 1                              ``rev3_or_01``
+spare_c10_nand2_2   nand2     c10    fail 2 or 3                              ``rev3_or_23``
+spare_c10_nor2_1    nor2      c10    none of 0 to 3                           ``rev3_nor_0to3``
+spare_c10_oai21_1   oai21     c10    fail 8 or 9 (A2 low)                     ``rev3_or_89``
+spare_c10_oai22_1   oai22     c10    fail 10 or 11 (A2, B2 low)               ``rev3_or_1011``
+spare_c10_nor2_2    nor2      c10    none of 8 to 11                          ``rev3_nor_8to11``
+spare_c10_aoi21_1   aoi21     c10    any of 0 to 3 or 8 to 11 (B low)         ``rev3_or_west``
+spare_c10_inv_1     inv       c10    none of 0 to 3 or 8 to 11                ``rev3_nor_west``
+spare_c10_inv_2     inv       c10    none of the east bits                    ``rev3_nor_east``
+spare_c10_aoi22_1   aoi22     c10    any fail bit (B1, B2 low)                ``rev3_any_fail``
+spare_c10_mux_1     mux       c10    capture term of bit 20                   ``rev3_capture_20``
 ==================  ========  =====  =======================================  =====================
 
 The two revision bits move to their partner ties (section 6.2):
@@ -466,7 +466,7 @@ The two revision bits move to their partner ties (section 6.2):
 
 ``eco/rev3_edits.txt`` holds all 72 pin moves, each with the net that the pin
 leaves and the net that it joins: 41 spare inputs moved off the hold nets
-``spare_s13_low`` and ``spare_s14_low``, 21 spare outputs and two partner
+``spare_c10_low`` and ``spare_s14_low``, 21 spare outputs and two partner
 outputs connected, the six pins above, and the two former ties' outputs
 left open. No pin moves onto a hold-high net. ``make rev3-plan-check``
 applies the list to the base's routed netlist (``scripts/eco_edits.py``)
@@ -489,7 +489,7 @@ Fail copies' ``QN`` nets               18     Each joins one input of the tree
 ``_08425_``, ``_08427_``, ``_08433_``  8      Each gains or loses a pin of the six moves
 ``_08434_``, ``_08480_``, ``_08481_``
 ``_08485_``, ``_08486_``
-``spare_s13_low``, ``spare_s14_low``   2      Used inputs leave the hold nets
+``spare_c10_low``, ``spare_s14_low``   2      Used inputs leave the hold nets
 ``u_ring.revision[0]``,                2      Driven by the partner tie
 ``u_tap.version[0]``
 =====================================  =====  ==========================================
@@ -504,18 +504,34 @@ have to move fails the stage instead.
 
 The fail copies sit in two clusters, 12 of them around the TAP's own
 registers (x 131 to 137 um, y 98 to 105 um) and six further east (x 143.6 to
-146.7 um, y 93.2 to 95.9 um). Group s13, 3 um from the first cluster, is the
-nearest full group to both, and the TAP's own group holds flops only. A full
-group has nine gates that can merge two inputs, and the tree and the
-capture term need 18, so a second group takes the six east bits and four
-of the first cluster. Groups s14 (east) and s03 (south) are both about 25 um
-from the east cluster. Routed by the same stage, the changed nets are 533 um
-long with s14 and 564 um with s03, so s14 is used. Paths through the tree
-run from ``tck`` registers to ``tck`` registers, whose period is 20 ns, so
-the wire length costs no slack that matters; the slack of the new paths is
-given in the run record (``runs/rev3_eco.rst``). The hold margin of the
-shortened path from bit 20 to bit 19, one AO32 less than before, is read
-there too.
+146.7 um, y 93.2 to 95.9 um). A full group has nine gates that can merge two
+inputs, and the tree and the capture term need 18, so the fix takes two
+groups. The TAP's own group holds flops only. Group s13 is the nearest full
+group, 3 um from the first cluster, and s14, s03 and c10 lie 25 to 35 um
+from both clusters.
+
+A group that a fix uses no longer counts as complete, and the spare plan
+keeps every register within 25 um of a complete group (Cazorla-PFE
+Specification, section 8.4). Each pair was routed by the layout stage and
+read by the spare check (``make spares-rev3``):
+
+================  ====================  ==============================================
+Groups            Changed nets' length  Farthest register from a complete group
+================  ====================  ==============================================
+s13 and s14       533 um                29.71 um, and 84 registers around the TAP over
+                                        25 um
+s13 and s03       564 um                not read, because s13 is used
+s14 and c10       950 um                23.57 um
+================  ====================  ==============================================
+
+The fix uses s14 and c10. They cost 417 um more wire than the nearest pair,
+on nets of ``tck``, whose period is 20 ns, and they leave s13 complete for
+the next fix near the TAP. Other pairs with s14 were read in the same way
+and leave a register further than 25 um from a complete group: s03 (30.15
+um), s12 (30.78 um), s02 (36.78 um) and s04 (38.22 um). The slack of the new
+paths is given in the run record (``runs/rev3_eco.rst``), with the hold
+margin of the shortened path from bit 20 to bit 19, one AO32 less than
+before.
 
 8.5 Layout Stage
 ----------------

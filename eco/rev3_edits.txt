@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# rev3_edits.tsv
+# rev3_edits.txt
 # Revision 3 pin moves on the routed 1.0 GHz top
 # ------------------------------------------------------------------------------
 # instance                                 pin old net              new net
@@ -34,40 +34,40 @@ spare_s14_aoi22_1                          A1  spare_s14_low        rev3_nor_4to
 spare_s14_aoi22_1                          A2  spare_s14_low        rev3_nor_1617
 spare_s14_aoi22_1                          Y   -                    rev3_or_east
 
-# OR of fail bits 0 to 3 and 8 to 11, the root and the capture term, group s13
-spare_s13_nand2_1                          A   spare_s13_low        _02073_
-spare_s13_nand2_1                          B   spare_s13_low        _02074_
-spare_s13_nand2_1                          Y   -                    rev3_or_01
-spare_s13_nand2_2                          A   spare_s13_low        _02075_
-spare_s13_nand2_2                          B   spare_s13_low        _02076_
-spare_s13_nand2_2                          Y   -                    rev3_or_23
-spare_s13_nor2_1                           A   spare_s13_low        rev3_or_01
-spare_s13_nor2_1                           B   spare_s13_low        rev3_or_23
-spare_s13_nor2_1                           Y   -                    rev3_nor_0to3
-spare_s13_oai21_1                          A1  spare_s13_low        _02081_
-spare_s13_oai21_1                          B   spare_s13_low        _02082_
-spare_s13_oai21_1                          Y   -                    rev3_or_89
-spare_s13_oai22_1                          A1  spare_s13_low        _02083_
-spare_s13_oai22_1                          B1  spare_s13_low        _02084_
-spare_s13_oai22_1                          Y   -                    rev3_or_1011
-spare_s13_nor2_2                           A   spare_s13_low        rev3_or_89
-spare_s13_nor2_2                           B   spare_s13_low        rev3_or_1011
-spare_s13_nor2_2                           Y   -                    rev3_nor_8to11
-spare_s13_aoi21_1                          A1  spare_s13_low        rev3_nor_0to3
-spare_s13_aoi21_1                          A2  spare_s13_low        rev3_nor_8to11
-spare_s13_aoi21_1                          Y   -                    rev3_or_west
-spare_s13_inv_1                            A   spare_s13_low        rev3_or_west
-spare_s13_inv_1                            Y   -                    rev3_nor_west
-spare_s13_inv_2                            A   spare_s13_low        rev3_or_east
-spare_s13_inv_2                            Y   -                    rev3_nor_east
-spare_s13_aoi22_1                          A1  spare_s13_low        rev3_nor_west
-spare_s13_aoi22_1                          A2  spare_s13_low        rev3_nor_east
-spare_s13_aoi22_1                          Y   -                    rev3_any_fail
-spare_s13_mux_1                            A1  spare_s13_low        _08425_
-spare_s13_mux_1                            A2  spare_s13_low        rev3_any_fail
-spare_s13_mux_1                            B1  spare_s13_low        _08434_
-spare_s13_mux_1                            B2  spare_s13_low        _08434_
-spare_s13_mux_1                            Y   -                    rev3_capture_20
+# OR of fail bits 0 to 3 and 8 to 11, the root and the capture term, group c10
+spare_c10_nand2_1                          A   spare_c10_low        _02073_
+spare_c10_nand2_1                          B   spare_c10_low        _02074_
+spare_c10_nand2_1                          Y   -                    rev3_or_01
+spare_c10_nand2_2                          A   spare_c10_low        _02075_
+spare_c10_nand2_2                          B   spare_c10_low        _02076_
+spare_c10_nand2_2                          Y   -                    rev3_or_23
+spare_c10_nor2_1                           A   spare_c10_low        rev3_or_01
+spare_c10_nor2_1                           B   spare_c10_low        rev3_or_23
+spare_c10_nor2_1                           Y   -                    rev3_nor_0to3
+spare_c10_oai21_1                          A1  spare_c10_low        _02081_
+spare_c10_oai21_1                          B   spare_c10_low        _02082_
+spare_c10_oai21_1                          Y   -                    rev3_or_89
+spare_c10_oai22_1                          A1  spare_c10_low        _02083_
+spare_c10_oai22_1                          B1  spare_c10_low        _02084_
+spare_c10_oai22_1                          Y   -                    rev3_or_1011
+spare_c10_nor2_2                           A   spare_c10_low        rev3_or_89
+spare_c10_nor2_2                           B   spare_c10_low        rev3_or_1011
+spare_c10_nor2_2                           Y   -                    rev3_nor_8to11
+spare_c10_aoi21_1                          A1  spare_c10_low        rev3_nor_0to3
+spare_c10_aoi21_1                          A2  spare_c10_low        rev3_nor_8to11
+spare_c10_aoi21_1                          Y   -                    rev3_or_west
+spare_c10_inv_1                            A   spare_c10_low        rev3_or_west
+spare_c10_inv_1                            Y   -                    rev3_nor_west
+spare_c10_inv_2                            A   spare_c10_low        rev3_or_east
+spare_c10_inv_2                            Y   -                    rev3_nor_east
+spare_c10_aoi22_1                          A1  spare_c10_low        rev3_nor_west
+spare_c10_aoi22_1                          A2  spare_c10_low        rev3_nor_east
+spare_c10_aoi22_1                          Y   -                    rev3_any_fail
+spare_c10_mux_1                            A1  spare_c10_low        _08425_
+spare_c10_mux_1                            A2  spare_c10_low        rev3_any_fail
+spare_c10_mux_1                            B1  spare_c10_low        _08434_
+spare_c10_mux_1                            B2  spare_c10_low        _08434_
+spare_c10_mux_1                            Y   -                    rev3_capture_20
 
 # Bits 19 and 20 of the data shift register
 _15379_                                    A2  _08480_              _08485_
