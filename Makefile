@@ -9,6 +9,8 @@ CI           := build/ci
 include tools/tools.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/rev3.mk
+include tools/grade_eco.mk
 include tools/checks.mk
 include scripts/targets.mk
 include murphi/model.mk
@@ -25,7 +27,7 @@ include murphi/model.mk
 # slice's placement and the early checks. The layout steps run with -j1,
 # since the flow's stages must not overlap.
 ci:
-	$(MAKE) -j 4 function-slice function-top function-top-eco function-grade ci-layout-early
+	$(MAKE) -j 4 function-slice function-top function-top-eco function-grade function-rev3 ci-layout-early
 
 ci-layout-early:
 	$(MAKE) -j1 ci-early
@@ -49,6 +51,12 @@ function-grade: grade-source
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_1ghz.function
 	signoff run signoff/pfe_slice_1ghz.toml --only lock,design \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice_1ghz.function
+
+# Revision 3's description and its patched bench at the grade's period
+.PHONY: function-rev3
+function-rev3: rev3-source
+	signoff run signoff/pfe_top_1ghz_eco.toml --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_1ghz_eco.function
 
 # Slice through global placement with its checks and equivalence proof, then
 # the early constraint checks of both levels
@@ -132,7 +140,9 @@ $(ECO)/design.json: $(ECO)/inputs.sha256
 # views, written once the top is routed. The release 1.1 ECO follows on the
 # routed 1.0 top, with its own sign-off and the same checks on its final
 # netlist, and then the 1.0 GHz grade's two levels, their sign-off and the
-# checks on their netlists.
+# checks on their netlists. Revision 3's metal fix on the grade's routed top
+# is signed off in the same wave as the other tops, and its own checks, spare
+# check and spare list follow the grade's.
 FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
 FINAL_TOP   := build/signoff/pfe_top/layout/final.v
 FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
@@ -145,8 +155,11 @@ signoff:
 	$(MAKE) bumps-check
 	$(MAKE) eco
 	$(MAKE) grade
+	$(MAKE) grade-eco
+	$(MAKE) rev3-plan-check rev3-plan-fault
 	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_slice signoff-whole-pfe_slice_1ghz
-	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_top signoff-whole-pfe_top_eco signoff-whole-pfe_top_1ghz
+	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_top signoff-whole-pfe_top_eco signoff-whole-pfe_top_1ghz \
+	  signoff-whole-pfe_top_1ghz_eco
 	$(MAKE) -k checks-netlist idcode-rtl check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
 	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
 	$(MAKE) -k -j 4 targets
@@ -157,6 +170,13 @@ signoff:
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
 	$(MAKE) -k spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check
+	$(MAKE) -k checks-rev3 check-faults-rev3
+	$(MAKE) -k -j 4 targets-rev3
+	$(MAKE) -k targets-faults-rev3
+	$(MAKE) -k rev3-components rev3-components-fault
+	$(MAKE) -k spares-rev3 spares-faults-rev3 rev3-spare-list rev3-spare-list-check
+	$(MAKE) -k -j 4 spares-clock-1ghz
+	$(MAKE) -k spares-clock-fault-1ghz def-sums-fault rev3-masks-fault
 	$(MAKE) signoff-verdicts-fault
 	$(MAKE) signoff-verdicts
 
@@ -170,7 +190,7 @@ signoff-whole-%:
 
 # Each whole run above may fail without stopping the steps after it, so the
 # target ends by failing on any verdict but PASS, or on a missing report
-SIGNOFF_NAMES := pfe_slice pfe_top pfe_top_eco pfe_slice_1ghz pfe_top_1ghz
+SIGNOFF_NAMES := pfe_slice pfe_top pfe_top_eco pfe_slice_1ghz pfe_top_1ghz pfe_top_1ghz_eco
 
 signoff-verdicts:
 	failed=0; for name in $(SIGNOFF_NAMES); do \
@@ -193,19 +213,76 @@ signoff-verdicts-fault:
 	grep -q '^pfe_top: unread$$' $(VERDICT_FAULTS)/missing.log
 	@echo "signoff-verdicts-fault: both bad inputs failed"
 
-# SHA-256 sums of the final layouts. The 900 MHz releases' three must equal
-# those that the release 1.2 run recorded (runs/release_1_2.rst, section 5).
+# SHA-256 sums of the final layouts. Each of the five released layouts must
+# equal the sum that the release 1.3 run recorded (runs/release_1_3.rst,
+# section 3), which must list it exactly once.
 DEF_SUMS     ?= $(BUILD)/defs.sha256
-DEF_RELEASED := build/pfe_slice/final.def build/pfe_top/final.def build/eco/pfe_top/final.def
+DEF_RECORD   ?= runs/release_1_3.rst
+DEF_RELEASED := build/pfe_slice/final.def build/pfe_top/final.def build/eco/pfe_top/final.def \
+                build/1ghz/pfe_slice/final.def build/1ghz/pfe_top/final.def
 
-.PHONY: def-sums
+.PHONY: def-sums def-sums-fault
 
 def-sums:
-	sha256sum $(DEF_RELEASED) build/1ghz/pfe_slice/final.def build/1ghz/pfe_top/final.def > $(DEF_SUMS)
-	grep -E '^ +[0-9a-f]{64}  ($(subst $(space),|,$(DEF_RELEASED)))$$' runs/release_1_2.rst | sed 's/^ *//' \
+	mkdir -p $(dir $(DEF_SUMS))
+	sha256sum $(DEF_RELEASED) > $(DEF_SUMS)
+	grep -E '^ +[0-9a-f]{64}  ($(subst $(space),|,$(DEF_RELEASED)))$$' $(DEF_RECORD) | sed 's/^ *//' \
 	  > $(DEF_SUMS).released
-	test $$(wc -l < $(DEF_SUMS).released) -eq 3
+	for def in $(DEF_RELEASED); do \
+	  count=$$(grep -c "  $$def$$" $(DEF_SUMS).released); \
+	  test $$count = 1 || { echo "def-sums: $$def listed $$count times in $(DEF_RECORD)"; exit 1; }; \
+	done
 	sha256sum --check $(DEF_SUMS).released
+
+# Bad inputs: the record with a wrong sum for the ECO's DEF, and without the
+# base slice's line
+DEF_FAULTS := $(BUILD)/faults/defs
+
+def-sums-fault:
+	rm -rf $(DEF_FAULTS) && mkdir -p $(DEF_FAULTS)
+	sed -f tests/faults/def_sum_changed.sed $(DEF_RECORD) > $(DEF_FAULTS)/sum_changed.rst
+	! $(MAKE) --no-print-directory def-sums DEF_RECORD=$(DEF_FAULTS)/sum_changed.rst \
+	    DEF_SUMS=$(DEF_FAULTS)/sum_changed.sha256 > $(DEF_FAULTS)/sum_changed.log 2>&1
+	grep -q '^build/eco/pfe_top/final.def: FAILED$$' $(DEF_FAULTS)/sum_changed.log
+	sed -f tests/faults/def_line_dropped.sed $(DEF_RECORD) > $(DEF_FAULTS)/line_dropped.rst
+	! $(MAKE) --no-print-directory def-sums DEF_RECORD=$(DEF_FAULTS)/line_dropped.rst \
+	    DEF_SUMS=$(DEF_FAULTS)/line_dropped.sha256 > $(DEF_FAULTS)/line_dropped.log 2>&1
+	grep -q '^def-sums: build/1ghz/pfe_slice/final.def listed 0 times' $(DEF_FAULTS)/line_dropped.log
+	@echo "def-sums-fault: both bad inputs failed"
+
+# ------------------------------------------------------------------------------
+# Revision 3 masks
+# ------------------------------------------------------------------------------
+
+# Each layer of the base engine's GDS against revision 3's, flat over the
+# whole engine, with one job a layer at a time (about 3 minutes at four)
+MASKS_BASE  := build/1ghz/pfe_top/final.gds
+MASKS_ECO   := build/1ghz_eco/pfe_top/final.gds
+MASKS_TABLE := build/1ghz_eco/handoff/pfe_top.masks.tsv
+MASKS_JOBS  ?= $(THREADS)
+
+mask_compare = klayout -zz -r $(PROJECT)/scripts/mask_compare.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd jobs=$(MASKS_JOBS)
+
+.PHONY: rev3-masks rev3-masks-fault
+
+rev3-masks:
+	for gds in $(MASKS_BASE) $(MASKS_ECO); do test -f $$gds || { echo "rev3-masks: missing $$gds"; exit 1; }; done
+	rm -f $(MASKS_TABLE) && mkdir -p $(dir $(MASKS_TABLE))
+	$(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_ECO) -rd out=$(MASKS_TABLE)
+
+# Bad input: the base with one M2 shape added, compared with the base, must
+# fail where no layer is expected to change, and name M2 alone
+MASKS_FAULTS := $(BUILD)/faults/masks
+
+rev3-masks-fault:
+	test -f $(MASKS_BASE) || { echo "rev3-masks-fault: missing $(MASKS_BASE)"; false; }
+	rm -rf $(MASKS_FAULTS) && mkdir -p $(MASKS_FAULTS)
+	klayout -zz -r tests/faults/mask_m2_added.py -rd gds=$(MASKS_BASE) -rd out=$(MASKS_FAULTS)/m2_added.gds
+	! $(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_FAULTS)/m2_added.gds \
+	    -rd out=$(MASKS_FAULTS)/m2_added.tsv -rd expect= > $(MASKS_FAULTS)/m2_added.log 2>&1
+	grep '^masks: FAIL made again but not expected: M2 20/0; ' $(MASKS_FAULTS)/m2_added.log
+	test "$$(awk -F'\t' '$$NF == "yes" { print $$2 }' $(MASKS_FAULTS)/m2_added.tsv)" = 20/0
+	@echo "rev3-masks-fault: the added M2 shape failed, on M2 alone"
 
 # The ECO's comparison must refuse a patched netlist with a register that the
 # routed engine lacks, and one with nothing to patch
@@ -379,6 +456,98 @@ BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml
 
 bumps-check:
 	grep '^sources' signoff/pfe_top.bumps.toml | cmp - $(BUMPS)
+
+# ------------------------------------------------------------------------------
+# Revision 3: spare cells
+# ------------------------------------------------------------------------------
+
+# The spares that revision 3's pin moves take, and the spare check and lists
+# on its routed top with those spares left out. The fix leaves the slice as
+# it is, so the slice is checked and listed as the base's.
+REV3_USED          := $(REV3)/plan/used_spares.txt
+REV3_SPARES_DEF    ?= $(REV3)/pfe_top/final.def
+REV3_SPARES_CHAINS ?= $(dir $(REV3_SPARES_DEF))scan_chains.json
+REV3_SPARES_OUT    ?= $(BUILD)/spares_rev3
+REV3_SPARE_LISTS   := $(REV3)/handoff
+SPARE_SCRIPTS      := $(PROJECT)/scripts/spare_list.py $(PROJECT)/scripts/spare_cells.py
+
+.PHONY: spares-rev3 spares-faults-rev3 spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault \
+        rev3-spare-list rev3-spare-list-check
+
+$(REV3_USED): $(REV3_EDITS)
+	mkdir -p $(@D)
+	{ echo "# Spares of revision 3, written by make from eco/$(notdir $<)"; \
+	  awk '!/^#/ && $$1 ~ /^spare_/ { print $$1 }' $< | sort -u; } > $@.part
+	mv $@.part $@
+
+spares-rev3: $(REV3_USED)
+	mkdir -p $(REV3_SPARES_OUT)
+	status=0; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) \
+	  --lef $(CELL_LEFS) > $(REV3_SPARES_OUT)/pfe_slice.log || status=1; \
+	cat $(REV3_SPARES_OUT)/pfe_slice.log; \
+	python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
+	  --lef $(CELL_LEFS) --used $(REV3_USED) > $(REV3_SPARES_OUT)/pfe_top.log || status=1; \
+	cat $(REV3_SPARES_OUT)/pfe_top.log; \
+	exit $$status
+
+rev3-spare-list: $(REV3_SPARE_LISTS)/pfe_top.spares.csv $(REV3_SPARE_LISTS)/pfe_slice.spares.csv
+
+$(REV3_SPARE_LISTS)/pfe_top.spares.csv: $(REV3_SPARES_DEF) $(REV3_USED) $(SPARE_SCRIPTS)
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) --used $(REV3_USED) -o $@
+
+$(REV3_SPARE_LISTS)/pfe_slice.spares.csv: $(SPARES_SLICE_DEF) $(SPARE_SCRIPTS)
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
+
+rev3-spare-list-check: $(REV3_USED)
+	status=0; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(REV3_SPARES_DEF) --lef $(CELL_LEFS) \
+	  --used $(REV3_USED) --list $(REV3_SPARE_LISTS)/pfe_top.spares.csv || status=1; \
+	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
+	  --list $(REV3_SPARE_LISTS)/pfe_slice.spares.csv || status=1; \
+	exit $$status
+
+# Bad inputs on revision 3's top: the used list without spare_s14_mux_1, the
+# used list with an idle spare of group s03 added, and the base's spare list,
+# which still holds the used spares, read back with the used list
+REV3_SPARES_FAULTS := $(BUILD)/faults/spares_rev3
+
+spares-faults-rev3: spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault
+
+spares-faults-rev3 spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault: \
+  TARGETS_OUT = $(REV3_SPARES_FAULTS)
+
+spare-used-dropped-fault: $(REV3_USED)
+	mkdir -p $(REV3_SPARES_FAULTS)
+	sed -f $(FAULTS)/rev3_used_dropped.sed $(REV3_USED) > $(REV3_SPARES_FAULTS)/used_dropped.txt
+	! cmp -s $(REV3_USED) $(REV3_SPARES_FAULTS)/used_dropped.txt
+	$(call rejects,spare_used_dropped,^spare_used_top: FAIL 23 in use =22 listed,\
+	  python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
+	  --lef $(CELL_LEFS) --used $(REV3_SPARES_FAULTS)/used_dropped.txt)
+	grep '^  spare_s14_mux_1 is in use but not listed' $(REV3_SPARES_FAULTS)/faults/spare_used_dropped.log \
+	  || { echo "spare_used_dropped: failed without naming spare_s14_mux_1"; false; }
+
+spare-used-idle-fault: $(REV3_USED)
+	mkdir -p $(REV3_SPARES_FAULTS)
+	sed -f $(FAULTS)/rev3_used_idle.sed $(REV3_USED) > $(REV3_SPARES_FAULTS)/used_idle.txt
+	! cmp -s $(REV3_USED) $(REV3_SPARES_FAULTS)/used_idle.txt
+	$(call rejects,spare_used_idle,^spare_used_top: FAIL 23 in use =24 listed,\
+	  python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
+	  --lef $(CELL_LEFS) --used $(REV3_SPARES_FAULTS)/used_idle.txt)
+	grep '^  spare_s03_nand2_1 is listed but idle$$' $(REV3_SPARES_FAULTS)/faults/spare_used_idle.log \
+	  || { echo "spare_used_idle: failed without naming spare_s03_nand2_1"; false; }
+
+spare-list-used-fault: $(REV3_USED)
+	mkdir -p $(REV3_SPARES_FAULTS)
+	python3 $(PROJECT)/scripts/spare_list.py write --def $(SPARES_TOP_DEF) --lef $(CELL_LEFS) \
+	  -o $(REV3_SPARES_FAULTS)/base_top.spares.csv
+	$(call rejects,spare_list_used,^spare_list_top_used: FAIL 23 rows,\
+	  python3 $(PROJECT)/scripts/spare_list.py check --def $(REV3_SPARES_DEF) --lef $(CELL_LEFS) \
+	  --used $(REV3_USED) --list $(REV3_SPARES_FAULTS)/base_top.spares.csv)
+	grep '^spare_list_top: PASS 438 listed =438$$' $(REV3_SPARES_FAULTS)/faults/spare_list_used.log \
+	  || { echo "spare_list_used: the idle spares' rows did not read back"; false; }
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -831,3 +1000,55 @@ signoff-slice-views: signoff-slice-view-SS signoff-slice-view-FF
 
 signoff-slice-view-SS signoff-slice-view-FF: signoff-slice-view-%: $(SLICE_SIGNOFF_VIEWS)
 	$(call slice_view_check,signoff_slice_view_$*,$(SIGNOFF_VIEWS),$(call results,pfe_slice),$*,)
+
+# ------------------------------------------------------------------------------
+# Revision 3 of the 1.0 GHz grade: targets, hand-off and picture
+# ------------------------------------------------------------------------------
+
+# The grade's targets and flat timing on revision 3's engine: its top from
+# the metal fix and the grade's slice, which the fix does not change
+REV3_SIGNOFF := $(BUILD)/signoff/pfe_top_1ghz_eco
+
+rev3_targets = $(MAKE) --no-print-directory GRADE_TARGETS=$(BUILD)/targets-rev3 GRADE_TOP_WORK=$(REV3_WORK) \
+                 GRADE_TOP_SIGNOFF=$(REV3_SIGNOFF)
+
+.PHONY: targets-rev3 targets-faults-rev3 rev3-handoff rev3-handoff-check rev3-handoff-check-faults \
+        rev3-slice-views rev3-picture
+
+targets-rev3:
+	$(rev3_targets) targets-1ghz
+
+targets-faults-rev3:
+	$(rev3_targets) targets-faults-1ghz
+
+# The grade's hand-off with the top's views from revision 3's layout. The
+# slice's views are written from the base's slice again and must equal the
+# grade's.
+rev3_handoff = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/Makefile $(grade_settings) \
+                 HANDOFF=$(REV3)/handoff HANDOFF_TOP_WORK=$(REV3_WORK) CHECK_OUT=$(REV3)/handoff_check
+
+rev3-handoff:
+	$(rev3_handoff) handoff-views
+	$(MAKE) --no-print-directory rev3-slice-views
+
+rev3-slice-views:
+	for view in pfe_slice.gds pfe_slice.lef pfe_slice.v pfe_slice.pg.v pfe_slice.chains.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),pfe_slice_$(corner).lib pfe_slice_$(corner).spef); do \
+	  cmp $(GRADE)/handoff/$$view $(REV3)/handoff/$$view || exit 1; done
+	@echo "rev3-slice-views: the slice's views equal the grade's"
+
+# Named with rev3-handoff on one command line, the checks wait for the views
+rev3-handoff-check: | $(filter rev3-handoff,$(MAKECMDGOALS))
+	$(rev3_handoff) handoff-check
+
+rev3-handoff-check-faults:
+	$(rev3_handoff) handoff-check-faults
+
+# The fix's region of the engine, metals M1 to M5 faint and the shapes that
+# differ from the base drawn over them (doc/images)
+REV3_WINDOW := 124,90,170,108
+
+rev3-picture: $(REV3_WORK)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/eco_picture.py \
+	  -rd base=$(GRADE)/pfe_top/final.gds -rd eco=$(REV3_WORK)/final.gds -rd lyp=$(KIT)/KLayout/asap7.lyp \
+	  -rd window=$(REV3_WINDOW) -rd png=$(PROJECT)/doc/images/pfe_top_1ghz_rev3_fix.png -rd width=1200

@@ -6,7 +6,7 @@
 
 """Check the spare cells of a placed or routed level against the plan.
 
-Usage: check_spares.py --def DEF --chains JSON --lef LEF... [--revision-ties N]
+Usage: check_spares.py --def DEF --chains JSON --lef LEF... [--revision-ties N] [--used FILE]
 """
 
 import argparse
@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--chains", required=True, help="the level's scan_chains.json")
     parser.add_argument("--lef", nargs="+", required=True, help="the kit's technology and cell LEFs")
     parser.add_argument("--revision-ties", type=int, help="revision ties expected (default the plan's)")
+    parser.add_argument("--used", help="spares that a metal fix uses, one instance a line")
     arguments = parser.parse_args()
 
     try:
@@ -51,6 +52,7 @@ def main():
                               if component["master"] not in lef and spares.KIT_CELL.search(component["master"])})
         if missing_lef:
             raise spares.Unreadable(f"no LEF for {', '.join(missing_lef[:5])}")
+        listed = spares.read_used(arguments.used) if arguments.used else None
     except spares.Unreadable as error:
         print(f"spares: FAIL cannot read {error}")
         return 1
@@ -154,6 +156,24 @@ def main():
           "(taps, fill and decaps not counted)")
 
     # ------------------------------------------------------------------------
+    # Spares that a fix uses, and those left
+    # ------------------------------------------------------------------------
+
+    used = set()
+    if listed is not None:
+        in_use, used, used_faults = spares.compare_used(layout, lef, listed)
+        passed &= result(f"spare_used_{level}", not used_faults, f"{len(in_use)} in use", f"={len(used)} listed")
+        show(used_faults)
+
+        for group in list(plan) + (["revision"] if ("revision", "revision") in found else []):
+            kinds = list(plan[group][0]) if group in plan else ["revision"]
+            idle = [(kind, sum(name not in used for name in found.get((group, kind), []))) for kind in kinds]
+            left = sum(count for _, count in idle)
+            print(f"  group {group}: {left} of {sum(len(found.get((group, kind), [])) for kind in kinds)} left "
+                  f"({', '.join(f'{kind} {count}' for kind, count in idle if count) or 'none'})")
+    touched = sorted({spares.classify(name)[1] for name in used} & set(plan))
+
+    # ------------------------------------------------------------------------
     # Distance from each register to the nearest complete full group
     # ------------------------------------------------------------------------
 
@@ -168,7 +188,10 @@ def main():
         far = max(spares.distance(point, centre) for point in points)
         if far > spread[0]:
             spread = (far, group)
-    full = {group: centre for group, centre in centres.items() if plan[group][0] is spares.FULL}
+    full = {group: centre for group, centre in centres.items()
+            if plan[group][0] is spares.FULL and group not in touched}
+    if listed is not None:
+        print(f"  groups with used spares, no longer complete: {', '.join(touched) or 'none'}")
 
     registers = [name for name, component in layout.components.items()
                  if spares.REGISTER.match(component["master"]) and not name.startswith("spare_")]
@@ -180,11 +203,14 @@ def main():
     else:
         worst = (-1.0, None, None)
         beyond = 0
+        far_registers = []
         for name in registers:
             point = layout.centre(name, lef)
             group, length = min(((group, spares.distance(point, centre)) for group, centre in full.items()),
                                 key=lambda item: item[1])
             beyond += length > DISTANCE_LIMIT
+            if length > DISTANCE_LIMIT:
+                far_registers.append((length, name, group))
             if length > worst[0]:
                 worst = (length, name, group)
         length, name, group = worst
@@ -192,8 +218,15 @@ def main():
         print(f"  {len(registers)} registers, {beyond} farther than {DISTANCE_LIMIT:g} um, farthest {name} "
               f"at ({x:.2f}, {y:.2f}) um, {length:.2f} um from group {group}")
         print(f"  largest spread of a group: {spread[1]}, a cell centre {spread[0]:.2f} um from the group's")
+        if listed is not None:
+            nearest = sorted((spares.distance((x, y), centre), group) for group, centre in full.items())[:3]
+            print(f"  nearest complete groups to {name}: "
+                  + ", ".join(f"{group} {length:.2f} um" for length, group in nearest))
         passed &= result(f"spare_distance_{level}", length <= DISTANCE_LIMIT, f"{length:.2f}um",
                          f"<={DISTANCE_LIMIT:g}um")
+        if listed is not None:
+            show([f"{name} {length:.2f} um from group {group}"
+                  for length, name, group in sorted(far_registers, reverse=True)])
 
     # ------------------------------------------------------------------------
     # Tied inputs, hold nets and unloaded outputs
@@ -201,7 +234,7 @@ def main():
 
     input_faults = []
     output_faults = []
-    for name in sorted(spare_names):
+    for name in sorted(set(spare_names) - used):
         kind = spares.classify(name)
         group = kind[1]
         master = layout.components[name]["master"]
@@ -251,8 +284,10 @@ def main():
     # Spare flops on their clock trees and off the chains
     # ------------------------------------------------------------------------
 
-    flops = sorted(name for (group, kind), names in found.items() if kind in spares.FLOPS for name in names)
-    planned_flops = sum(planned[kind] for kind in spares.FLOPS)
+    flops = sorted(name for (group, kind), names in found.items() if kind in spares.FLOPS for name in names
+                   if name not in used)
+    planned_flops = sum(planned[kind] for kind in spares.FLOPS) - sum(
+        spares.classify(name)[2] in spares.FLOPS for name in used)
     clock_faults = []
     stages = collections.Counter()
     for name in flops:
@@ -275,7 +310,8 @@ def main():
                      f"{on_tree} on their trees", f"={planned_flops}")
     show(clock_faults)
 
-    scanned = sorted(name for name in chained if spares.classify(name.rsplit("/", 1)[-1].rsplit(".", 1)[-1]))
+    leaves = {name: name.rsplit("/", 1)[-1].rsplit(".", 1)[-1] for name in chained}
+    scanned = sorted(name for name, leaf in leaves.items() if spares.classify(leaf) and leaf not in used)
     passed &= result(f"spare_scan_{level}", not scanned, f"{len(scanned)} in the chains", "=0")
     show(scanned)
 
@@ -310,6 +346,36 @@ def main():
     passed &= result(f"spare_revision_partners_{level}", len(paired) == expected_ties and not partners,
                      f"{len(paired)} within {PARTNER_LIMIT:g}um", f"={expected_ties}")
     show(partner_faults + [f"{name} has no revision tie beside it" for name in sorted(partners)])
+
+    # A bit whose partner is used is driven by the partner alone, and its
+    # tie's output is left open. Every other bit stays on its tie.
+    if listed is not None:
+        bit_faults = []
+        flipped = 0
+        for name in revision:
+            unit_bit = re.match(r"u_([a-z]+)\.u_revision\.g_bit\\?\[(\d+)\\?\]", name)
+            if not unit_bit or unit_bit[1] not in spares.REVISION_NETS:
+                bit_faults.append(f"{name}: no revision net known for it")
+                continue
+            net = spares.REVISION_NETS[unit_bit[1]].format(unit_bit[2])
+            partner = f"spare_revision_{unit_bit[1]}_{unit_bit[2]}"
+            driving, open_cell = (partner, name) if partner in used else (name, partner)
+            loads = [pin for pin in layout.nets.get(net, []) if pin[0] not in (name, partner)]
+            outputs = {cell: [layout.net_of(cell, pin)
+                              for pin in spares.signal_pins(lef, layout.components[cell]["master"], "OUTPUT")]
+                       for cell in (name, partner) if cell in layout.components}
+            if outputs.get(driving) != [net] or not loads:
+                bit_faults.append(f"{driving} does not drive {net} ({len(loads)} loads)")
+            else:
+                loaded = [output for output in outputs.get(open_cell, [])
+                          if output is not None and len(layout.nets[output]) > 1]
+                if loaded:
+                    bit_faults.append(f"{open_cell} still drives {', '.join(loaded)}")
+                flipped += partner in used and not loaded
+        passed &= result(f"spare_revision_bits_{level}", not bit_faults,
+                         f"{len(revision) - len(bit_faults)} driven as listed ({flipped} by their partner)",
+                         f"={len(revision)}")
+        show(bit_faults)
 
     return 0 if passed else 1
 

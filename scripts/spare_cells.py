@@ -51,6 +51,7 @@ PLAN = {
 }
 REVISION_TIES = {"pfe_slice": 0, "pfe_top": 12}
 REVISION_PATTERN = "*u_revision*"
+REVISION_NETS = {"ring": "u_ring.revision[{}]", "tap": "u_tap.version[{}]"}
 
 LEVELS = {"pfe_slice": "slice", "pfe_top": "top"}
 
@@ -90,6 +91,71 @@ def classify(name):
 
 def is_revision_tie(name, master):
     return fnmatch.fnmatchcase(name, REVISION_PATTERN) and master.startswith(("TIEHI", "TIELO"))
+
+
+# ------------------------------------------------------------------------------
+# Spares used by a fix
+# ------------------------------------------------------------------------------
+
+
+def read_used(path):
+    """Instance names of a used-spare list, one a line, '#' comments allowed."""
+    names = []
+    try:
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.split("#", 1)[0].split()
+                if len(words) > 1:
+                    raise Unreadable(f"{path}: line {number} holds more than one name")
+                names += words
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"{path}: {error}")
+    return names
+
+
+def uses(layout, lef, name):
+    """How a spare is in use: inputs off its hold nets, outputs with loads."""
+    group = classify(name)[1]
+    master = layout.components[name]["master"]
+    found = []
+    for pin in signal_pins(lef, master, "INPUT"):
+        if pin == CLOCK_PIN:
+            continue
+        net = layout.net_of(name, pin)
+        if net != f"spare_{group}_{'high' if pin in HIGH_PINS else 'low'}":
+            found.append(f"{pin} on {net or 'no net'}")
+    for pin in signal_pins(lef, master, "OUTPUT"):
+        net = layout.net_of(name, pin)
+        if net is not None and len(layout.nets[net]) > 1:
+            found.append(f"{pin} drives {net}")
+    return found
+
+
+def compare_used(layout, lef, listed):
+    """Spares in use in the layout against a used-spare list: the spares in
+    use, the spares listed, and the differences."""
+    faults = []
+    named = set()
+    for name in listed:
+        kind = classify(name) if name in layout.components else None
+        if kind is None or kind[0] != "spare":
+            faults.append(f"{name} is listed but is not a spare of {layout.design}")
+        elif name in named:
+            faults.append(f"{name} is listed again")
+        else:
+            named.add(name)
+
+    in_use = {}
+    for name, component in layout.components.items():
+        kind = classify(name)
+        if kind and kind[0] == "spare" and component["master"] in lef:
+            found = uses(layout, lef, name)
+            if found:
+                in_use[name] = found
+
+    faults += [f"{name} is listed but idle" for name in sorted(named - set(in_use))]
+    faults += [f"{name} is in use but not listed ({', '.join(in_use[name])})" for name in sorted(set(in_use) - named)]
+    return set(in_use), named, faults
 
 
 # ------------------------------------------------------------------------------

@@ -6,8 +6,8 @@
 
 """Write the spare cells of a level as CSV, or check a list against its DEF.
 
-Usage: spare_list.py write --def DEF --lef LEF... -o CSV
-       spare_list.py check --def DEF --lef LEF... --list CSV
+Usage: spare_list.py write --def DEF --lef LEF... -o CSV [--used FILE]
+       spare_list.py check --def DEF --lef LEF... --list CSV [--used FILE]
 """
 
 import argparse
@@ -88,13 +88,16 @@ def same_place(listed, laid):
     return True
 
 
-def check(rows, laid, level):
+def check(rows, laid, level, used=None):
     passed = True
     seen = {}
     extra = []
+    used_rows = []
     for row in rows:
         name = row["instance"]
-        if name not in laid:
+        if used is not None and name in used:
+            used_rows.append(f"{name} is used by the fix")
+        elif name not in laid:
             extra.append(f"{name} is not a spare of the layout")
         elif name in seen:
             extra.append(f"{name} is listed again")
@@ -110,11 +113,14 @@ def check(rows, laid, level):
             for name, row in sorted(seen.items()) for key in NETS if row[key] != laid[name][key]]
 
     prefix = f"spare_list_{level}"
-    for name, ok, figure, limit, faults in (
-            (prefix, listed == len(laid), f"{listed} listed", f"={len(laid)}", [f"{name} is not listed" for name in missing]),
-            (f"{prefix}_extra", not extra, f"{len(extra)} rows", "=0", extra),
-            (f"{prefix}_places", not places, f"{len(places)} differ", "=0", places),
-            (f"{prefix}_nets", not nets, f"{len(nets)} differ", "=0", nets)):
+    lines = [
+        (prefix, listed == len(laid), f"{listed} listed", f"={len(laid)}", [f"{name} is not listed" for name in missing]),
+        (f"{prefix}_extra", not extra, f"{len(extra)} rows", "=0", extra),
+        (f"{prefix}_places", not places, f"{len(places)} differ", "=0", places),
+        (f"{prefix}_nets", not nets, f"{len(nets)} differ", "=0", nets)]
+    if used is not None:
+        lines.append((f"{prefix}_used", not used_rows, f"{len(used_rows)} rows", "=0", used_rows))
+    for name, ok, figure, limit, faults in lines:
         print(f"{name}: {'PASS' if ok else 'FAIL'} {figure} {limit}")
         show(faults)
         passed &= ok
@@ -128,6 +134,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="the kit's technology and cell LEFs")
     parser.add_argument("-o", "--output", help="list to write")
     parser.add_argument("--list", help="list to check")
+    parser.add_argument("--used", help="spares that a metal fix uses, left out of the list")
     arguments = parser.parse_args()
     if (arguments.mode == "write") != bool(arguments.output) or (arguments.mode == "check") != bool(arguments.list):
         parser.error("write takes -o, check takes --list")
@@ -140,9 +147,20 @@ def main():
         laid = rows_of(layout, lef)
         if arguments.mode == "check":
             rows = read_list(arguments.list)
+        listed = spares.read_used(arguments.used) if arguments.used else None
     except spares.Unreadable as error:
         print(f"spare_list_{level}: FAIL cannot read {error}")
         return 1
+
+    # The used spares must be the ones that the layout shows in use
+    used = None
+    if listed is not None:
+        in_use, used, faults = spares.compare_used(layout, lef, listed)
+        print(f"spare_list_{level}_usage: {'FAIL' if faults else 'PASS'} {len(in_use)} in use ={len(used)} listed")
+        show(faults)
+        if faults:
+            return 1
+        laid = {name: row for name, row in laid.items() if name not in used}
 
     if arguments.mode == "write":
         with open(arguments.output + ".part", "w", newline="") as stream:
@@ -152,9 +170,10 @@ def main():
         os.replace(arguments.output + ".part", arguments.output)
         flops = sum(1 for row in laid.values() if row["type"] in spares.FLOPS)
         unclocked = sum(1 for row in laid.values() if row["type"] in spares.FLOPS and not row["clock"])
-        print(f"  {arguments.output}: {len(laid)} spares, {flops} flops, {unclocked} without a traced clock")
+        print(f"  {arguments.output}: {len(laid)} spares, {flops} flops, {unclocked} without a traced clock"
+              + (f", {len(used)} used left out" if used is not None else ""))
         return 0
-    return 0 if check(rows, laid, level) else 1
+    return 0 if check(rows, laid, level, used) else 1
 
 
 if __name__ == "__main__":

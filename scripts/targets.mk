@@ -243,3 +243,85 @@ flat-period-fault:
 .PHONY: flat-period-fault-run
 flat-period-fault-run: $(TARGETS_OUT)/flat/engine_FF.spef
 	$(call flat_run,func,FF,fault_period_func_FF)
+
+# ------------------------------------------------------------------------------
+# Spare flops' clock arrival of a speed grade
+# ------------------------------------------------------------------------------
+
+# Each spare flop's clock arrival in the functional mode against the mean of
+# the registers of its clock within the radius, by cell centre, on the
+# grade's routed layouts. One sta session per level and corner, half a minute
+# each; make -j 4 spares-clock-1ghz runs all four side by side. The netlists
+# and parasitics are the sign-off's own where its run has written them, else
+# the flow's, and the top reads the slice's timing views.
+SPARES_CLOCK_OUT    ?= $(BUILD)/spares_clock
+SPARES_CLOCK_FAULTS ?= $(BUILD)/faults/spares_clock
+SPARES_CLOCK_RADIUS ?= 25
+SPARES_CLOCK_RUNS   := $(foreach level,slice top,$(foreach corner,SS FF,spares-clock-$(level)-$(corner)))
+
+spares_clock_design_slice  := pfe_slice
+spares_clock_design_top    := pfe_top
+spares_clock_work_slice     = $(GRADE_SLICE_WORK)
+spares_clock_work_top       = $(GRADE_TOP_WORK)
+spares_clock_signoff_slice  = $(GRADE_SLICE_SIGNOFF)
+spares_clock_signoff_top    = $(GRADE_TOP_SIGNOFF)
+spares_clock_view_SS        = $(GRADE_SLICE_WORK)/views/pfe_slice_slow.lib
+spares_clock_view_FF        = $(GRADE_SLICE_WORK)/views/pfe_slice_fast.lib
+
+# $(call spares_clock_flow,level,file)
+spares_clock_flow    = $(spares_clock_work_$(1))/results/asap7/$(spares_clock_design_$(1))/base/$(2)
+spares_clock_netlist = $(call signoff_or_flow,$(spares_clock_signoff_$(1))/layout/final.v,$(call spares_clock_flow,$(1),6_final.v))
+spares_clock_spef    = $(call signoff_or_flow,$(spares_clock_signoff_$(1))/parasitics/$(2).spef,$(call spares_clock_flow,$(1),6_final.spef))
+
+.PHONY: spares-clock-1ghz spares-clock-fault-1ghz spares-clock-fault-run $(SPARES_CLOCK_RUNS)
+
+spares-clock-1ghz: $(SPARES_CLOCK_RUNS)
+
+# Registers near each spare flop, from the level's routed DEF
+$(SPARES_CLOCK_OUT)/pfe_%.neighbours.tsv: FORCE
+	mkdir -p $(@D)
+	python3 $(PROJECT)/scripts/spare_neighbours.py --def $(spares_clock_work_$*)/final.def --lef $(CELL_LEFS) \
+	  --radius $(SPARES_CLOCK_RADIUS) -o $@
+
+# A run passes when sta ends with status 0, which the script gives only
+# after every line it prints has passed
+# $(call spares_clock_run,level,corner,netlist,folder,name)
+define spares_clock_run
+	mkdir -p $(4)
+	@echo "spare clock, $(1) at $(2): $(4)/$(5).log"
+	@cd $(4) && $(GRADE_VARS) SPARE_LABEL=$(1)_$(2) SPARE_DESIGN=$(spares_clock_design_$(1)) \
+	  SPARE_LIBS='$(FLAT_LIBS_$(2)) $(if $(filter top,$(1)),$(spares_clock_view_$(2)))' \
+	  SPARE_NETLISTS=$(3) SPARE_SPEF=$(call spares_clock_spef,$(1),$(2)) \
+	  SPARE_SDC=$(PROJECT)/constraints/$(spares_clock_design_$(1)).func.sdc SPARE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	  SPARE_NEIGHBOURS=$(SPARES_CLOCK_OUT)/$(spares_clock_design_$(1)).neighbours.tsv SPARE_OUT=$(4)/$(5).tsv \
+	  timeout $(FLAT_TIMEOUT) $(STA) -no_init -threads 1 -exit $(PROJECT)/scripts/spare_clock.tcl \
+	  > $(4)/$(5).log 2>&1; \
+	status=$$?; \
+	grep -E '^(\S+: (PASS|FAIL) |  )' $(4)/$(5).log; \
+	test $$status = 0 || { echo "spare_clock_$(1)_$(2): sta ended with status $$status, see $(4)/$(5).log"; false; }
+endef
+
+$(filter spares-clock-slice-%,$(SPARES_CLOCK_RUNS)): spares-clock-slice-%: $(SPARES_CLOCK_OUT)/pfe_slice.neighbours.tsv
+	test -n "$(GRADE_PERIOD_PS)"
+	$(call spares_clock_run,slice,$*,$(call spares_clock_netlist,slice),$(SPARES_CLOCK_OUT),pfe_slice_$*)
+
+$(filter spares-clock-top-%,$(SPARES_CLOCK_RUNS)): spares-clock-top-%: $(SPARES_CLOCK_OUT)/pfe_top.neighbours.tsv
+	test -n "$(GRADE_PERIOD_PS)"
+	$(call spares_clock_run,top,$*,$(call spares_clock_netlist,top),$(SPARES_CLOCK_OUT),pfe_top_$*)
+
+# The slice's netlist without spare_g03_flop_2, timed against the spare
+# flops that its layout holds, at the fast corner
+spares-clock-fault-1ghz: TARGETS_OUT = $(SPARES_CLOCK_FAULTS)
+
+spares-clock-fault-1ghz: $(SPARES_CLOCK_OUT)/pfe_slice.neighbours.tsv
+	mkdir -p $(SPARES_CLOCK_FAULTS)
+	awk -f $(FAULTS)/spare_flop_unlisted.awk $(call spares_clock_netlist,slice) \
+	  > $(SPARES_CLOCK_FAULTS)/pfe_slice_without_flop.v
+	! cmp -s $(call spares_clock_netlist,slice) $(SPARES_CLOCK_FAULTS)/pfe_slice_without_flop.v
+	$(call rejects,spare_clock,^spare_clock_flops_slice_FF: FAIL 35 =36,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spares-clock-fault-run)
+	grep '^  spare_g03_flop_2: not a register of the netlist$$' $(SPARES_CLOCK_FAULTS)/faults/spare_clock.log \
+	  || { echo "spare_clock: failed without 'spare_g03_flop_2: not a register of the netlist'"; false; }
+
+spares-clock-fault-run:
+	$(call spares_clock_run,slice,FF,$(SPARES_CLOCK_FAULTS)/pfe_slice_without_flop.v,$(SPARES_CLOCK_FAULTS),pfe_slice_without_flop_FF)
