@@ -870,3 +870,95 @@ Tie cell                                    Drives     Place (um)        Partner
 The revision ties are ``TIEHIx1_ASAP7_75t_R`` for a 1 (ID bit 1, IDCODE bit
 29) and ``TIELOx1_ASAP7_75t_R`` for a 0, and the partners are the LVT ties of
 the other value. Places are cell origins in the top's coordinates.
+
+12.3 Clock Arrival of the Spare Flops
+-------------------------------------
+
+A spare flop has no timing path until a fix connects it, so the hold margin
+that a fix meets depends on the flop's clock arrival against the registers
+it will talk to. ``make spares-clock-1ghz`` measures this on the base's
+layouts (runs slice-1ghz-4 and top-1ghz-8) in the functional mode at SS and
+FF, with propagated clocks, the grade's 1000 ps period and the parasitics
+that the sign-off extracted from each layout
+(``build/signoff/pfe_slice_1ghz/parasitics`` and
+``build/signoff/pfe_top_1ghz/parasitics``, whose SS and FF files are one
+extraction). A flop's arrival is the
+latency of the clock edge that it captures on, midway between early and
+late. It is compared with the mean arrival of the registers whose cell
+centres lie within 25 um of its own and which capture on the same clock
+and edge. The top is timed with the slices as timing views, so the slices'
+registers are not among the top's neighbours. One table per level and
+corner is written to ``build/spares_clock`` (``pfe_slice_SS.tsv``,
+``pfe_slice_FF.tsv``, ``pfe_top_SS.tsv`` and ``pfe_top_FF.tsv``).
+
+Each group is listed below with the count of registers that its flops are
+compared with and, at each corner, the largest difference of one of its
+flops from that mean, in ps. A negative figure is a spare flop that is
+clocked earlier than its neighbours. The last two columns compare each flop
+with the mean over all of the level's registers on the same clock edge
+(``clk`` at 153.4 ps at SS and 92.2 ps at FF in the slice, 279.2 ps and
+165.0 ps in the top). They are the only figures for the 13 groups of the
+top that have no register of their clock within 25 um.
+
+======  ======  ============  ============  =======  =======  ========  ========
+Level   Group   Clock         Registers     SS       FF       SS,       FF,
+.       .       .             within 25 um  .        .        level     level
+======  ======  ============  ============  =======  =======  ========  ========
+Slice   g00     ``clk``       614 to 650    +1.3     +1.2     +1.0      +2.0
+Slice   g01     ``clk``       596 to 614    -0.8     -0.7     -1.1      +0.6
+Slice   g02     ``clk``       400 to 409    -1.8     -1.4     -2.9      -1.4
+Slice   g03     ``clk``       410 to 438    -0.6     +0.6     -1.6      +0.5
+Slice   g04     ``clk``       811 to 879    -0.3     -1.0     -0.2      -1.5
+Slice   g05     ``clk``       717 to 754    +2.1     +0.5     +1.0      -0.3
+Slice   g10     ``clk``       679 to 734    -0.3     -0.1     -1.0      -0.1
+Slice   g11     ``clk``       1076 to 1083  +0.7     +0.1     +0.5      +0.3
+Slice   g12     ``clk``       995 to 1018   +1.8     +1.4     +2.3      +2.2
+Slice   g13     ``clk``       1183 to 1202  -1.8     +1.6     +1.7      +1.6
+Slice   g14     ``clk``       1433 to 1440  -2.7     -0.9     -1.9      -1.5
+Slice   g15     ``clk``       802 to 908    +0.4     +0.9     +0.1      +0.3
+Top     c00     ``clk``       17 to 23      +0.1     -0.1     -7.0      -2.5
+Top     c01     ``clk``       314 to 326    +4.0     +3.7     +2.8      +2.8
+Top     c10     ``clk``       none          none     none     -5.8      -4.4
+Top     c11     ``clk``       none          none     none     -4.8      -3.4
+Top     ring    ``ring_clk``  326           -2.0     -1.1     -2.0      -1.1
+Top     s00     ``clk``       none          none     none     +1.5      -0.6
+Top     s01     ``clk``       none          none     none     +0.4      -1.6
+Top     s02     ``clk``       63 to 74      +6.5     -4.1     -8.8      -6.7
+Top     s03     ``clk``       677 to 708    -1.2     -1.9     -5.9      -5.3
+Top     s04     ``clk``       855 to 867    -2.9     -2.5     -3.3      -3.4
+Top     s05     ``clk``       519 to 551    -1.6     -2.1     +3.6      +1.9
+Top     s06     ``clk``       215           +2.2     +1.5     +11.2     +8.3
+Top     s07     ``clk``       none          none     none     +4.2      +5.0
+Top     s10     ``clk``       none          none     none     +1.7      -0.3
+Top     s11     ``clk``       none          none     none     +0.4      -1.6
+Top     s12     ``clk``       79 to 102     +5.4     +1.4     +0.6      -1.0
+Top     s13     ``clk``       359 to 375    +2.2     -0.2     -4.8      -3.8
+Top     s14     ``clk``       200 to 206    +5.4     +4.4     +6.3      +4.7
+Top     s15     ``clk``       255 to 270    -10.6    -6.1     -7.0      -3.9
+Top     s16     ``clk``       115 to 123    +3.9     +4.2     +11.2     +10.2
+Top     s17     ``clk``       none          none     none     +1.4      +0.9
+Top     t0      ``clk``       none          none     none     +1.3      +3.2
+Top     t1      ``clk``       none          none     none     -0.5      +1.6
+Top     t2      ``clk``       none          none     none     -4.9      -0.6
+Top     t3      ``clk``       72            -0.3     -0.4     +8.4      +8.2
+Top     t4      ``clk``       none          none     none     +8.4      +8.6
+Top     t5      ``clk``       none          none     none     +7.0      +4.0
+Top     tap     ``tck``       1 to 71       -4.3     -1.4     -4.3      -1.4
+======  ======  ============  ============  =======  =======  ========  ========
+
+In the slice every spare flop is within 2.7 ps of its neighbours' mean at
+SS and within 1.6 ps at FF. The top's worst case is group ``s15``, whose
+flops are clocked 10.6 ps at SS and 6.1 ps at FF before the mean of the 255
+to 270 spine registers around them. Single neighbours differ more than the
+means. At FF, the latest register near ``s15`` is clocked 13.5 ps after its
+flops, and the earliest register near ``s06`` 13.4 ps before them. In the
+slice the earliest neighbours of ``g12`` and ``g13`` are the chains' end
+lockup latches, which are clocked one tree stage early on purpose, 20.1 ps
+before the flops at FF. The TAP's ``DFFLQNx1`` captures on the falling edge
+of ``tck``, as the ``tdo`` register does through an inverter, and that
+register is the only one within 25 um that it is compared with.
+
+A metal fix is signed off on its own layout (Cazorla-PFE Specification,
+section 8.4), which times it with the spare flop's own arrival. The figures
+give the margin that a fix starts from. At FF, where hold is checked, no spare flop is more than
+6.1 ps from its neighbours' mean or 10.2 ps from its level's mean.
