@@ -1046,7 +1046,7 @@ rev3-handoff-check-faults:
 
 # The fix's region of the engine, metals M1 to M5 faint and the shapes that
 # differ from the base drawn over them (doc/images)
-REV3_WINDOW := 124,90,170,108
+REV3_WINDOW := 122,88,172,136
 
 rev3-picture: $(REV3_WORK)/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/eco_picture.py \
