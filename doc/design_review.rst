@@ -13,10 +13,12 @@ signed-off layouts and their constraints added two more (DR-15 and DR-16),
 and a read of the release 1.0 hand-off views two more (DR-17 and DR-18). A
 reviewer given only the requirements and the specification then checked the
 spare plan of the 1.0 GHz base (section 8.4) and reported ten findings (DR-19
-to DR-28). The figures of the plan's tables were recomputed and agree. Each finding is
-listed below with its severity, the fix now in Cazorla-PFE Specification and
-the testbench run or check that covers it. Testbench runs are named by their
-plusargs.
+to DR-28). The figures of the plan's tables were recomputed and agree. A
+reviewer then read the revision 3 metal-fix plan (Cazorla-PFE Source Patches,
+section 8) with the specification and reported three findings (DR-29 to
+DR-31). Each finding is listed below with its severity, the fix now in
+Cazorla-PFE Specification and the testbench run or check that covers it.
+Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +314,63 @@ plusargs.
        distance over four regions, lists the partners apart, and gives the
        strip's rows as 6.21 um from the core's edge.
      - Section 8.4
+   * - DR-29
+     - Revision 3 turns down group s13 because a used group no longer counts
+       as complete and a register would then lie over 25 um from a complete
+       group. By that rule no fix can ever use s13, which the plan keeps for
+       the next fix near the TAP. Taken alone, s13 leaves 81 registers (36 of
+       them the TAP's) up to 29.71 um from a complete group. The rule also
+       bars 11 more of the top's 26 full groups on the base itself (c01, s02
+       to s06, s11, s12, s15, s16 and t3), and s04 alone leaves 233 registers
+       up to 32.48 um away. After revision 3 the nearest group that a fix at
+       the TAP may take is c11, 62 um from the TAP's group.
+     - Moderate
+     - Section 8.4 now says that the 25 um reach is built into the base and
+       is not a rule for a fix. A fix that takes a group leaves it
+       incomplete, the spare check of a revision reports the reach that
+       remains, and a fix whose paths have time to spare takes groups that
+       keep the reach where it can, so that the near groups stay for fixes
+       on 1 GHz paths. Revision 3's paths are all on ``tck`` (20 ns), so it
+       takes s14 and c10 and keeps the reach (23.57 um). A fix on a fast path
+       near the TAP may still take s13, and the spare check then reports the
+       reach without it. Source Patches section 8.4 gives this reason.
+     - ``make spares-rev3`` (reach 23.57 um after the fix); Source Patches,
+       section 8.4
+   * - DR-30
+     - Source Patches section 8.4 places s14, s03 and c10 25 to 35 um from
+       both clusters of fail copies. Centre to centre, s14 is 21.8 to 23.8 um
+       from the six east copies and c10 is 37.1 to 39.6 um from them.
+       Section 8.2 takes two inverters from each group, but the pin list
+       uses ``spare_c10_inv_1``, ``spare_c10_inv_2`` and ``spare_s14_inv_1``
+       only. The slack of the new paths and the hold margin from bit 20 to
+       bit 19 are said to be in ``runs/rev3_eco.rst``, which does not exist.
+       An extraction of the fix's DEF with the kit's RC rules (an estimate,
+       functional mode at FF) gives 35.6 ps of hold slack from bit 20 to bit
+       19 and 11.5 ps from ``tdi`` to bit 20.
+     - Minor
+     - Source Patches section 8.4 gives each group's distance from the two
+       clusters, and section 8.2 the three inverters. The run record gives
+       the sign-off's slacks of the changed endpoints at SS and FF: hold from
+       bit 20 to bit 19 is +37.6 ps at FF (+51.5 ps in the base, from
+       ``running_copy``), and the worst hold into bit 20 is +45.6 ps.
+     - Whole sign-off run of revision 3 (``runs/rev3_eco.rst``);
+       ``scripts/slack_moves.py``
+   * - DR-31
+     - Source Patches section 6.2, Integration Notes section 12.2 and
+       Specification section 8.4 say that a revision bit is changed by one
+       via or one M1 or M2 connection. The revision 3 stage routes
+       ``u_ring.revision[0]`` and ``u_tap.version[0]`` again as whole nets,
+       and each now has an M3 wire and two V2 vias where the base had one M2
+       wire. A later change of the revision alone, made by the same stage,
+       can therefore change the M3 and V2 masks too.
+     - Minor
+     - Source Patches sections 6.2 and 8.5, Integration Notes section 12.2
+       and Specification section 8.4 now say that the partner is placed so
+       that one M1 or M2 wire can make the change, and that the revision 3
+       stage routed both revision nets again with the fix's other nets, on
+       M2 and M3. Revision 3 makes the M2, M3, V1 and V2 masks again for its
+       other nets anyway. A change of the revision alone needs a stage that
+       routes those nets on M1 and M2, which is not written, and this stays a
+       known limit.
+     - ``make rev3-masks`` (section 13.3 of the Integration Notes); README,
+       Known limits

@@ -848,7 +848,9 @@ The ``ID`` register's revision byte and the IDCODE version field are driven
 by the tie cells below (Cazorla-PFE Source Patches, section 6). Each has a
 partner of the other value beside it, within 1.1 um. A bit is changed by
 moving the net's connection from the tie's output to its partner's output,
-which is one M1 or M2 edit, and the partner then drives the net alone.
+which one M1 or M2 wire can make, and the partner then drives the net alone.
+Revision 3 routed its two changed nets again with the rest of its fix, on
+M2 and M3 (section 13).
 
 ==========================================  =========  ================  ==========================  ================
 Tie cell                                    Drives     Place (um)        Partner                     Place (um)
@@ -962,3 +964,104 @@ A metal fix is signed off on its own layout (Cazorla-PFE Specification,
 section 8.4), which times it with the spare flop's own arrival. The figures
 give the margin that a fix starts from. At FF, where hold is checked, no spare flop is more than
 6.1 ps from its neighbours' mean or 10.2 ps from its level's mean.
+
+13 Revision 3 (Release 1.4)
+===========================
+
+Revision 3 of the 1.0 GHz engine changes three things that software and
+test can see, and nothing else (Cazorla-PFE Interface, section 10): ``ID``
+reads 0x50464503, the default IDCODE reads 0x3F1E0001, and ``BIST_STATUS``
+is 21 bits long, its bit 20 set when any macro failed. It is made by metal
+alone on the routed base top (run top-1ghz-8), and the slice is the base's
+(run slice-1ghz-4). Outline, ports, pin places, chains, clock tree, power
+grid and every cell, fill included, are the base's, so revision 3 drops
+into the place of the 1.0 GHz engine with no change to the chip's floorplan.
+Only the masks listed in section 13.3 are made again.
+
+13.1 Change
+-----------
+
+The fix moves 72 pins between nets (Cazorla-PFE Source Patches, section 8).
+Six pins of the data shift register's own logic move so that bit 20 shifts
+into bit 19 and ``tdi`` into bit 20 under ``BIST_STATUS``. An OR of the 18
+fail copies, built from 21 spare cells of groups s14 and c10, gives bit
+20's capture term. The two revision bits move to their partner ties. The
+spare cells used are listed below by group.
+
+=====================  =====  =========================================================
+Cells                  Group  Use
+=====================  =====  =========================================================
+``nand2`` 2, ``nor2``  s14    OR of fail bits 4 to 7 and 12 to 17, in ``rev3_or_east``
+2, ``oai21``,
+``oai22``, ``mux``,
+``aoi21``, ``inv``,
+``aoi22``
+``nand2`` 2, ``nor2``  c10    OR of fail bits 0 to 3 and 8 to 11, the OR of all 18 in
+2, ``oai21``,                 ``rev3_any_fail``, and the capture term of bit 20 in
+``oai22``, ``aoi21``,         ``rev3_capture_20``
+``inv`` 2, ``aoi22``,
+``mux``
+``revision``           ring   ``spare_revision_ring_0`` drives ``u_ring.revision[0]``
+``revision``           tap    ``spare_revision_tap_0`` drives ``u_tap.version[0]``
+=====================  =====  =========================================================
+
+The former ties of the two bits, ``u_ring.u_revision.g_bit[0].g_tie.u_tie``
+and ``u_tap.u_revision.g_bit[0].g_tie.u_tie``, stay placed and drive nothing.
+They are now the partners of their bits, so a later revision can set either
+bit back to 0 by one more metal change.
+
+13.2 Spare Cells after the Fix
+------------------------------
+
+Groups s14 and c10 keep the cells below, and every other group is as built
+(section 12.1). The spare check reads revision 3's layout with the list of
+used spares (``make spares-rev3``).
+
+======  =======  =================================================
+Group   Left     Cells
+======  =======  =================================================
+s14     7 of 17  ``inv``, ``buf``, ``flop`` 2, ``flop_sr``, ``tiehi``, ``tielo``
+c10     6 of 17  ``buf``, ``flop`` 2, ``flop_sr``, ``tiehi``, ``tielo``
+======  =======  =================================================
+
+Every register of the top is still within 25 um of a complete group. The
+farthest is ``u_tracker.done[11][0]`` at (182.98, 93.56) um, 23.57 um from
+group s04, against 23.47 um before the fix. Ten of the twelve revision
+partners are unused. ``make rev3-spare-list`` writes the spare lists after
+the fix in ``build/1ghz_eco/handoff``: ``pfe_top.spares.csv`` holds the 438
+spares that remain at the top, with the 23 used ones left out, and
+``pfe_slice.spares.csv`` the slice's 204, equal to the base's list. ``make
+rev3-spare-list-check`` reads both back against the layouts.
+
+13.3 Masks Made Again
+---------------------
+
+``make rev3-masks`` compares the base's and revision 3's GDS layer by layer
+over the whole flattened engine and writes
+``build/1ghz_eco/handoff/pfe_top.masks.tsv``. Eight layers differ, and
+every other layer, the base layers and all from M6 up among them, is equal
+to the base's.
+
+======  =========  ============================
+Layer   GDS layer  Area that differs (um2)
+======  =========  ============================
+M2      20/0       1.370
+V1      21/0       0.050
+V2      25/0       0.060
+M3      30/0       3.808
+V3      35/0       0.044
+M4      40/0       10.547
+V4      45/0       0.031
+M5      50/0       6.495
+======  =========  ============================
+
+13.4 Views
+----------
+
+``make rev3-handoff`` writes revision 3's views in ``build/1ghz_eco/handoff``
+in the grade's way (section 11): the engine's GDS, LEF abstract, netlists,
+parasitics, timing views of every mode and corner, constraints and chains
+from revision 3's layout. The slice's views are written again from the
+base's slice and must equal the grade's file for file (``make
+rev3-slice-views``). ``make rev3-handoff-check`` reads every view back and
+compares the timing views with flat timing in every mode.

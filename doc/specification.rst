@@ -817,9 +817,17 @@ analysis that uses it.
 The ``ID`` register's revision byte and the IDCODE version field come from
 kept tie cells, one per bit, behind a wrapper in the ring node and the TAP.
 Each is placed beside its read logic with a spare tie of the other value next
-to it (the 12 partners), at most 3 um from centre to centre, so that a bit is
-changed by moving one M1 or M2 connection. The Cazorla-PFE Integration Notes
-give the cells' names and places.
+to it (the 12 partners), at most 3 um from centre to centre, so that one M1
+or M2 connection can change a bit. The Cazorla-PFE Integration Notes give the
+cells' names and places.
+
+The 25 um reach is a property of the base as built. A fix that takes a
+group leaves it incomplete, and the spare check of each revision reports
+the reach of the complete groups that remain. A fix whose paths have time to
+spare, such as one on ``tck``, takes groups that keep the reach where it
+can, so that the groups nearest the core's logic stay for fixes on 1 GHz
+paths. A fix on such a path takes the group that its slack needs, even
+where the reach then shrinks.
 
 A metal fix is signed off with a frozen table that keeps the base layers
 (the same cells in the same places) against the base's final layout, so a

@@ -178,7 +178,9 @@ The layout places a spare tie of the other value beside each revision tie,
 named for its unit and bit (``spare_revision_ring_0`` to ``_7`` and
 ``spare_revision_tap_0`` to ``_3``).
 A bit is changed by moving its net from the revision tie's output to the
-spare's, which takes one via or one M1 or M2 wire. The revision tie is then
+spare's, and the spare is placed so that one via or one M1 or M2 wire can
+make the change. The revision 3 stage routes the two nets that it changes
+again with the fix's other nets, on M2 and M3 (section 8.5). The revision tie is then
 left without a load, and no other net changes. The next RTL change sets
 ``ENGINE_ID[7:0]`` or ``TAP_VERSION`` in ``pfe_pkg`` to the new value, and
 the wrapper then places the other cell, so that source and layout agree
@@ -427,8 +429,9 @@ copies. The OR is a tree of 17 two-input spare gates, with the fail copies'
 ``QN`` nets as its leaves, so that NAND-type gates take the leaves and
 NOR-type gates their outputs. Gates with more inputs than the tree needs
 keep their spare inputs on the group's hold net, low, which turns an AOI21,
-an AOI22, an OAI21 and an OAI22 into a NAND2 and an AO22 into an AND2. Two
-inverters of each group mend the polarity where three branches meet. The
+an AOI22, an OAI21 and an OAI22 into a NAND2 and an AO22 into an AND2. Three
+inverters, two of c10 and one of s14, mend the polarity where three branches
+meet. The
 group's AO22 makes the capture term, with both of its B inputs on
 ``_08434_``. The spare cells used are listed below.
 
@@ -506,14 +509,25 @@ The fail copies sit in two clusters, 12 of them around the TAP's own
 registers (x 131 to 137 um, y 98 to 105 um) and six further east (x 143.6 to
 146.7 um, y 93.2 to 95.9 um). A full group has nine gates that can merge two
 inputs, and the tree and the capture term need 18, so the fix takes two
-groups. The TAP's own group holds flops only. Group s13 is the nearest full
-group, 3 um from the first cluster, and s14, s03 and c10 lie 25 to 35 um
-from both clusters.
+groups. The TAP's own group holds flops only. The distances from each
+candidate group's centre to the fail copies of the two clusters are given
+below.
 
-A group that a fix uses no longer counts as complete, and the spare plan
-keeps every register within 25 um of a complete group (Cazorla-PFE
-Specification, section 8.4). Each pair was routed by the layout stage and
-read by the spare check (``make spares-rev3``):
+======  ===============  ===============
+Group   West cluster     East cluster
+======  ===============  ===============
+s13     4.0 to 9.4 um    17.2 to 21.2 um
+s14     29.0 to 34.8 um  21.7 to 23.7 um
+s03     22.7 to 28.9 um  24.5 to 25.6 um
+c10     31.0 to 37.3 um  36.9 to 39.4 um
+======  ===============  ===============
+
+The 25 um reach of the spare plan is built into the base, and a group
+that a fix uses no longer counts as complete (Cazorla-PFE Specification,
+section 8.4). A fix whose paths have time to spare takes groups that keep
+the reach where it can, so that the near groups stay for fixes on 1 GHz
+paths. Each pair was routed by the layout stage and read by the spare check
+(``make spares-rev3``):
 
 ================  ====================  ==============================================
 Groups            Changed nets' length  Farthest register from a complete group
@@ -524,14 +538,16 @@ s13 and s03       564 um                not read, because s13 is used
 s14 and c10       950 um                23.57 um
 ================  ====================  ==============================================
 
-The fix uses s14 and c10. They cost 417 um more wire than the nearest pair,
-on nets of ``tck``, whose period is 20 ns, and they leave s13 complete for
-the next fix near the TAP. Other pairs with s14 were read in the same way
-and leave a register further than 25 um from a complete group: s03 (30.15
-um), s12 (30.78 um), s02 (36.78 um) and s04 (38.22 um). The slack of the new
-paths is given in the run record (``runs/rev3_eco.rst``), with the hold
-margin of the shortened path from bit 20 to bit 19, one AO32 less than
-before.
+Every path through the tree runs from ``tck`` registers to ``tck``
+registers, whose period is 20 ns, so the fix uses s14 and c10. They cost
+417 um more wire than the nearest pair and keep the reach. Group s13, the
+nearest to the spine's logic around the TAP, stays complete for a fix on a
+``clk`` path there, which may take it even though the reach then shrinks.
+Other pairs with s14 were read in the same way and leave a register further
+than 25 um from a complete group: s03 (30.15 um), s12 (30.78 um), s02 (36.78
+um) and s04 (38.22 um). The sign-off's slacks of the changed endpoints,
+among them the shortened path from bit 20 to bit 19, one AO32 less than
+before, are given in the run record (``runs/rev3_eco.rst``).
 
 8.5 Layout Stage
 ----------------
@@ -545,7 +561,10 @@ the layout in ``build/1ghz_eco/pfe_top``:
    the 51 changed nets. Every other net becomes a special net whose wires
    are special shapes, so that the router holds them where they are, and
    the changed nets are routed globally and in detail on M2 to M5. The stage
-   fails on a routing violation or an unrouted net.
+   fails on a routing violation or an unrouted net. The two revision nets
+   are routed with the others and took an M2 and an M3 wire each, so a
+   change of the revision alone by this stage would make the M3 and V2
+   masks again too (section 6.2).
 #. ``scripts/def_splice.py`` writes the base's final DEF with the entries
    of the changed nets taken from the routed one and the new nets added. It
    fails if the two DEFs' via definitions differ or a changed net has no

@@ -59,6 +59,21 @@ pfe_top_1ghz,setup_slack_ns,0.029307
 pfe_top_1ghz,synth_cells,9809
 pfe_top_1ghz,timed_endpoints,25545
 pfe_top_1ghz,wire_length_um,190432
+pfe_top_1ghz_eco,bench_flush_gbps,256
+pfe_top_1ghz_eco,bench_record_latency_cycles,10
+pfe_top_1ghz_eco,cell_area_um2,2337.92
+pfe_top_1ghz_eco,core_area_um2,51887.5
+pfe_top_1ghz_eco,die_area_um2,52048.2
+pfe_top_1ghz_eco,excepted_endpoints,1504
+pfe_top_1ghz_eco,exceptions,17
+pfe_top_1ghz_eco,hold_slack_ns,0.009869
+pfe_top_1ghz_eco,max_delays_ns,1
+pfe_top_1ghz_eco,period_ns,1
+pfe_top_1ghz_eco,power_mw,160.38
+pfe_top_1ghz_eco,setup_slack_ns,0.029307
+pfe_top_1ghz_eco,synth_cells,10176
+pfe_top_1ghz_eco,timed_endpoints,25545
+pfe_top_1ghz_eco,wire_length_um,191266
 pfe_top_eco,bench_flush_gbps,230.42
 pfe_top_eco,bench_record_latency_cycles,10
 pfe_top_eco,cell_area_um2,2233.23
