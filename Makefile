@@ -1013,7 +1013,7 @@ rev3_targets = $(MAKE) --no-print-directory GRADE_TARGETS=$(BUILD)/targets-rev3 
                  GRADE_TOP_SIGNOFF=$(REV3_SIGNOFF)
 
 .PHONY: targets-rev3 targets-faults-rev3 rev3-handoff rev3-handoff-check rev3-handoff-check-faults \
-        rev3-slice-views rev3-picture
+        rev3-slice-views rev3-picture rev3-slack-moves rev3-drc-coverage
 
 targets-rev3:
 	$(rev3_targets) targets-1ghz
@@ -1052,3 +1052,21 @@ rev3-picture: $(REV3_WORK)/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/eco_picture.py \
 	  -rd base=$(GRADE)/pfe_top/final.gds -rd eco=$(REV3_WORK)/final.gds -rd lyp=$(KIT)/KLayout/asap7.lyp \
 	  -rd window=$(REV3_WINDOW) -rd png=$(PROJECT)/doc/images/pfe_top_1ghz_rev3_fix.png -rd width=1200
+
+# Endpoint slacks that moved against the base's whole sign-off run, every
+# mode, setup at SS and hold at FF
+rev3-slack-moves:
+	mkdir -p $(REV3)/plan
+	python3 $(PROJECT)/scripts/slack_moves.py --base $(GRADE_TOP_SIGNOFF) --fix $(REV3_SIGNOFF) \
+	  > $(REV3)/plan/slack_moves.txt || (cat $(REV3)/plan/slack_moves.txt; false)
+	grep -v '^  ' $(REV3)/plan/slack_moves.txt
+
+# The changed shapes that the default DRC draw and the draws of seeds 2 to 4
+# read, each in the folder of its own run
+REV3_DRAWS := default=$(REV3_SIGNOFF)/drc $(foreach seed,2 3 4,seed$(seed)=$(REV3_SIGNOFF).seed$(seed)/drc)
+
+rev3-drc-coverage: $(REV3_WORK)/final.gds
+	mkdir -p $(REV3)/plan
+	klayout -zz -r $(PROJECT)/scripts/drc_coverage.py -rd base=$(GRADE)/pfe_top/final.gds \
+	  -rd eco=$(REV3_WORK)/final.gds -rd draws="$(REV3_DRAWS)" -rd out=$(REV3)/plan/drc_coverage.tsv
+	grep -v '^# not read' $(REV3)/plan/drc_coverage.tsv

@@ -69,6 +69,9 @@ top-1ghz-5      GDS            +17.2 f     0          --           0         0  
 top-1ghz-6      GDS            --          --         --           0         0      --            ``base_1_3.rst``
 top-1ghz-7      GDS            --          --         --           0         0      --            ``base_1_3.rst``
 top-1ghz-8      GDS            +29.3 s     0          +9.9 s       0         0      --            ``base_1_3.rst``
+top-1ghz-eco-1  GDS, ECO       --          --         --           --        0      --            ``rev3_eco.rst``
+top-1ghz-eco-2  routed, ECO    --          --         --           --        0      --            ``rev3_eco.rst``
+top-1ghz-eco-3  GDS, ECO       +29.3 s     0          +9.9 s       --        0      --            ``rev3_eco.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -130,3 +133,15 @@ five signed-off layouts (``slice-route-14``, ``top-route-20``,
 ``top-eco-1``, ``slice-1ghz-4`` and ``top-1ghz-8``) from a clean clone of
 commit 0c0c911 and signed each off again, is recorded in
 ``release_1_3.rst``.
+
+``top-1ghz-eco-1`` to ``top-1ghz-eco-3`` are revision 3's metal fix on the
+database of ``top-1ghz-8``, recorded in ``rev3_eco.rst``. Each routed only
+the 51 changed nets, with every other wire held, and reports no overflow
+figure. ``top-1ghz-eco-1`` was read by the sign-off's structure, frozen,
+equivalence, routing and goal checks and by the spare check, and
+``top-1ghz-eco-2`` was routed in a scratch folder and judged by its wire
+length alone. ``top-1ghz-eco-3`` is revision 3's layout. The base's two
+levels, ``slice-1ghz-4`` and ``top-1ghz-8``, were built again from the
+same commit with DEFs equal to the signed-off ones and signed off again
+with their record checks passing, so that the fix's timing could be
+compared with the base's endpoint by endpoint.

@@ -97,7 +97,7 @@ faults() {
   make check-faults-eco handoff-check-faults grade-handoff-check-faults THREADS=4 \
     NETLIST_SLICE=build/signoff/pfe_slice/layout/final.v NETLIST_TOP=build/signoff/pfe_top_eco/layout/final.v
   local released=$?
-  make check-faults-rev3 THREADS=4 && return $released
+  make check-faults-rev3 rev3-handoff-check-faults THREADS=4 && return $released
 }
 step faults faults
 
