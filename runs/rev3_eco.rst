@@ -187,3 +187,4 @@ The engine's drop at 1.25 times its power is 2.51% on VDD and 2.53% on VSS.
 The SLVT shares (4.5%, 12.4%, 5.8%), the cell counts without spares
 (22,610 and 107,432), the slice's utilization (52.4%), the channels
 (10.31 um) and the chains (16, 0.16% apart) equal the base's.
+
