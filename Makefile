@@ -12,6 +12,7 @@ include tools/grade.mk
 include tools/rev3.mk
 include tools/grade_eco.mk
 include tools/checks.mk
+include tools/mutants.mk
 include scripts/targets.mk
 include murphi/model.mk
 
@@ -177,6 +178,7 @@ signoff:
 	$(MAKE) -k spares-rev3 spares-faults-rev3 rev3-spare-list rev3-spare-list-check
 	$(MAKE) -k -j 4 spares-clock-1ghz
 	$(MAKE) -k spares-clock-fault-1ghz def-sums-fault rev3-masks-fault
+	$(MAKE) -k mutant-proofs mutant-proofs-faults
 	$(MAKE) signoff-verdicts-fault
 	$(MAKE) signoff-verdicts
 
@@ -1061,9 +1063,10 @@ rev3-slack-moves:
 	  > $(REV3)/plan/slack_moves.txt || (cat $(REV3)/plan/slack_moves.txt; false)
 	grep -v '^  ' $(REV3)/plan/slack_moves.txt
 
-# The changed shapes that the default DRC draw and the draws of seeds 2 to 4
-# read, each in the folder of its own run
-REV3_DRAWS := default=$(REV3_SIGNOFF)/drc $(foreach seed,2 3 4,seed$(seed)=$(REV3_SIGNOFF).seed$(seed)/drc)
+# The changed shapes that the default DRC draw and the draws of
+# REV3_DRC_SEEDS read, each in the folder of its own run
+REV3_DRC_SEEDS ?= 2 3 4 5 6
+REV3_DRAWS     := default=$(REV3_SIGNOFF)/drc $(foreach seed,$(REV3_DRC_SEEDS),seed$(seed)=$(REV3_SIGNOFF).seed$(seed)/drc)
 
 rev3-drc-coverage: $(REV3_WORK)/final.gds
 	mkdir -p $(REV3)/plan

@@ -1,6 +1,6 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-22 13:44:44.149450535 +0000
-+++ b/model/make_cases.py	2026-12-22 13:45:10.925358463 +0000
+--- a/model/make_cases.py	2026-12-22 16:24:40.458177942 +0000
++++ b/model/make_cases.py	2026-12-22 16:24:40.479797662 +0000
 @@ -444,6 +444,7 @@
      case.param("ack_delay_min", 300)
      case.param("ack_delay_max", 300)
@@ -18,8 +18,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      case.segment(cut=True)
      case.segment()
 diff -ruN a/model/pfe_model.py b/model/pfe_model.py
---- a/model/pfe_model.py	2026-12-22 13:44:44.149528972 +0000
-+++ b/model/pfe_model.py	2026-12-22 13:45:15.247210156 +0000
+--- a/model/pfe_model.py	2026-12-22 16:24:40.458325769 +0000
++++ b/model/pfe_model.py	2026-12-22 16:24:40.479870358 +0000
 @@ -30,7 +30,7 @@
  LINE_MASK      = (1 << LINE_BITS) - 1
  MAX_LENGTH     = 1023
@@ -53,8 +53,8 @@ diff -ruN a/model/pfe_model.py b/model/pfe_model.py
 +        status |= BIST_ANY_FAIL
 +    return status
 diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
---- a/tb/pfe_tb.sv	2026-12-22 13:44:44.149659537 +0000
-+++ b/tb/pfe_tb.sv	2026-12-22 13:57:10.984451786 +0000
+--- a/tb/pfe_tb.sv	2026-12-22 16:24:40.458505767 +0000
++++ b/tb/pfe_tb.sv	2026-12-22 16:24:40.488194377 +0000
 @@ -24,7 +24,7 @@
    localparam int          LINE_BYTES     = 64;
    localparam int          LATENCY_LIMIT  = 12;
@@ -134,7 +134,55 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        fail($sformatf("BIST not done after %0d status reads", polls));
      end
      if (!running_seen) begin
-@@ -1763,6 +1790,10 @@
+@@ -1719,6 +1746,47 @@
+     end
+     $display("INFO %0d stale acknowledgments sent in the quiet time", stale_counted);
+     check_counters(STATUS_IDLE);
++    check_reset_train();
++  endtask
++
++  // A long core reset, then a train of short ones. Each pulse ends before the
++  // core could raise a status request, and the pulses step against the ring
++  // reads, so that reads meet every phase of a release. The long reset lasts
++  // over 64 ring cycles, so LINES and RECORDS must read zero throughout.
++  task automatic check_reset_train();
++    localparam int LONG_CYCLES = 400;
++    localparam int PULSES      = 12;
++    localparam int HIGH_CYCLES = 24;
++    localparam int LOW_CYCLES  = 11;
++    bit reads_done;
++
++    @(posedge clk);
++    #(period_ns * 0.4);
++    rst_n = 1'b0;
++    begin_core_reset();
++    repeat (LONG_CYCLES) @(posedge clk);
++
++    reads_done = 1'b0;
++    fork
++      begin
++        u_ring.expect_reads(REG_LINES, REG_RECORDS, 2 * PULSES, 32'h0);
++        reads_done = 1'b1;
++      end
++    join_none
++    for (int pulse = 0; pulse < PULSES; pulse++) begin
++      @(negedge clk);
++      rst_n = 1'b1;
++      repeat (HIGH_CYCLES) @(posedge clk);
++      #(period_ns * 0.4);
++      rst_n = 1'b0;
++      repeat (LOW_CYCLES) @(posedge clk);
++    end
++    release_core(param("quiet_after_reset", QUIET_DEFAULT));
++    $display("INFO cycle %0d: rst_n released after %0d short pulses", cycle, PULSES);
++    while (!reads_done) begin
++      @(posedge clk);
++    end
++    check_counters(STATUS_IDLE);
+   endtask
+ 
+   task automatic test_ring();
+@@ -1763,6 +1831,10 @@
      tap_expect_bypass(IR_BYPASS, 1'b0);
      tap_expect_bypass(IR_UNUSED, 1'b1);
  
@@ -145,7 +193,7 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      // An instruction scan that shifts nothing updates to the captured 0001
      u_tap.scan_without_shift(1'b0);
      u_tap.scan_without_shift(1'b1);
-@@ -1815,6 +1846,7 @@
+@@ -1815,6 +1887,7 @@
      if (status[17:0] !== '0) begin
        fail($sformatf("BIST_STATUS fail bits %05h without a fault", status[17:0]));
      end
@@ -153,7 +201,7 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      wait_segment_done();
      check_counters(STATUS_IDLE | STATUS_BIST_DONE);
  
-@@ -1845,7 +1877,7 @@
+@@ -1845,7 +1918,7 @@
      load_instruction(IR_BIST_STATUS, 1'b0);
      tap_read_status(status);
      if (status !== '0) begin
@@ -162,7 +210,7 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      end
      wait_segment_done();
      check_counters(STATUS_IDLE);
-@@ -1876,7 +1908,7 @@
+@@ -1876,7 +1949,7 @@
      repeat (4) @(posedge tck);
      tap_read_status(status);
      if (status !== '0) begin
@@ -171,7 +219,7 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      end
  
      // A second start during the run must not disturb it
-@@ -1887,7 +1919,22 @@
+@@ -1887,7 +1960,22 @@
      if (status[17:0] !== 18'(param("fail_mask", 0))) begin
        fail($sformatf("BIST_STATUS fail bits %05h, expected %05h for +ram_fault=%s", status[17:0], param("fail_mask", 0), given));
      end
@@ -195,8 +243,8 @@ diff -ruN a/tb/pfe_tb.sv b/tb/pfe_tb.sv
  
    // ---------------------------------------------------------------------------
 diff -ruN a/tests/bist/pfe_bist_tb.sv b/tests/bist/pfe_bist_tb.sv
---- a/tests/bist/pfe_bist_tb.sv	2026-12-22 13:44:44.150702212 +0000
-+++ b/tests/bist/pfe_bist_tb.sv	2026-12-22 13:57:10.985191954 +0000
+--- a/tests/bist/pfe_bist_tb.sv	2026-12-22 16:24:40.459949444 +0000
++++ b/tests/bist/pfe_bist_tb.sv	2026-12-22 16:24:40.480540805 +0000
 @@ -15,14 +15,15 @@
    localparam int MACROS = 18;
  
@@ -259,8 +307,8 @@ diff -ruN a/tests/bist/pfe_bist_tb.sv b/tests/bist/pfe_bist_tb.sv
      $finish;
    end
 diff -ruN a/tests/cases/bist_fault.txt b/tests/cases/bist_fault.txt
---- a/tests/cases/bist_fault.txt	2026-12-22 13:44:44.152044218 +0000
-+++ b/tests/cases/bist_fault.txt	2026-12-22 13:45:15.617276169 +0000
+--- a/tests/cases/bist_fault.txt	2026-12-22 16:24:40.462036948 +0000
++++ b/tests/cases/bist_fault.txt	2026-12-22 16:24:40.481331819 +0000
 @@ -3,6 +3,7 @@
  # Generated by model/make_cases.py (seed 7) from model/pfe_model.py. Do not edit.
  param    quiet_cycles             64
@@ -270,8 +318,8 @@ diff -ruN a/tests/cases/bist_fault.txt b/tests/cases/bist_fault.txt
  param    fence_groups             72
  fault    _ram.u_macro
 diff -ruN a/tests/cases/ring.txt b/tests/cases/ring.txt
---- a/tests/cases/ring.txt	2026-12-22 13:44:44.150854678 +0000
-+++ b/tests/cases/ring.txt	2026-12-22 13:45:15.609406172 +0000
+--- a/tests/cases/ring.txt	2026-12-22 16:24:40.460129922 +0000
++++ b/tests/cases/ring.txt	2026-12-22 16:24:40.480637507 +0000
 @@ -25,7 +25,7 @@
  command     0 80000000 d6000008 0000f000 00000200    0    0    0    0
  command     0 40000000 00000000 03ff0000 60002400  256  256  256  255
@@ -300,8 +348,8 @@ diff -ruN a/tests/cases/ring.txt b/tests/cases/ring.txt
  ring     1 6 3f 164 004 000 000 000 000 166 004 00d 0f0 0ad 00b
  record   00000000 00000000 0000f000 00000080 00000000 00000000 00000bfd d6000002
 diff -ruN a/tests/cases/tap_bist.txt b/tests/cases/tap_bist.txt
---- a/tests/cases/tap_bist.txt	2026-12-22 13:44:44.151654938 +0000
-+++ b/tests/cases/tap_bist.txt	2026-12-22 13:45:15.616895224 +0000
+--- a/tests/cases/tap_bist.txt	2026-12-22 16:24:40.461326346 +0000
++++ b/tests/cases/tap_bist.txt	2026-12-22 16:24:40.481105955 +0000
 @@ -5,6 +5,7 @@
  param    ack_delay_min            300
  param    ack_delay_max            300
@@ -311,8 +359,8 @@ diff -ruN a/tests/cases/tap_bist.txt b/tests/cases/tap_bist.txt
  param    fence_groups             72
  segment  0 0
 diff -ruN a/tests/idcode/pfe_idcode_tb.sv b/tests/idcode/pfe_idcode_tb.sv
---- a/tests/idcode/pfe_idcode_tb.sv	2026-12-22 13:44:44.155926538 +0000
-+++ b/tests/idcode/pfe_idcode_tb.sv	2026-12-22 13:46:13.111561677 +0000
+--- a/tests/idcode/pfe_idcode_tb.sv	2026-12-22 16:24:40.467560696 +0000
++++ b/tests/idcode/pfe_idcode_tb.sv	2026-12-22 16:24:40.483779689 +0000
 @@ -15,7 +15,7 @@
    // Values apart from the defaults, with no field equal to a shift of another
    localparam logic [15:0] PART         = 16'hC3A5;

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Revision 3 Metal Fix of the 1.0 GHz Top
-=====================================
+=======================================
 
 1 Runs
 ======
@@ -53,38 +53,39 @@ other net differs between the base's DEF and the fix's. The routes by layer,
 in um, are given below for the nets longer than 2 um. Nets not listed use
 M2 and M3 only.
 
-====================  ====  ======  =====  =====  =====  =====
-Net                   Base  Fix     M2     M3     M4     M5
-====================  ====  ======  =====  =====  =====  =====
-``_02073_`` (fail 0)  0.9   50.3    3.2    15.0   13.2   18.9
-``_02074_`` (fail 1)  0.9   45.4    0.2    0.9    11.6   32.7
-``_02075_`` (fail 2)  1.7   46.7    1.5    1.1    11.3   32.7
-``_02076_`` (fail 3)  0.5   43.9    0.1    0.8    9.9    33.1
-``_02077_`` (fail 4)  11.2  36.2    24.1   9.3    2.8
-``_02078_`` (fail 5)  8.3   36.0    0.3    9.0    26.7
-``_02079_`` (fail 6)  6.8   33.9    3.4    8.6    21.9
-``_02080_`` (fail 7)  9.8   34.5    4.8    4.1    20.6   5.0
-``_02081_`` (fail 8)  0.5   41.9    0.1    0.5    12.7   28.6
-``_02082_`` (fail 9)  2.4   41.9    0.2    29.4   12.4
-``_02083_`` (fail 10) 1.0   43.6    0.1    6.7    13.6   23.3
-``_02084_`` (fail 11) 1.7   43.9    0.7    1.1    13.6   28.6
-``_02085_`` (fail 12) 0.2   32.3    0.1    1.2    30.9   0.1
-``_02086_`` (fail 13) 1.9   32.6    0.7    1.9    30.0
-``_02087_`` (fail 14) 0.2   31.4    0.3    1.6    29.4
-``_02088_`` (fail 15) 1.6   32.0    0.7    2.1    29.1
-``_02089_`` (fail 16) 16.0  40.5    0.5    7.1    29.0   3.9
-``_02090_`` (fail 17) 7.6   33.9    2.6    11.2   20.0   0.1
-``_08425_``           5.8   50.8    1.9    33.1   15.8
-``_08427_``           3.9   4.4     2.7    1.7
-``_08433_``           7.7   8.5     3.0    2.3    3.3
-``_08434_``           3.0   50.3    1.1    27.6   17.6   3.9
-``_08485_``           1.9   2.7     0.6    2.1
-``_08486_``           4.1   4.3     2.3    2.0
-``rev3_capture_20``   --    49.2           0.3    18.8   30.0
-``rev3_or_east``      --    48.0           0.2    19.8   28.0
-``spare_c10_low``     7.2   5.5     2.2    1.1    2.2
-``spare_s14_low``     7.0   6.5     3.3    1.7    1.5
-====================  ====  ======  =====  =====  =====  =====
+=====================  ====  ====  ====  ====  ====  ====
+Net                    Base  Fix   M2    M3    M4    M5
+=====================  ====  ====  ====  ====  ====  ====
+``_02073_`` (fail 0)   0.8   50.3  3.2   15.0  13.2  18.9
+``_02074_`` (fail 1)   0.9   45.4  0.2   0.9   11.6  32.7
+``_02075_`` (fail 2)   1.7   46.7  1.5   1.1   11.3  32.7
+``_02076_`` (fail 3)   0.5   43.9  0.1   0.8   9.9   33.1
+``_02077_`` (fail 4)   11.2  36.2  24.1  9.3   2.8
+``_02078_`` (fail 5)   8.3   36.0  0.3   9.0   26.7
+``_02079_`` (fail 6)   6.8   33.9  3.4   8.6   21.9
+``_02080_`` (fail 7)   9.8   34.5  4.8   4.1   20.6  5.0
+``_02081_`` (fail 8)   0.5   41.9  0.1   0.5   12.7  28.6
+``_02082_`` (fail 9)   2.4   41.9  0.2   29.4  12.4
+``_02083_`` (fail 10)  1.0   43.6  0.1   6.7   13.6  23.3
+``_02084_`` (fail 11)  1.7   43.9  0.7   1.1   13.6  28.6
+``_02085_`` (fail 12)  0.2   32.3  0.1   1.2   30.9  0.1
+``_02086_`` (fail 13)  1.9   32.6  0.7   1.9   30.0
+``_02087_`` (fail 14)  0.2   31.4  0.3   1.6   29.4
+``_02088_`` (fail 15)  1.6   31.9  0.7   2.1   29.1
+``_02089_`` (fail 16)  15.9  40.5  0.5   7.1   29.0  3.9
+``_02090_`` (fail 17)  7.6   33.9  2.6   11.2  20.0  0.1
+``_08425_``            5.8   50.8  1.9   33.1  15.8
+``_08427_``            3.9   4.4   2.7   1.7
+``_08433_``            7.7   8.5   3.0   2.3   3.3
+``_08434_``            3.0   50.3  1.1   27.6  17.6  3.9
+``_08480_``            0.9   2.1   1.3   0.8
+``_08485_``            1.9   2.7   0.6   2.1
+``_08486_``            4.1   4.3   2.3   2.0
+``rev3_capture_20``    --    49.2        0.3   18.8  30.0
+``rev3_or_east``       --    48.0  0.0   0.2   19.8  28.0
+``spare_c10_low``      7.2   5.5   2.2   1.1   2.2
+``spare_s14_low``      7.0   6.5   3.3   1.7   1.5
+=====================  ====  ====  ====  ====  ====  ====
 
 The changed nets are 950.5 um long against 115.9 um before. The 18 fail
 copies' nets and the two capture terms run 30 to 50 um to groups s14 and
@@ -188,3 +189,57 @@ The SLVT shares (4.5%, 12.4%, 5.8%), the cell counts without spares
 (22,610 and 107,432), the slice's utilization (52.4%), the channels
 (10.31 um) and the chains (16, 0.16% apart) equal the base's.
 
+
+6 Spare Check
+=============
+
+``make spares-rev3`` reads revision 3's top with the 23 used spares of
+``build/1ghz_eco/plan/used_spares.txt``, which make writes from
+``eco/rev3_edits.txt``, and the base's slice:
+
+.. code-block:: text
+
+   spare_used_top: PASS 23 in use =23 listed
+     group s14: 7 of 17 left (inv 1, buf 1, flop 2, flop_sr 1, tiehi 1, tielo 1)
+     group c10: 6 of 17 left (buf 1, flop 2, flop_sr 1, tiehi 1, tielo 1)
+     2592 registers, 0 farther than 25 um, farthest u_tracker.done[11][0]$_SDFF_PP0_ at (182.98, 93.56) um, 23.57 um from group s04
+   spare_distance_top: PASS 23.57um <=25um
+   spare_revision_bits_top: PASS 12 driven as listed (2 by their partner) =12
+   spare_distance_slice: PASS 17.70um <=25um
+
+Its bad inputs fail: the used list without ``spare_s14_mux_1`` (``FAIL 23
+in use =22 listed``), the list with the idle ``spare_s03_nand2_1`` added
+(``FAIL 23 in use =24 listed``), and the base's spare list read back against
+revision 3 (``spare_list_top_used: FAIL 23 rows``). ``make rev3-spare-list
+rev3-spare-list-check`` wrote the top's list with 438 spares and the
+slice's with 204, equal to the base's, and read both back.
+
+7 Hand-off
+==========
+
+``make grade-handoff grade-handoff-check`` and then ``make rev3-handoff
+rev3-handoff-check`` (48 minutes for both at four threads) wrote the
+grade's and revision 3's views and read each back: 316 lines each, every
+one PASS, and no timing view more than 2.9 ps optimistic against flat
+timing in any mode. The slice's views of revision 3 equal the grade's file
+for file (``make rev3-slice-views``), and so do the engine's chain
+definitions. ``make rev3-handoff-check-faults`` shows each of the nine
+read-back checks failing on its bad input with revision 3's views. ``make
+rev3-masks`` found eight layers made again, M2 to M5 and V1 to V4, and the
+other 42 equal (Integration Notes, section 13.3).
+
+The final DEF's SHA-256 sum is
+``b68609b67c96b32b10bad6330b9a9ea49826aa484a29975816420166df78b105``. The
+stage's routing was run again in a scratch folder at four and at eight
+threads, and both routed DEFs equal the build's byte for byte.
+
+8 Release Bars
+==============
+
+``signoff run signoff/pfe_top_1ghz_eco.toml --release -j 6`` ended::
+
+    SIGNOFF FAIL pfe_top_1ghz_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The release bars leave nothing open, so the two ``tool:`` goal rows fail
+there. Every other check passed, and the record check found the run's 17
+figures within 2% of those that the whole run wrote.
