@@ -190,6 +190,43 @@ The SLVT shares (4.5%, 12.4%, 5.8%), the cell counts without spares
 (10.31 um) and the chains (16, 0.16% apart) equal the base's.
 
 
+5 DRC Draws
+===========
+
+The DRC deck reads 108 of the engine's 540 windows in a draw, and the
+sign-off's report gives their count, not which windows they are. Beside the
+whole run's default draw, seven more draws were run, seeds 2 to 8
+(``signoff run signoff/pfe_top_1ghz_eco.toml --only drc --seed N``, 10 to 13
+minutes each), and all eight passed with no violation. ``make
+rev3-drc-coverage REV3_DRC_SEEDS="2 3 4 5 6 7 8"`` (``scripts/drc_coverage.py``)
+cuts the shapes that differ from the base into 1 um squares and counts a
+square as read by a draw when the window files that the draw's deck ran on
+hold all of its changed shapes:
+
+=====  =======  =======  ====  ====  ====  ====  ====  ====  ====  ========
+Layer  Changed  Default  S2    S3    S4    S5    S6    S7    S8    Any draw
+=====  =======  =======  ====  ====  ====  ====  ====  ====  ====  ========
+V1     24       1        1     1     3     1     1     1     1     3
+M2     81       8        4     24    39    11    34    4     11    41
+V2     51       5        4     6     17    8     11    4     8     19
+M3     198      25       74    127   133   98    103   14    38    157
+V3     56       12       3     13    24    15    21    2     14    36
+M4     284      108      33    186   186   158   184   2     110   251
+V4     30       7        2     9     15    10    13    0     7     27
+M5     127      27       56    95    99    85    85    0     27    123
+=====  =======  =======  ====  ====  ====  ====  ====  ====  ====  ========
+
+The draws read 657 of the 851 changed squares. The other 194 were not read
+by any draw. They lie at the ends of the changed nets, where the wires drop
+to the cells' pins: 64 around the east fail copies (x 140 to 150 um, y 90
+to 100 um), 59 and 18 around the TAP's registers and gates (x 130 to 140
+um, y 90 to 110 um), 17 west of them (x 120 to 130 um), 14 at group s14, 12
+at group c10 and 10 elsewhere near the TAP. Most of the changed vias V1 (21
+of 24) are among them. The table's file lists each square
+(``build/1ghz_eco/plan/drc_coverage.tsv``). The detailed router found no
+violation on the changed nets, and the sign-off's routing check passed on
+the whole layout.
+
 6 Spare Check
 =============
 
@@ -243,3 +280,25 @@ threads, and both routed DEFs equal the build's byte for byte.
 The release bars leave nothing open, so the two ``tool:`` goal rows fail
 there. Every other check passed, and the record check found the run's 17
 figures within 2% of those that the whole run wrote.
+
+9 Function with the Final Bench
+===============================
+
+The bench patch gained the reset train of ``+test=core_reset`` after the
+whole run (``tests/README.rst``, section 2). ``signoff run
+signoff/pfe_top_1ghz_eco.toml --only lock,design,bench,coverage,mutants,gatesim
+-j 6`` on the final sources passed all six: the bench 17 of 17 at the
+grade's period, coverage, the gate-level runs on the synthesized and the
+final netlist 24 of 24, and the mutant check 30 of 30 drawn (100%) and 19 of
+20 of the control draw, whose survivor is the quiet timer's mutant that
+``make mutant-proofs`` proves. The layout does not depend on the bench, so
+the other checks of section 3 stand.
+
+10 Not Run
+==========
+
+The release run of release 1.4 was not made, and ``v1.4`` is not tagged,
+because the revision's sign-off cannot pass its release bars while the two
+``tool:`` rows are open. The protocol models were not run for revision 3,
+whose change does not reach them. The 194 changed squares of section 5 were
+not read by the DRC deck.

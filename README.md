@@ -133,7 +133,7 @@ power that include them are estimates.
 | ECO size | no start cell moved |  | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | metal only: 72 pins moved, 51 nets rerouted on M2 to M5; the sign-off counts 2 cells added and 2 removed (open, see Known limits) | top-eco-1, sign-off goals | met for release 1.1; revision 3 moves no cell and keeps the base layers and the masks from M6 up (frozen table), its cell counts open (tool) |
 | Spare cells | about 1% of the slice, 2% of the top, no register over 25 um from a full group |  |  | slice 204 in 12 groups (0.9%), top 449 in 28 groups and 12 revision partners (2.7%), farthest register 17.7 and 23.5 um; revision bits flip by one M1 or M2 edit | 23 used (21 of groups s14 and c10, 2 revision partners), farthest register 23.57 um from a complete group | slice-1ghz-4, top-1ghz-8, `make spares-1ghz` | met; the top above 2% for its four regions (Specification, section 8.4) |
 | Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.9 mW, engine 160.4 mW | engine 160.4 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, four draws of each level's windows (default, seeds 2 to 4) | clean, four draws of the engine's windows (default, seeds 2 to 4) | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, four draws of each level's windows (default, seeds 2 to 4) | clean, eight draws of the engine's windows (default, seeds 2 to 8), which read 657 of the 851 changed 1 um squares | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS (`--release` in section Release) | OPEN: 29 passed, two goal items open as `tool:` rows | slice-route-14, top-route-20, top-eco-1, slice-1ghz-4, top-1ghz-8 | met for releases 1.0 to 1.3; revision 3 open (two tool rows) |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
@@ -198,10 +198,10 @@ sign-off check is open. These limits stay open:
   the fix, on M2 and M3 (DR-31). A change of the revision alone would need a
   stage that routes them on M1 and M2 only, which is not written.
 - The DRC deck reads a fifth of the windows in a draw, and its report does
-  not say which. Four draws of revision 3 passed, and `make
-  rev3-drc-coverage` finds which of the changed shapes' 1 um squares their
-  window files held (`runs/rev3_eco.rst`, section 5); the rest were not
-  read.
+  not say which. Eight draws of revision 3 passed, and `make
+  rev3-drc-coverage` finds that their window files held 657 of the 851
+  1 um squares with a changed shape. The other 194, at the changed nets'
+  ends near the cells' pins, were not read (`runs/rev3_eco.rst`, section 5).
 - After `por_n` alone, with the core not reset, `BIST_STATUS` reads the
   held result again, bit 20 included, because the TAP takes the fail bits
   back from the core within a cycle (Interface, section 10). Bit 20 reads 0
@@ -214,8 +214,13 @@ sign-off check is open. These limits stay open:
   among the failing groups of release 1.1 at 1.0 ns. The reading of the
   released layouts found it passing, so it needed no fix
   (`runs/grade_1ghz.rst`, section 2).
-- A few mutants survive the bench, each on logic that cannot change a port
-  of the engine; `tests/README.rst` lists their four places and why.
+- Three mutants of the slice survive the bench and have no proof: each
+  changes a slice output that only the top's own logic keeps from the
+  engine's ports, and proofs at the engine level ended without an answer
+  (`tests/README.rst`, section 2). Revision 3's bench kills the ring copy
+  gate mutant, which could change a port after a core reset, and the quiet
+  timer's mutant is proved (`make mutant-proofs`). The releases' and the
+  base's locked benches still miss the ring mutant.
 
 ## Building and testing
 
