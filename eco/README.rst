@@ -322,6 +322,12 @@ holds the twelve runs that the sign-off allows. Only the BIST check of
 ``make checks-rev3`` therefore faults a single macro other than macro 0. A
 bit 20 taken from macro 0 alone passes the testbench and fails that check.
 
+The bench patch also ends ``+test=core_reset`` with a train of short core
+resets against back-to-back ring reads of LINES and RECORDS, which must read
+zero throughout (``check_reset_train`` in ``tb/pfe_tb.sv``). It catches the
+mutant that holds the ring's copy clock gate enabled, which loads the
+counters' old values after a core reset (``tests/README.rst``, section 2).
+
 7.3 Own Checks
 --------------
 
