@@ -267,10 +267,14 @@ mask_compare = klayout -zz -r $(PROJECT)/scripts/mask_compare.py -rd tech=$(KIT)
 
 .PHONY: rev3-masks rev3-masks-fault
 
+# The list is read back against the plan: the fix routes on M2 to M5, so
+# exactly those metals and the vias V1 to V4 between them are made again
+MASKS_EXPECTED := M2 M3 M4 M5 V1 V2 V3 V4
+
 rev3-masks:
 	for gds in $(MASKS_BASE) $(MASKS_ECO); do test -f $$gds || { echo "rev3-masks: missing $$gds"; exit 1; }; done
 	rm -f $(MASKS_TABLE) && mkdir -p $(dir $(MASKS_TABLE))
-	$(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_ECO) -rd out=$(MASKS_TABLE)
+	$(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_ECO) -rd out=$(MASKS_TABLE) -rd expect="$(MASKS_EXPECTED)"
 
 # Bad input: the base with one M2 shape added, compared with the base, must
 # fail where no layer is expected to change, and name M2 alone

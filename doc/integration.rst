@@ -1038,9 +1038,11 @@ rev3-spare-list-check`` reads both back against the layouts.
 
 ``make rev3-masks`` compares the base's and revision 3's GDS layer by layer
 over the whole flattened engine and writes
-``build/1ghz_eco/handoff/pfe_top.masks.tsv``. Eight layers differ, and
-every other layer, the base layers and all from M6 up among them, is equal
-to the base's.
+``build/1ghz_eco/handoff/pfe_top.masks.tsv``. It then reads the list back
+against the plan, which routes on M2 to M5, and fails unless exactly M2 to
+M5 and V1 to V4 are made again. Those eight layers differ, and every other
+layer, the base layers and all from M6 up among them, is equal to the
+base's.
 
 ======  =========  ============================
 Layer   GDS layer  Area that differs (um2)

@@ -263,7 +263,8 @@ for file (``make rev3-slice-views``), and so do the engine's chain
 definitions. ``make rev3-handoff-check-faults`` shows each of the nine
 read-back checks failing on its bad input with revision 3's views. ``make
 rev3-masks`` found eight layers made again, M2 to M5 and V1 to V4, and the
-other 42 equal (Integration Notes, section 13.3).
+other 42 equal, and read the list back against the plan's eight with
+``masks: PASS made again as expected`` (Integration Notes, section 13.3).
 
 The final DEF's SHA-256 sum is
 ``b68609b67c96b32b10bad6330b9a9ea49826aa484a29975816420166df78b105``. The
