@@ -24,8 +24,9 @@ marked in `doc/images/pfe_top_1ghz_spares.png` and
 
 **Status: release 1.3 released (tag `v1.3`; its release run is of commit
 0c0c911, recorded in `runs/release_1_3.rst`). Release 1.4, revision 3 of
-the 1.0 GHz engine, is laid out and signed off with two goal items open,
-and its release run has not been made.** Revision 3 sets `ID` to
+the 1.0 GHz engine, is laid out and checked, but not signed off: its
+sign-off ends SIGNOFF OPEN on two goal items, and its release run has not
+been made.** Revision 3 sets `ID` to
 0x50464503 and the IDCODE version to 3, and adds bit 20 to `BIST_STATUS`,
 set when any macro failed (Cazorla-PFE Interface, section 10). It is a
 metal-only fix of the routed base top, run top-1ghz-8: 72 pins move onto
@@ -42,7 +43,9 @@ revision partners, placed unconnected in the base, as cells added and the
 two former ties as cells removed (two `tool:` rows in `signoff/pending`,
 see Known limits). The project's own checks, targets, spare check and
 bad inputs pass on revision 3's final netlist and layout, and its views,
-spare list and mask list are written and read back. Release 1.3 lays out the 1.0 GHz grade again as the tapeout
+spare list and mask list are written and read back.
+
+Release 1.3 lays out the 1.0 GHz grade again as the tapeout
 base: both levels carry spare cell groups for metal-only fixes
 (Specification, section 8.4), and the `ID` register's revision byte and the
 IDCODE version field come from kept tie cells, each with a spare tie of the
