@@ -1069,7 +1069,7 @@ rev3-slack-moves:
 
 # The changed shapes that the default DRC draw and the draws of
 # REV3_DRC_SEEDS read, each in the folder of its own run
-REV3_DRC_SEEDS ?= 2 3 4 5 6 7 8
+REV3_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12
 REV3_DRAWS     := default=$(REV3_SIGNOFF)/drc $(foreach seed,$(REV3_DRC_SEEDS),seed$(seed)=$(REV3_SIGNOFF).seed$(seed)/drc)
 
 rev3-drc-coverage: $(REV3_WORK)/final.gds

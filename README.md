@@ -136,7 +136,7 @@ power that include them are estimates.
 | ECO size | no start cell moved |  | 52 cells added, 68 removed, 0 resized, 0 moved, 274 nets rerouted | new layout | metal only: 72 pins moved, 51 nets rerouted on M2 to M5; the sign-off counts 2 cells added and 2 removed (open, see Known limits) | top-eco-1, sign-off goals | met for release 1.1; revision 3 moves no cell and keeps the base layers and the masks from M6 up (frozen table), its cell counts open (tool) |
 | Spare cells | about 1% of the slice, 2% of the top, no register over 25 um from a full group |  |  | slice 204 in 12 groups (0.9%), top 449 in 28 groups and 12 revision partners (2.7%), farthest register 17.7 and 23.5 um; revision bits flip by one M1 or M2 edit | 23 used (21 of groups s14 and c10, 2 revision partners), farthest register 23.57 um from a complete group | slice-1ghz-4, top-1ghz-8, `make spares-1ghz` | met; the top above 2% for its four regions (Specification, section 8.4) |
 | Power | (grade: macro power for IR 2.23 / 2.78 / 3.89 mW) | slice 32.2 mW, engine 143.7 mW | engine 143.7 mW | slice 35.9 mW, engine 160.4 mW | engine 160.4 mW | sign-off | recorded (estimates) |
-| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, four draws of each level's windows (default, seeds 2 to 4) | clean, eight draws of the engine's windows (default, seeds 2 to 8), which read 657 of the 851 changed 1 um squares | sign-off | met |
+| DRC and LVS | clean | clean, six draws of the slice's windows and five of the engine's | clean, four draws of the engine's | clean, four draws of each level's windows (default, seeds 2 to 4) | clean, twelve draws of the engine's windows (default, seeds 2 to 12), which read 657 of the 851 changed 1 um squares | sign-off | met |
 | Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | ECO PASS | slice PASS, top PASS (`--release` in section Release) | OPEN: 29 passed, two goal items open as `tool:` rows | slice-route-14, top-route-20, top-eco-1, slice-1ghz-4, top-1ghz-8 | met for releases 1.0 to 1.3; revision 3 open (two tool rows) |
 
 The DRC deck reads a drawn fifth of each layout's windows in a run. Beside
@@ -201,10 +201,11 @@ sign-off check is open. These limits stay open:
   the fix, on M2 and M3 (DR-31). A change of the revision alone would need a
   stage that routes them on M1 and M2 only, which is not written.
 - The DRC deck reads a fifth of the windows in a draw, and its report does
-  not say which. Eight draws of revision 3 passed, and `make
+  not say which. Twelve draws of revision 3 passed, and `make
   rev3-drc-coverage` finds that their window files held 657 of the 851
-  1 um squares with a changed shape. The other 194, at the changed nets'
-  ends near the cells' pins, were not read (`runs/rev3_eco.rst`, section 5).
+  1 um squares with a changed shape, no more after the eighth draw. The
+  other 194, at the changed nets' ends near the cells' pins, were not read
+  (`runs/rev3_eco.rst`, section 5).
 - After `por_n` alone, with the core not reset, `BIST_STATUS` reads the
   held result again, bit 20 included, because the TAP takes the fail bits
   back from the core within a cycle (Interface, section 10). Bit 20 reads 0
