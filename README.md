@@ -239,9 +239,10 @@ bench measures the grade with `+period_ns=1.0`) and of revision 3 on its
 patched sources at the grade's clock, takes the slice through
 global placement with its checks and the equivalence proof, checks the
 floorplan check's bad input, and runs the early constraint checks of both
-levels. A clean clone of commit 6a162ed, beside the project's checkout,
-with an empty `HOME` ran `.ci/run` in 6 minutes 28 seconds with exit status
-0, revision 3's bench among its checks.
+levels. A clean clone of commit e4ca558, beside the project's checkout,
+with an empty `HOME` ran `.ci/run` in 6 minutes 43 seconds with exit status
+0, revision 3's bench among its checks. The commits after it change
+documents only.
 
 `make signoff` rebuilds both levels from the committed files to GDS, writes
 the slice's sign-off views and compares them with flat timing
