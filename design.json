@@ -7,6 +7,7 @@
     "rtl/lib/pfe_ram_64x256.sv",
     "rtl/lib/pfe_regfile_128x64.sv",
     "rtl/lib/pfe_reset_sync.sv",
+    "rtl/lib/pfe_revision.sv",
     "rtl/lib/pfe_sync2.sv",
     "rtl/slice/pfe_slice.sv",
     "rtl/slice/pfe_slice_ack_merger.sv",
@@ -21,6 +22,7 @@
     "rtl/slice/pfe_slice_quiet_timer.sv",
     "rtl/slice/pfe_slice_range_count.sv",
     "rtl/slice/pfe_slice_retire.sv",
+    "rtl/slice/pfe_slice_rotating_picker.sv",
     "rtl/top/pfe_top.sv",
     "rtl/top/pfe_top_bist.sv",
     "rtl/top/pfe_top_broadcast.sv",

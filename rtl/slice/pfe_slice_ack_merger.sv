@@ -120,9 +120,12 @@ module pfe_slice_ack_merger
   // Retire pick
   // ---------------------------------------------------------------------------
 
-  pfe_slice_picker #(.WIDTH(TAGS), .RESET_SET(1'b0)) u_picker (
+  // Rotating, so that a tag acknowledged behind lower tags that keep coming
+  // back is still retired within TAGS picks
+  pfe_slice_rotating_picker #(.WIDTH(TAGS)) u_picker (
     .clk         (clk),
     .reset_n     (reset_n),
+    .vector      (acknowledged_q),
     .next_vector (acknowledged_next),
     .pick_valid  (pick_valid),
     .pick_index  (pick_tag)

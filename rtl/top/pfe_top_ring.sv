@@ -48,6 +48,7 @@ module pfe_top_ring
   logic                   copy_clk;
   core_copy_t             core_copy;
 
+  logic [7:0]             revision;
   logic [31:0]            scratch;
   logic [15:0]            quiet_cycles;
 
@@ -149,13 +150,22 @@ module pfe_top_ring
   // Register map
   // ---------------------------------------------------------------------------
 
+  // The revision byte of ID comes from tie cells, so a metal change can set it
+  pfe_revision #(
+    .WIDTH (8),
+    .VALUE (ENGINE_ID[7:0])
+  ) u_revision (
+    .value (revision)
+  );
+
   function automatic logic [31:0] register_value(input logic [7:0] address,
+                                                 input logic [7:0] revision_value,
                                                  input logic [31:0] scratch_value,
                                                  input logic [15:0] quiet_value,
                                                  input logic        alive,
                                                  input core_copy_t  copy);
     case (address)
-      REG_ID:           return ENGINE_ID;
+      REG_ID:           return {ENGINE_ID[31:8], revision_value};
       REG_SCRATCH:      return scratch_value;
       REG_QUIET_CYCLES: return {16'b0, quiet_value};
       REG_STATUS:       return {27'b0, copy.status, alive};
@@ -169,7 +179,7 @@ module pfe_top_ring
     endcase
   endfunction
 
-  assign selected_value = register_value(stage_in[7:0], scratch, quiet_cycles, core_alive, core_copy);
+  assign selected_value = register_value(stage_in[7:0], revision, scratch, quiet_cycles, core_alive, core_copy);
 
   // The address arrives one word after the packet's first word, which is still
   // in the input stage, so the first word's done and error bits are decided

@@ -43,7 +43,14 @@ module pfe_top_tap
     UPDATE_IR
   } tap_state_t;
 
-  localparam int STATUS_LENGTH = MACROS + 2;
+  typedef enum logic [1:0] {
+    COPY_EMPTY,
+    COPY_SAMPLED,
+    COPY_HELD
+  } copy_state_t;
+
+  // Revision 3 adds bit [20], set when any macro failed, above running
+  localparam int STATUS_LENGTH = MACROS + 3;
 
   localparam logic [31:0] IDCODE = {TAP_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
 
@@ -58,6 +65,11 @@ module pfe_top_tap
   logic                     running_copy;
   logic                     done_copy;
   logic [MACROS-1:0]        fail_copy;
+  logic [MACROS-1:0]        fail_sample;
+  logic [1:0]               settle_count;
+  copy_state_t              copy_state;
+  logic [3:0]               version;
+  logic [31:0]              idcode;
 
   // ---------------------------------------------------------------------------
   // State machine
@@ -115,6 +127,16 @@ module pfe_top_tap
   // Data registers
   // ---------------------------------------------------------------------------
 
+  // The version field comes from tie cells, so a metal change can set it
+  pfe_revision #(
+    .WIDTH (4),
+    .VALUE (TAP_VERSION)
+  ) u_revision (
+    .value (version)
+  );
+
+  assign idcode = {version, IDCODE[27:0]};
+
   // One shift register serves every data register. tdi enters at the bit
   // that the selected register's length puts next to tdo.
   always_ff @(posedge tck or negedge reset_n) begin
@@ -122,8 +144,8 @@ module pfe_top_tap
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:      data_shift <= IDCODE;
-        IR_BIST_STATUS: data_shift <= 32'({running_copy, done_copy, fail_copy});
+        IR_IDCODE:      data_shift <= idcode;
+        IR_BIST_STATUS: data_shift <= 32'({|fail_copy, running_copy, done_copy, fail_copy});
         default:        data_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -184,17 +206,47 @@ module pfe_top_tap
     end
   end
 
-  // The fail bits are held in the core domain while done is high, and are
-  // taken with done so that the two always agree
   always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
       running_copy <= 1'b0;
+    end else begin
+      running_copy <= running_sync;
+    end
+  end
+
+  // The core sets its fail bits with done and a core reset clears both at
+  // one edge, so the fail bits are stable only while done stays high. They
+  // are sampled once the synchronized done is high and shown with done only
+  // after done has been seen high for three more edges. A core reset near
+  // the sample drops it, and done and the fail bits always clear together.
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_state   <= COPY_EMPTY;
+      settle_count <= '0;
+      fail_sample  <= '0;
+      done_copy    <= 1'b0;
+      fail_copy    <= '0;
+    end else if (!done_sync) begin
+      copy_state   <= COPY_EMPTY;
       done_copy    <= 1'b0;
       fail_copy    <= '0;
     end else begin
-      running_copy <= running_sync;
-      done_copy    <= done_sync;
-      fail_copy    <= done_sync ? bist_fail : '0;
+      case (copy_state)
+        COPY_EMPTY: begin
+          fail_sample  <= bist_fail;
+          settle_count <= '0;
+          copy_state   <= COPY_SAMPLED;
+        end
+        COPY_SAMPLED: begin
+          settle_count <= settle_count + 1'b1;
+          if (settle_count == 2'd2) begin
+            done_copy  <= 1'b1;
+            fail_copy  <= fail_sample;
+            copy_state <= COPY_HELD;
+          end
+        end
+        default: ;
+      endcase
     end
   end
 

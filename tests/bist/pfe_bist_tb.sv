@@ -15,14 +15,15 @@ module pfe_bist_tb;
   localparam int MACROS = 18;
 
   // TAP instructions and registers
-  localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
-  localparam logic [3:0]  IR_BIST_START  = 4'b1000;
-  localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE         = 32'h1F1E_0001;
-  localparam int          STATUS_LENGTH  = 20;
-  localparam int          STATUS_DONE    = 18;
-  localparam int          STATUS_RUNNING = 19;
+  localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_BIST_START   = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STATUS  = 4'b1001;
+  localparam logic [31:0] IDCODE          = 32'h3F1E_0001;
+  localparam int          STATUS_LENGTH   = 21;
+  localparam int          STATUS_DONE     = 18;
+  localparam int          STATUS_RUNNING  = 19;
+  localparam int          STATUS_ANY_FAIL = 20;
 
   // The march waits out the quiet time after reset and then takes about
   // 2,600 core cycles on the largest macro. A poll takes 25 tck cycles.
@@ -224,22 +225,33 @@ module pfe_bist_tb;
     do begin
       shift_dr('0, STATUS_LENGTH, data);
       polls++;
+      if (data[STATUS_DONE] !== 1'b1 && data[STATUS_ANY_FAIL] !== 1'b0 && errors == 0) begin
+        $error("bit 20 reads %b before the run ended, status %b", data[STATUS_ANY_FAIL], data[STATUS_LENGTH-1:0]);
+        errors++;
+      end
     end while (data[STATUS_DONE] !== 1'b1 && polls < POLL_LIMIT);
 
     if (data[STATUS_DONE] !== 1'b1) begin
       $error("BIST not done after %0d polls, status %b", polls, data[STATUS_LENGTH-1:0]);
     end else if (data[STATUS_RUNNING] !== 1'b0) begin
       $error("BIST done but still running, status %b", data[STATUS_LENGTH-1:0]);
-    end else if (data[MACROS-1:0] !== expected) begin
+    end else begin
       for (int macro = 0; macro < MACROS; macro++) begin
         if (data[macro] !== expected[macro]) begin
           $error("macro %0d reports %s, expected %s", macro,
                  data[macro] === 1'b1 ? "fail" : data[macro] === 1'b0 ? "pass" : "unknown",
                  expected[macro] ? "fail" : "pass");
+          errors++;
         end
       end
-    end else if (errors == 0) begin
-      $display("PASS: BIST done after %0d polls, fail bits %b as expected", polls, data[MACROS-1:0]);
+      if (data[STATUS_ANY_FAIL] !== |expected) begin
+        $error("bit 20 reads %b, expected %b, status %b", data[STATUS_ANY_FAIL], |expected, data[STATUS_LENGTH-1:0]);
+        errors++;
+      end
+      if (errors == 0) begin
+        $display("PASS: BIST done after %0d polls, fail bits %b and bit 20 %b as expected", polls, data[MACROS-1:0],
+                 data[STATUS_ANY_FAIL]);
+      end
     end
     $finish;
   end

@@ -15,7 +15,7 @@ module pfe_idcode_tb;
   // Values apart from the defaults, with no field equal to a shift of another
   localparam logic [15:0] PART         = 16'hC3A5;
   localparam logic [10:0] MANUFACTURER = 11'h5B6;
-  localparam logic [3:0]  VERSION      = 4'h1;
+  localparam logic [3:0]  VERSION      = 4'h3;
 
   // Shifted in behind the IDCODE, to show the register's length
   localparam logic [31:0] FILL = 32'h6D2B_91E4;
