@@ -23,8 +23,7 @@ SCAN_CHAINS_TOP    ?= $(BUILD)/pfe_top/scan_chains.json
 
 .PHONY: checks-rtl checks-netlist check-faults xcheck-rtl xcheck-netlist bist-rtl bist-netlist \
         idcode-rtl scan-shift-slice scan-shift-top xcheck-fault bist-fault idcode-fault scan-shift-fault \
-        checks-eco check-faults-eco idcode-version-fault checks-1ghz checks-rtl-1ghz check-faults-1ghz bist-period-fault \
-        checks-rev3 checks-rtl-rev3 check-faults-rev3 rev3-check-faults bist-any-fail-fault idcode-rev3-fault
+        checks-1ghz checks-rtl-1ghz check-faults-1ghz bist-period-fault bist-any-fail-fault idcode-rev3-fault
 
 checks-rtl:     xcheck-rtl bist-rtl idcode-rtl
 checks-netlist: xcheck-netlist bist-netlist scan-shift-slice scan-shift-top
@@ -210,31 +209,6 @@ scan-shift-fault:
 	$(call catches,$(CHECKS)/scan_fault,scan,pfe_scan_tb,$(SCAN_TB) +incdir+. $(POPPY_NETLIST),wrong bits)
 
 # ------------------------------------------------------------------------------
-# Release 1.1 ECO
-# ------------------------------------------------------------------------------
-
-# The same checks with the ECO's patched RTL and tests, on the ECO's final
-# netlist of the top, unless NETLIST_TOP is given. The ECO leaves the slice and
-# every chain as released, so NETLIST_SLICE and the chain files are given as
-# for the released netlists.
-ECO_NETLIST_TOP  = $(if $(filter command line,$(origin NETLIST_TOP)),$(NETLIST_TOP),$(ECO)/pfe_top/final.v)
-ECO_CHECKS      ?= $(BUILD)/checks_eco
-
-checks-eco: eco-source
-	$(MAKE) --no-print-directory -k checks-netlist idcode-rtl CHECK_SOURCE=$(ECO_SOURCE) \
-	  CHECKS=$(ECO_CHECKS) NETLIST_TOP=$(ECO_NETLIST_TOP)
-
-# The released bad inputs against the ECO's copy, and the released IDCODE
-# version against the ECO's IDCODE check
-check-faults-eco: eco-source
-	$(MAKE) --no-print-directory -k check-faults idcode-version-fault CHECK_SOURCE=$(ECO_SOURCE) \
-	  CHECKS=$(ECO_CHECKS)/faults
-
-idcode-version-fault:
-	$(call take_rtl,$(CHECKS)/idcode_version_fault,$(PROJECT)/tests/faults/eco_tap_version_released.patch)
-	$(call catches,$(CHECKS)/idcode_version_fault,idcode,pfe_idcode_tb,$(IDCODE_TB) $(CLK_OPTION),version field reads)
-
-# ------------------------------------------------------------------------------
 # 1.0 GHz grade
 # ------------------------------------------------------------------------------
 
@@ -276,7 +250,8 @@ checks-rtl-1ghz: $(grade_source_first)
 
 check-faults-1ghz: $(grade_source_first)
 	test -n "$(GRADE_PERIOD_PS)"
-	$(grade_checks) check-faults idcode-version-fault bist-period-fault revision-flip CHECKS=$(GRADE_CHECKS)/faults
+	$(grade_checks) check-faults bist-period-fault bist-any-fail-fault idcode-rev3-fault revision-flip \
+	  CHECKS=$(GRADE_CHECKS)/faults
 
 # The BIST testbench that reads the period and keeps its own clock: the run
 # passes, and the check must fail on the period that it measures
@@ -297,8 +272,8 @@ bist-period-fault:
 # Revision ties of the 1.0 GHz grade
 # ------------------------------------------------------------------------------
 
-# The tie of IDCODE bit 28 is turned to a TIEHI in a copy of the grade's top
-# netlist, so the BIST run's IDCODE read must give version 3. The same run on
+# The tie of IDCODE bit 30 is turned to a TIEHI in a copy of the top's
+# netlist, so the BIST run's IDCODE read must give version 7. The same run on
 # the netlist as built must pass. The sign-off's final netlists are used
 # where they exist, the synthesized ones before.
 REVISION_NETLIST_TOP   ?= $(firstword $(wildcard $(GRADE_TOP_SIGNOFF)/layout/final.v) $(GRADE)/pfe_top/synth/pfe_top.v)
@@ -321,42 +296,11 @@ revision-flip:
 	$(call take_netlists,$(REVISION_CHECKS)/built,$(REVISION_NETLIST_TOP) $(REVISION_NETLIST_SLICE))
 	$(call passes,$(REVISION_CHECKS)/built,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST))
 	$(call take_netlists,$(REVISION_CHECKS)/flipped,$(REVISION_CHECKS)/flipped.v $(REVISION_NETLIST_SLICE))
-	$(call catches,$(REVISION_CHECKS)/flipped,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST),IDCODE reads 3f1e0001$(comma) expected 2f1e0001)
+	$(call catches,$(REVISION_CHECKS)/flipped,bist,pfe_bist_tb,$(BIST_TB) $(CLK_OPTION) $(POPPY_NETLIST),IDCODE reads 7f1e0001$(comma) expected 3f1e0001)
 
 # ------------------------------------------------------------------------------
-# Revision 3 of the 1.0 GHz grade
+# Status bit 20 and IDCODE version
 # ------------------------------------------------------------------------------
-
-# The grade's checks with revision 3's patched RTL and tests, on revision 3's
-# final netlist of the top and the grade slice's. The metal fix keeps every
-# chain, and its layout writes the top's chain file again. NETLIST_TOP and
-# NETLIST_SLICE given on the command line replace the final netlists, such as
-# revision 3's synthesized top before its layout exists.
-REV3_CHECKS      ?= $(BUILD)/checks_rev3
-REV3_TOP_SIGNOFF ?= $(BUILD)/signoff/pfe_top_1ghz_eco
-
-given_netlist = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
-
-rev3_settings = GRADE_CHECK_SOURCE=$(REV3_SOURCE) GRADE_CHECKS=$(abspath $(REV3_CHECKS)) \
-                GRADE_TOP_SIGNOFF=$(REV3_TOP_SIGNOFF) GRADE_TOP_WORK=$(REV3)/pfe_top \
-                GRADE_NETLIST_TOP=$(call given_netlist,NETLIST_TOP,$(REV3_TOP_SIGNOFF)/layout/final.v) \
-                GRADE_NETLIST_SLICE=$(call given_netlist,NETLIST_SLICE,$(GRADE_SLICE_SIGNOFF)/layout/final.v)
-
-checks-rev3: rev3-source
-	$(MAKE) --no-print-directory checks-1ghz $(rev3_settings)
-
-# The RTL runs alone, which need no netlist
-checks-rtl-rev3: rev3-source
-	$(MAKE) --no-print-directory checks-rtl-1ghz $(rev3_settings)
-
-# The grade's bad inputs other than the revision flip, whose tie revision 3
-# no longer reads, and two of revision 3's own
-check-faults-rev3: rev3-source
-	$(MAKE) --no-print-directory rev3-check-faults $(rev3_settings)
-
-rev3-check-faults:
-	test -n "$(GRADE_PERIOD_PS)"
-	$(grade_checks) check-faults bist-period-fault bist-any-fail-fault idcode-rev3-fault CHECKS=$(GRADE_CHECKS)/faults
 
 # Bit 20 taken from macro 0 alone, so a fault in macro 5 leaves it clear
 bist-any-fail-fault:

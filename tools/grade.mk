@@ -3,17 +3,15 @@
 # The 1.0 GHz speed grade: sources, layouts, views and hand-off
 # ------------------------------------------------------------------------------
 
-# Included by the project's Makefile after tools.mk and eco.mk. The grade is
-# release 1.1's function, so it builds from the ECO's patched copy of the
-# sources, with the grade's own RTL patches (eco/grade_1ghz_*.patch) applied
-# after release 1.1's, in a copy of its own. Its layouts run the same flow
-# scripts as the releases in a build folder of their own, with the SDCs'
-# period and budget variables set to the grade's. The grade's sign-off
+# Included by the project's Makefile after tools.mk. The engine is laid out
+# once, at the 1.0 GHz grade's clock, from the project's own sources, and
+# that one layout of each level is signed off at both clocks. Its layouts run
+# the same flow scripts as every level in a build folder of their own, with
+# the SDCs' period and budget variables set to the grade's. The sign-off
 # configurations name build/1ghz, so this folder does not follow BUILD.
 
-GRADE         := $(PROJECT)/build/1ghz
-GRADE_SOURCE  := $(GRADE)/src
-GRADE_PATCHES := $(sort $(wildcard $(PROJECT)/eco/grade_1ghz_*.patch))
+GRADE        := $(PROJECT)/build/1ghz
+GRADE_SOURCE := $(PROJECT)
 
 # The core period and the port budgets, each the specification's share of
 # the period: 45% for commands and records, 55% for writebacks and 50% for
@@ -36,7 +34,7 @@ GRADE_FLOW_SLICE ?= PFE_EARLY_CLOCK='scan_lockup_*_end' POST_GLOBAL_PLACE_TCL=$(
 GRADE_FLOW_TOP   ?= PFE_SLICE_M7=u_slice2:VSS,u_slice3:VDD PRE_FLOORPLAN_TCL=$(PROJECT)/flow/revision_ties.tcl \
                     POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/pfe_top/spares.tcl
 
-.PHONY: grade grade-source grade-inputs grade-slice grade-top grade-handoff grade-handoff-check \
+.PHONY: grade grade-source grade-slice grade-top grade-handoff grade-handoff-check \
         grade-handoff-check-faults grade-handoff-tracks
 
 grade:
@@ -50,45 +48,15 @@ grade:
 
 grade-source: $(GRADE)/design.json
 
-# RTL files that the grade's patches add, for the engine's description. The
-# slice's bench holds the top as RTL, so it also takes the revision wrapper
-# and a model of its two tie cells, which the sign-off's runs of the slice
-# model only inside the slice.
-GRADE_ADDED_RTL   := rtl/lib/pfe_revision.sv
-GRADE_SLICE_BENCH := rtl/lib/pfe_revision.sv tests/models/revision_ties.sv
-
-# Written again only when the content of the ECO's copy or of a grade patch
-# changes
-$(GRADE)/inputs.sha256: grade-inputs
-	@mkdir -p $(@D)
-	@{ cat $(ECO)/inputs.sha256 && cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(GRADE_PATCHES)) \
-	   scripts/eco_design.py designs/pfe_slice.json && echo "added $(GRADE_ADDED_RTL) $(GRADE_SLICE_BENCH)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-grade-inputs: $(ECO)/design.json
-
-# The ECO's copy with the grade's patches, and both levels' descriptions at
-# the grade's clock, each bench run measured at the grade's period
+# Both levels' descriptions at the grade's clock, each bench run measured at
+# the grade's period
 GRADE_DESIGN := --clock clk=1.0 --plusarg +period_ns=1.0
 
-# A file of the copy is replaced only where its content changes, so that a
-# change to the tests alone does not make the grade's layouts look stale
-$(GRADE)/design.json: $(GRADE)/inputs.sha256
-	rm -rf $(GRADE_SOURCE).part $@ $(GRADE)/designs && mkdir -p $(GRADE)/designs $(GRADE_SOURCE)
-	cp -r $(ECO_SOURCE) $(GRADE_SOURCE).part
-	for patch in $(GRADE_PATCHES); do \
-	  patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(GRADE_SOURCE).part -i $$patch || exit 1; \
-	done
-	cd $(GRADE_SOURCE) && find . -type f | while read -r file; do \
-	  test -f $(GRADE_SOURCE).part/$$file || rm $$file; done
-	cd $(GRADE_SOURCE).part && find . -type f | while read -r file; do \
-	  cmp -s $$file $(GRADE_SOURCE)/$$file || { mkdir -p $$(dirname $(GRADE_SOURCE)/$$file) && cp $$file $(GRADE_SOURCE)/$$file; } \
-	  || exit 1; done
-	rm -rf $(GRADE_SOURCE).part
-	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source build/1ghz/src \
-	  $(GRADE_DESIGN) $(addprefix --bench-file ,$(GRADE_SLICE_BENCH)) --out $(GRADE)/designs/pfe_slice.json
-	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source build/1ghz/src \
-	  $(GRADE_DESIGN) $(addprefix --file ,$(GRADE_ADDED_RTL)) --out $@
+$(GRADE)/design.json: $(PROJECT)/design.json $(PROJECT)/designs/pfe_slice.json $(PROJECT)/scripts/eco_design.py
+	mkdir -p $(GRADE)/designs
+	cd $(PROJECT) && python3 scripts/eco_design.py --design designs/pfe_slice.json --source . \
+	  $(GRADE_DESIGN) --out $(GRADE)/designs/pfe_slice.json
+	cd $(PROJECT) && python3 scripts/eco_design.py --design design.json --source . $(GRADE_DESIGN) --out $@
 
 # ------------------------------------------------------------------------------
 # Layout
