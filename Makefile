@@ -7,28 +7,24 @@ SIGNOFF_JOBS ?= 4
 CI           := build/ci
 
 include tools/tools.mk
-include tools/eco.mk
 include tools/grade.mk
-include tools/rev3.mk
-include tools/grade_eco.mk
 include tools/checks.mk
 include tools/mutants.mk
 include scripts/targets.mk
 include murphi/model.mk
 
-.PHONY: ci ci-layout-early ci-early function-slice function-top function-top-eco bench handoff-views \
-        early-slice early-top floorplan-fault signoff signoff-verdicts signoff-verdicts-fault handoff bumps-check eco-source eco-inputs \
-        targets-eco eco-compare-fault function-grade targets-1ghz targets-faults-1ghz
+.PHONY: ci ci-layout-early ci-early function-slice function-top bench handoff-views \
+        early-slice early-top floorplan-fault signoff signoff-verdicts signoff-verdicts-fault bumps-check \
+        function-grade targets-1ghz targets-faults-1ghz
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the release 1.1 ECO's among them, run beside the
-# slice's placement and the early checks. The layout steps run with -j1,
-# since the flow's stages must not overlap.
+# The function checks run beside the slice's placement and the early checks.
+# The layout steps run with -j1, since the flow's stages must not overlap.
 ci:
-	$(MAKE) -j 4 function-slice function-top function-top-eco function-grade function-rev3 ci-layout-early
+	$(MAKE) -j 4 function-slice function-top function-grade ci-layout-early
 
 ci-layout-early:
 	$(MAKE) -j1 ci-early
@@ -41,10 +37,6 @@ function-top:
 	signoff run signoff/pfe_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.function
 
-function-top-eco: eco-source
-	signoff run signoff/pfe_top_eco.toml --only lock,design,bench \
-	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_eco.function
-
 # The 1.0 GHz grade's descriptions, its bench at the grade's period and the
 # lock of both its configurations
 function-grade: grade-source
@@ -53,29 +45,29 @@ function-grade: grade-source
 	signoff run signoff/pfe_slice_1ghz.toml --only lock,design \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice_1ghz.function
 
-# Revision 3's description and its patched bench at the grade's period
-.PHONY: function-rev3
-function-rev3: rev3-source
-	signoff run signoff/pfe_top_1ghz_eco.toml --only lock,design,bench \
-	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_1ghz_eco.function
-
-# Slice through global placement with its checks and equivalence proof, then
-# the early constraint checks of both levels
-ci-early: ci-slice
+# The slice through global placement in the layout's own folder and settings,
+# with its checks and equivalence proof, then the early constraint checks of
+# both levels at both clocks
+ci-early:
+	$(MAKE) grade-run-ci-slice
 	$(MAKE) floorplan-fault
 	$(MAKE) -j 2 early-slice early-top
 
 early-slice:
-	signoff run signoff/pfe_slice.toml --early build/pfe_slice/global.def \
+	signoff run signoff/pfe_slice.toml --early $(GRADE)/pfe_slice/global.def \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice.early
+	signoff run signoff/pfe_slice_1ghz.toml --early $(GRADE)/pfe_slice/global.def \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_slice_1ghz.early
 
 # The slice's sign-off views need the routed slice, so the top's early check
 # reads the views of the placed slice
 early-top:
-	$(MAKE) -j1 place-slice
-	$(MAKE) -j1 synth-top
-	signoff run signoff/pfe_top.toml --early build/pfe_top/synth/pfe_top.v -D slice_views=build/pfe_slice/views \
+	$(MAKE) -j1 grade-run-place-slice
+	$(MAKE) -j1 grade-run-synth-top
+	signoff run signoff/pfe_top.toml --early $(GRADE)/pfe_top/synth/pfe_top.v \
 	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top.early
+	signoff run signoff/pfe_top_1ghz.toml --early $(GRADE)/pfe_top/synth/pfe_top.v \
+	  -j $(SIGNOFF_JOBS) --out $(CI)/pfe_top_1ghz.early
 
 # ------------------------------------------------------------------------------
 # Working checks
@@ -88,7 +80,7 @@ bench:
 # The floorplan check must reject slice settings that route signals on M7
 # The slice's layout read against a configuration whose top routing layer is
 # wrong: CI reads the placed slice, make signoff the routed one
-FLOORPLAN_FAULT_DEF   ?= build/pfe_slice/global.def
+FLOORPLAN_FAULT_DEF   ?= $(GRADE)/pfe_slice/global.def
 FLOORPLAN_FAULT_STAGE ?= placed
 
 floorplan-fault:
@@ -101,83 +93,26 @@ floorplan-fault:
 	grep -q "FAIL  routing layers" build/faults/floorplan/check.log
 
 # ------------------------------------------------------------------------------
-# Release 1.1 ECO sources
-# ------------------------------------------------------------------------------
-
-# The ECO's patches are applied to a copy in $(ECO), which tools/eco.mk
-# names, so that the released sources still rebuild the released layout
-ECO_SOURCE  := $(ECO)/src
-ECO_TREES   := rtl tb tests model
-ECO_PATCHES := eco/pfe_top_rtl.patch eco/pfe_top_bench.patch
-
-eco-source: $(ECO)/design.json
-
-# The checksums are written again only when the content of an input changes,
-# so the copy follows content and not the files' dates
-$(ECO)/inputs.sha256: eco-inputs
-	@mkdir -p $(@D)
-	@find $(ECO_TREES) $(ECO_PATCHES) design.json scripts/eco_design.py -name __pycache__ -prune -o -type f -print \
-	  | LC_ALL=C sort | xargs sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# A patch that does not apply exactly fails the target and leaves no
-# build/eco/src
-$(ECO)/design.json: $(ECO)/inputs.sha256
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).part $@ && mkdir -p $(ECO_SOURCE).part
-	cp -r $(ECO_TREES) $(ECO_SOURCE).part/
-	for patch in $(ECO_PATCHES); do \
-	  patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE).part -i $(PROJECT)/$$patch || exit 1; \
-	done
-	mv $(ECO_SOURCE).part $(ECO_SOURCE)
-	python3 scripts/eco_design.py --design design.json --source build/eco/src --out $@
-
-# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the committed files to GDS, the sign-off command on each,
-# then the project's own checks on the final netlists and the IDCODE fields
-# on the RTL. The 900 MHz tops are signed off with the slice's sign-off
-# views, written once the top is routed. The release 1.1 ECO follows on the
-# routed 1.0 top, with its own sign-off and the same checks on its final
-# netlist, and then the 1.0 GHz grade's two levels, their sign-off and the
-# checks on their netlists. Revision 3's metal fix on the grade's routed top
-# is signed off in the same wave as the other tops, and its own checks, spare
-# check and spare list follow the grade's.
-FINAL_SLICE := build/signoff/pfe_slice/layout/final.v
-FINAL_TOP   := build/signoff/pfe_top/layout/final.v
-FINAL_ECO   := build/signoff/pfe_top_eco/layout/final.v
-
+# Both levels from the committed files to GDS, laid out once at the 1.0 GHz
+# grade's clock, then the sign-off command on each level at both clocks, and
+# the project's own checks, targets and spare checks on the final netlists
+# and layouts, each with its bad inputs
 signoff:
-	$(MAKE) -j1 route-slice
-	$(MAKE) -j1 route-top
-	$(MAKE) -j1 views-slice-signoff
-	$(MAKE) signoff-slice-views
-	$(MAKE) bumps-check
-	$(MAKE) eco
 	$(MAKE) grade
-	$(MAKE) grade-eco
-	$(MAKE) rev3-plan-check rev3-plan-fault
+	$(MAKE) bumps-check
+	$(MAKE) grade-slice-views
 	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_slice signoff-whole-pfe_slice_1ghz
-	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_top signoff-whole-pfe_top_eco signoff-whole-pfe_top_1ghz \
-	  signoff-whole-pfe_top_1ghz_eco
-	$(MAKE) -k checks-netlist idcode-rtl check-faults NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_TOP)
-	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=build/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
-	$(MAKE) -k -j 4 targets
-	$(MAKE) -k targets-faults
-	$(MAKE) -k checks-eco check-faults-eco eco-compare-fault NETLIST_SLICE=$(FINAL_SLICE) NETLIST_TOP=$(FINAL_ECO)
-	$(MAKE) -k -j 4 targets-eco eco-endpoints
+	$(MAKE) -j $(SIGNOFF_WAVE) -O signoff-whole-pfe_top signoff-whole-pfe_top_1ghz
 	$(MAKE) -k checks-1ghz check-faults-1ghz
+	$(MAKE) floorplan-fault FLOORPLAN_FAULT_DEF=$(GRADE)/pfe_slice/final.def FLOORPLAN_FAULT_STAGE=routed
 	$(MAKE) -k -j 4 targets-1ghz
 	$(MAKE) -k targets-faults-1ghz
 	$(MAKE) -k spares-1ghz spares-faults-1ghz grade-spare-list grade-spare-list-check
-	$(MAKE) -k checks-rev3 check-faults-rev3
-	$(MAKE) -k -j 4 targets-rev3
-	$(MAKE) -k targets-faults-rev3
-	$(MAKE) -k rev3-components rev3-components-fault
-	$(MAKE) -k spares-rev3 spares-faults-rev3 rev3-spare-list rev3-spare-list-check
 	$(MAKE) -k -j 4 spares-clock-1ghz
-	$(MAKE) -k spares-clock-fault-1ghz def-sums-fault rev3-masks-fault
+	$(MAKE) -k spares-clock-fault-1ghz
 	$(MAKE) -k mutant-proofs mutant-proofs-faults
 	$(MAKE) signoff-verdicts-fault
 	$(MAKE) signoff-verdicts
@@ -192,7 +127,7 @@ signoff-whole-%:
 
 # Each whole run above may fail without stopping the steps after it, so the
 # target ends by failing on any verdict but PASS, or on a missing report
-SIGNOFF_NAMES := pfe_slice pfe_top pfe_top_eco pfe_slice_1ghz pfe_top_1ghz pfe_top_1ghz_eco
+SIGNOFF_NAMES := pfe_slice pfe_top pfe_slice_1ghz pfe_top_1ghz
 
 signoff-verdicts:
 	failed=0; for name in $(SIGNOFF_NAMES); do \
@@ -214,130 +149,6 @@ signoff-verdicts-fault:
 	  > $(VERDICT_FAULTS)/missing.log 2>&1
 	grep -q '^pfe_top: unread$$' $(VERDICT_FAULTS)/missing.log
 	@echo "signoff-verdicts-fault: both bad inputs failed"
-
-# SHA-256 sums of the final layouts. Each of the five released layouts must
-# equal the sum that the release 1.3 run recorded (runs/release_1_3.rst,
-# section 3), which must list it exactly once.
-DEF_SUMS     ?= $(BUILD)/defs.sha256
-DEF_RECORD   ?= runs/release_1_3.rst
-DEF_RELEASED := build/pfe_slice/final.def build/pfe_top/final.def build/eco/pfe_top/final.def \
-                build/1ghz/pfe_slice/final.def build/1ghz/pfe_top/final.def
-
-.PHONY: def-sums def-sums-fault
-
-def-sums:
-	mkdir -p $(dir $(DEF_SUMS))
-	sha256sum $(DEF_RELEASED) > $(DEF_SUMS)
-	grep -E '^ +[0-9a-f]{64}  ($(subst $(space),|,$(DEF_RELEASED)))$$' $(DEF_RECORD) | sed 's/^ *//' \
-	  > $(DEF_SUMS).released
-	for def in $(DEF_RELEASED); do \
-	  count=$$(grep -c "  $$def$$" $(DEF_SUMS).released); \
-	  test $$count = 1 || { echo "def-sums: $$def listed $$count times in $(DEF_RECORD)"; exit 1; }; \
-	done
-	sha256sum --check $(DEF_SUMS).released
-
-# Bad inputs: the record with a wrong sum for the ECO's DEF, and without the
-# base slice's line
-DEF_FAULTS := $(BUILD)/faults/defs
-
-def-sums-fault:
-	rm -rf $(DEF_FAULTS) && mkdir -p $(DEF_FAULTS)
-	sed -f tests/faults/def_sum_changed.sed $(DEF_RECORD) > $(DEF_FAULTS)/sum_changed.rst
-	! $(MAKE) --no-print-directory def-sums DEF_RECORD=$(DEF_FAULTS)/sum_changed.rst \
-	    DEF_SUMS=$(DEF_FAULTS)/sum_changed.sha256 > $(DEF_FAULTS)/sum_changed.log 2>&1
-	grep -q '^build/eco/pfe_top/final.def: FAILED$$' $(DEF_FAULTS)/sum_changed.log
-	sed -f tests/faults/def_line_dropped.sed $(DEF_RECORD) > $(DEF_FAULTS)/line_dropped.rst
-	! $(MAKE) --no-print-directory def-sums DEF_RECORD=$(DEF_FAULTS)/line_dropped.rst \
-	    DEF_SUMS=$(DEF_FAULTS)/line_dropped.sha256 > $(DEF_FAULTS)/line_dropped.log 2>&1
-	grep -q '^def-sums: build/1ghz/pfe_slice/final.def listed 0 times' $(DEF_FAULTS)/line_dropped.log
-	@echo "def-sums-fault: both bad inputs failed"
-
-# ------------------------------------------------------------------------------
-# Revision 3 masks
-# ------------------------------------------------------------------------------
-
-# Each layer of the base engine's GDS against revision 3's, flat over the
-# whole engine, with one job a layer at a time (about 3 minutes at four)
-MASKS_BASE  := build/1ghz/pfe_top/final.gds
-MASKS_ECO   := build/1ghz_eco/pfe_top/final.gds
-MASKS_TABLE := build/1ghz_eco/handoff/pfe_top.masks.tsv
-MASKS_JOBS  ?= $(THREADS)
-
-mask_compare = klayout -zz -r $(PROJECT)/scripts/mask_compare.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd jobs=$(MASKS_JOBS)
-
-.PHONY: rev3-masks rev3-masks-fault
-
-# The list is read back against the plan: the fix routes on M2 to M5, so
-# exactly those metals and the vias V1 to V4 between them are made again
-MASKS_EXPECTED := M2 M3 M4 M5 V1 V2 V3 V4
-
-rev3-masks:
-	for gds in $(MASKS_BASE) $(MASKS_ECO); do test -f $$gds || { echo "rev3-masks: missing $$gds"; exit 1; }; done
-	rm -f $(MASKS_TABLE) && mkdir -p $(dir $(MASKS_TABLE))
-	$(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_ECO) -rd out=$(MASKS_TABLE) -rd expect="$(MASKS_EXPECTED)"
-
-# Bad input: the base with one M2 shape added, compared with the base, must
-# fail where no layer is expected to change, and name M2 alone
-MASKS_FAULTS := $(BUILD)/faults/masks
-
-rev3-masks-fault:
-	test -f $(MASKS_BASE) || { echo "rev3-masks-fault: missing $(MASKS_BASE)"; false; }
-	rm -rf $(MASKS_FAULTS) && mkdir -p $(MASKS_FAULTS)
-	klayout -zz -r tests/faults/mask_m2_added.py -rd gds=$(MASKS_BASE) -rd out=$(MASKS_FAULTS)/m2_added.gds
-	! $(mask_compare) -rd base=$(MASKS_BASE) -rd eco=$(MASKS_FAULTS)/m2_added.gds \
-	    -rd out=$(MASKS_FAULTS)/m2_added.tsv -rd expect= > $(MASKS_FAULTS)/m2_added.log 2>&1
-	grep '^masks: FAIL made again but not expected: M2 20/0; ' $(MASKS_FAULTS)/m2_added.log
-	test "$$(awk -F'\t' '$$NF == "yes" { print $$2 }' $(MASKS_FAULTS)/m2_added.tsv)" = 20/0
-	@echo "rev3-masks-fault: the added M2 shape failed, on M2 alone"
-
-# The ECO's comparison must refuse a patched netlist with a register that the
-# routed engine lacks, and one with nothing to patch
-ECO_FAULTS := $(BUILD)/faults/eco
-
-eco-compare-fault: $(ECO)/frozen.v $(ECO_SYNTH)/pfe_top.v
-	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
-	sed -f tests/faults/eco_new_register.sed $(ECO_SYNTH)/pfe_top.v > $(ECO_FAULTS)/new_register.v
-	! python3 scripts/eco_compare.py --routed $(ECO)/frozen.v --patched $(ECO_FAULTS)/new_register.v \
-	    --liberty $(TOP_LIBS) --hold scan_en=0 --inserted 'scan_out*' --expect-changes \
-	    --patch $(ECO_FAULTS)/new_register.json > $(ECO_FAULTS)/new_register.log 2>&1
-	grep -q "FAIL the patched netlist has registers or pins that the routed one lacks" $(ECO_FAULTS)/new_register.log
-	! python3 scripts/eco_compare.py --routed $(ECO)/frozen.v --patched $(TOP_SYNTH)/pfe_top.v \
-	    --liberty $(TOP_LIBS) --hold scan_en=0 --inserted 'scan_out*' --expect-changes \
-	    --patch $(ECO_FAULTS)/unchanged.json > $(ECO_FAULTS)/unchanged.log 2>&1
-	grep -q "FAIL the netlists compute the same functions" $(ECO_FAULTS)/unchanged.log
-	@echo "eco-compare-fault: both bad inputs failed"
-
-# Slack at the registers that the ECO changed, in the functional mode at
-# both corners, on release 1.0's sign-off layout and on the ECO's
-ENDPOINT_RUNS := $(foreach layout,pfe_top pfe_top_eco,$(foreach corner,SS FF,$(ECO)/endpoints/$(layout)_$(corner).txt))
-ENDPOINT_LIBS_SS := $(TOP_LIBS) $(NLDM)/fakeregfile_128x64.lib
-ENDPOINT_LIBS_FF := $(FAST_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib \
-                    $(BUILD)/pfe_slice/views/pfe_slice_fast.lib $(NLDM)/fakeregfile_128x64.lib
-
-.PHONY: eco-endpoints
-
-eco-endpoints: $(ENDPOINT_RUNS)
-	for run in $(ENDPOINT_RUNS); do echo "$$run"; cat $$run; done
-
-$(ENDPOINT_RUNS): $(ECO)/endpoints/%.txt: $(ECO)/compare.log
-	mkdir -p $(@D)
-	grep '^  changed ' $(ECO)/compare.log | awk '{print $$2}' > $(@D)/pins.txt
-	layout=$$(echo $* | sed 's/_[SF][SF]$$//'); corner=$$(echo $* | sed 's/.*_//'); \
-	cd $(@D) && ENDPOINT_LIBS="$$(test $$corner = SS && echo '$(ENDPOINT_LIBS_SS)' || echo '$(ENDPOINT_LIBS_FF)')" \
-	  ENDPOINT_DB=$(BUILD)/signoff/$$layout/layout/final.odb ENDPOINT_SPEF=$(BUILD)/signoff/$$layout/parasitics/$$corner.spef \
-	  ENDPOINT_SDC=$(PROJECT)/constraints/pfe_top.func.sdc ENDPOINT_LIST=$(@D)/pins.txt \
-	  openroad -no_init -threads 1 -exit $(PROJECT)/scripts/eco_endpoints.tcl > $*.log 2>&1 || (tail -20 $*.log; false)
-	grep '^endpoint' $(@D)/$*.log > $@
-	! grep -q FAIL $@
-
-# The targets that the sign-off does not measure, on the ECO's engine
-ECO_SIGNOFF := $(BUILD)/signoff/pfe_top_eco
-
-targets-eco:
-	$(MAKE) -k targets TARGETS_OUT=$(BUILD)/targets-eco TOP_DEF=$(ECO_WORK)/final.def \
-	  TOP_REPORT=$(ECO_SIGNOFF)/report.json TOP_CHAINS=$(ECO_WORK)/scan_chains.json \
-	  TOP_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
-	  TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef
 
 # The same targets on the 1.0 GHz grade's engine, from the layouts and
 # reports that tools/checks.mk names for the grade. Flat timing reads the
@@ -458,102 +269,10 @@ spare-list-fault:
 	  --list $(SPARES_OUT)/faults/spare_list_moved.csv)
 
 # The sign-off's feed points must be the ones the top's grid script placed
-BUMPS := build/pfe_top/results/asap7/pfe_top/base/bumps.toml
+BUMPS := $(GRADE)/pfe_top/results/asap7/pfe_top/base/bumps.toml
 
 bumps-check:
 	grep '^sources' signoff/pfe_top.bumps.toml | cmp - $(BUMPS)
-
-# ------------------------------------------------------------------------------
-# Revision 3: spare cells
-# ------------------------------------------------------------------------------
-
-# The spares that revision 3's pin moves take, and the spare check and lists
-# on its routed top with those spares left out. The fix leaves the slice as
-# it is, so the slice is checked and listed as the base's.
-REV3_USED          := $(REV3)/plan/used_spares.txt
-REV3_SPARES_DEF    ?= $(REV3)/pfe_top/final.def
-REV3_SPARES_CHAINS ?= $(dir $(REV3_SPARES_DEF))scan_chains.json
-REV3_SPARES_OUT    ?= $(BUILD)/spares_rev3
-REV3_SPARE_LISTS   := $(REV3)/handoff
-SPARE_SCRIPTS      := $(PROJECT)/scripts/spare_list.py $(PROJECT)/scripts/spare_cells.py
-
-.PHONY: spares-rev3 spares-faults-rev3 spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault \
-        rev3-spare-list rev3-spare-list-check
-
-$(REV3_USED): $(REV3_EDITS)
-	mkdir -p $(@D)
-	{ echo "# Spares of revision 3, written by make from eco/$(notdir $<)"; \
-	  awk '!/^#/ && $$1 ~ /^spare_/ { print $$1 }' $< | sort -u; } > $@.part
-	mv $@.part $@
-
-spares-rev3: $(REV3_USED)
-	mkdir -p $(REV3_SPARES_OUT)
-	status=0; \
-	python3 $(PROJECT)/scripts/check_spares.py --def $(SPARES_SLICE_DEF) --chains $(SPARES_SLICE_CHAINS) \
-	  --lef $(CELL_LEFS) > $(REV3_SPARES_OUT)/pfe_slice.log || status=1; \
-	cat $(REV3_SPARES_OUT)/pfe_slice.log; \
-	python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
-	  --lef $(CELL_LEFS) --used $(REV3_USED) > $(REV3_SPARES_OUT)/pfe_top.log || status=1; \
-	cat $(REV3_SPARES_OUT)/pfe_top.log; \
-	exit $$status
-
-rev3-spare-list: $(REV3_SPARE_LISTS)/pfe_top.spares.csv $(REV3_SPARE_LISTS)/pfe_slice.spares.csv
-
-$(REV3_SPARE_LISTS)/pfe_top.spares.csv: $(REV3_SPARES_DEF) $(REV3_USED) $(SPARE_SCRIPTS)
-	mkdir -p $(@D)
-	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) --used $(REV3_USED) -o $@
-
-$(REV3_SPARE_LISTS)/pfe_slice.spares.csv: $(SPARES_SLICE_DEF) $(SPARE_SCRIPTS)
-	mkdir -p $(@D)
-	python3 $(PROJECT)/scripts/spare_list.py write --def $< --lef $(CELL_LEFS) -o $@
-
-rev3-spare-list-check: $(REV3_USED)
-	status=0; \
-	python3 $(PROJECT)/scripts/spare_list.py check --def $(REV3_SPARES_DEF) --lef $(CELL_LEFS) \
-	  --used $(REV3_USED) --list $(REV3_SPARE_LISTS)/pfe_top.spares.csv || status=1; \
-	python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
-	  --list $(REV3_SPARE_LISTS)/pfe_slice.spares.csv || status=1; \
-	exit $$status
-
-# Bad inputs on revision 3's top: the used list without spare_s14_mux_1, the
-# used list with an idle spare of group s03 added, and the base's spare list,
-# which still holds the used spares, read back with the used list
-REV3_SPARES_FAULTS := $(BUILD)/faults/spares_rev3
-
-spares-faults-rev3: spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault
-
-spares-faults-rev3 spare-used-dropped-fault spare-used-idle-fault spare-list-used-fault: \
-  TARGETS_OUT = $(REV3_SPARES_FAULTS)
-
-spare-used-dropped-fault: $(REV3_USED)
-	mkdir -p $(REV3_SPARES_FAULTS)
-	sed -f $(FAULTS)/rev3_used_dropped.sed $(REV3_USED) > $(REV3_SPARES_FAULTS)/used_dropped.txt
-	! cmp -s $(REV3_USED) $(REV3_SPARES_FAULTS)/used_dropped.txt
-	$(call rejects,spare_used_dropped,^spare_used_top: FAIL 23 in use =22 listed,\
-	  python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
-	  --lef $(CELL_LEFS) --used $(REV3_SPARES_FAULTS)/used_dropped.txt)
-	grep '^  spare_s14_mux_1 is in use but not listed' $(REV3_SPARES_FAULTS)/faults/spare_used_dropped.log \
-	  || { echo "spare_used_dropped: failed without naming spare_s14_mux_1"; false; }
-
-spare-used-idle-fault: $(REV3_USED)
-	mkdir -p $(REV3_SPARES_FAULTS)
-	sed -f $(FAULTS)/rev3_used_idle.sed $(REV3_USED) > $(REV3_SPARES_FAULTS)/used_idle.txt
-	! cmp -s $(REV3_USED) $(REV3_SPARES_FAULTS)/used_idle.txt
-	$(call rejects,spare_used_idle,^spare_used_top: FAIL 23 in use =24 listed,\
-	  python3 $(PROJECT)/scripts/check_spares.py --def $(REV3_SPARES_DEF) --chains $(REV3_SPARES_CHAINS) \
-	  --lef $(CELL_LEFS) --used $(REV3_SPARES_FAULTS)/used_idle.txt)
-	grep '^  spare_s03_nand2_1 is listed but idle$$' $(REV3_SPARES_FAULTS)/faults/spare_used_idle.log \
-	  || { echo "spare_used_idle: failed without naming spare_s03_nand2_1"; false; }
-
-spare-list-used-fault: $(REV3_USED)
-	mkdir -p $(REV3_SPARES_FAULTS)
-	python3 $(PROJECT)/scripts/spare_list.py write --def $(SPARES_TOP_DEF) --lef $(CELL_LEFS) \
-	  -o $(REV3_SPARES_FAULTS)/base_top.spares.csv
-	$(call rejects,spare_list_used,^spare_list_top_used: FAIL 23 rows,\
-	  python3 $(PROJECT)/scripts/spare_list.py check --def $(REV3_SPARES_DEF) --lef $(CELL_LEFS) \
-	  --used $(REV3_USED) --list $(REV3_SPARES_FAULTS)/base_top.spares.csv)
-	grep '^spare_list_top: PASS 438 listed =438$$' $(REV3_SPARES_FAULTS)/faults/spare_list_used.log \
-	  || { echo "spare_list_used: the idle spares' rows did not read back"; false; }
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -573,14 +292,10 @@ HANDOFF_VIEWS  := $(HANDOFF)/pfe_top.gds $(HANDOFF)/pfe_slice.gds $(HANDOFF)/pfe
                   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_TEST_MODES), \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(mode)_$(corner).lib)))
 
-# The ECO's patched sources are written first, so that its rules see them.
 # The slice is routed first, because the top is synthesized with the routed
-# slice's views.
+# slice's views. tools/grade.mk runs these rules in the layout's folder
+# (make grade-handoff).
 .NOTPARALLEL: handoff-views
-
-handoff:
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(SLICE_GDS) $(HANDOFF_TOP_GDS) $(HANDOFF_VIEWS)
 
@@ -992,88 +707,3 @@ release-slice-view-SS:
 grade-slice-views-fault:
 	$(call rejects,release_slice_view,^release_slice_view_SS_optimism: FAIL,\
 	  $(MAKE) --no-print-directory release-slice-view-SS)
-
-# ------------------------------------------------------------------------------
-# Slice views that the 900 MHz tops are signed off with
-# ------------------------------------------------------------------------------
-
-# The same comparison on build/pfe_slice/views_signoff. Its bad input is the
-# one of grade-slice-views-fault: the views that the released tops were laid
-# out with, which are 136 ps optimistic at rst_n.
-.PHONY: signoff-slice-views signoff-slice-view-SS signoff-slice-view-FF
-
-signoff-slice-views: signoff-slice-view-SS signoff-slice-view-FF
-
-signoff-slice-view-SS signoff-slice-view-FF: signoff-slice-view-%: $(SLICE_SIGNOFF_VIEWS)
-	$(call slice_view_check,signoff_slice_view_$*,$(SIGNOFF_VIEWS),$(call results,pfe_slice),$*,)
-
-# ------------------------------------------------------------------------------
-# Revision 3 of the 1.0 GHz grade: targets, hand-off and picture
-# ------------------------------------------------------------------------------
-
-# The grade's targets and flat timing on revision 3's engine: its top from
-# the metal fix and the grade's slice, which the fix does not change
-REV3_SIGNOFF := $(BUILD)/signoff/pfe_top_1ghz_eco
-
-rev3_targets = $(MAKE) --no-print-directory GRADE_TARGETS=$(BUILD)/targets-rev3 GRADE_TOP_WORK=$(REV3_WORK) \
-                 GRADE_TOP_SIGNOFF=$(REV3_SIGNOFF)
-
-.PHONY: targets-rev3 targets-faults-rev3 rev3-handoff rev3-handoff-check rev3-handoff-check-faults \
-        rev3-slice-views rev3-picture rev3-slack-moves rev3-drc-coverage
-
-targets-rev3:
-	$(rev3_targets) targets-1ghz
-
-targets-faults-rev3:
-	$(rev3_targets) targets-faults-1ghz
-
-# The grade's hand-off with the top's views from revision 3's layout. The
-# slice's views are written from the base's slice again and must equal the
-# grade's.
-rev3_handoff = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/Makefile $(grade_settings) \
-                 HANDOFF=$(REV3)/handoff HANDOFF_TOP_WORK=$(REV3_WORK) CHECK_OUT=$(REV3)/handoff_check
-
-rev3-handoff:
-	$(rev3_handoff) handoff-views
-	$(MAKE) --no-print-directory rev3-slice-views
-
-rev3-slice-views:
-	for view in pfe_slice.gds pfe_slice.lef pfe_slice.v pfe_slice.pg.v pfe_slice.chains.json \
-	  $(foreach corner,$(HANDOFF_CORNERS),pfe_slice_$(corner).lib pfe_slice_$(corner).spef); do \
-	  cmp $(GRADE)/handoff/$$view $(REV3)/handoff/$$view || exit 1; done
-	@echo "rev3-slice-views: the slice's views equal the grade's"
-
-# Named with rev3-handoff on one command line, the checks wait for the views
-rev3-handoff-check: | $(filter rev3-handoff,$(MAKECMDGOALS))
-	$(rev3_handoff) handoff-check
-
-rev3-handoff-check-faults:
-	$(rev3_handoff) handoff-check-faults
-
-# The fix's region of the engine, metals M1 to M5 faint and the shapes that
-# differ from the base drawn over them (doc/images)
-REV3_WINDOW := 122,88,172,136
-
-rev3-picture: $(REV3_WORK)/final.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/eco_picture.py \
-	  -rd base=$(GRADE)/pfe_top/final.gds -rd eco=$(REV3_WORK)/final.gds -rd lyp=$(KIT)/KLayout/asap7.lyp \
-	  -rd window=$(REV3_WINDOW) -rd png=$(PROJECT)/doc/images/pfe_top_1ghz_rev3_fix.png -rd width=1200
-
-# Endpoint slacks that moved against the base's whole sign-off run, every
-# mode, setup at SS and hold at FF
-rev3-slack-moves:
-	mkdir -p $(REV3)/plan
-	python3 $(PROJECT)/scripts/slack_moves.py --base $(GRADE_TOP_SIGNOFF) --fix $(REV3_SIGNOFF) \
-	  > $(REV3)/plan/slack_moves.txt || (cat $(REV3)/plan/slack_moves.txt; false)
-	grep -v '^  ' $(REV3)/plan/slack_moves.txt
-
-# The changed shapes that the default DRC draw and the draws of
-# REV3_DRC_SEEDS read, each in the folder of its own run
-REV3_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12
-REV3_DRAWS     := default=$(REV3_SIGNOFF)/drc $(foreach seed,$(REV3_DRC_SEEDS),seed$(seed)=$(REV3_SIGNOFF).seed$(seed)/drc)
-
-rev3-drc-coverage: $(REV3_WORK)/final.gds
-	mkdir -p $(REV3)/plan
-	klayout -zz -r $(PROJECT)/scripts/drc_coverage.py -rd base=$(GRADE)/pfe_top/final.gds \
-	  -rd eco=$(REV3_WORK)/final.gds -rd draws="$(REV3_DRAWS)" -rd out=$(REV3)/plan/drc_coverage.tsv
-	grep -v '^# not read' $(REV3)/plan/drc_coverage.tsv

@@ -6,10 +6,12 @@
 include = "signoff/pfe_slice.limits.toml"
 design  = "designs/pfe_slice.json"
 
+# The slice is laid out once, at the 1.0 GHz grade's clock, and this
+# configuration signs that layout off at 900 MHz
 [files]
-synth = "build/pfe_slice/synth/pfe_slice.v"
-def   = "build/pfe_slice/final.def"
-gds   = "build/pfe_slice/final.gds"
+synth = "build/1ghz/pfe_slice/synth/pfe_slice.v"
+def   = "build/1ghz/pfe_slice/final.def"
+gds   = "build/1ghz/pfe_slice/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -11,11 +11,6 @@ synth = "build/1ghz/pfe_slice/synth/pfe_slice.v"
 def   = "build/1ghz/pfe_slice/final.def"
 gds   = "build/1ghz/pfe_slice/final.gds"
 
-# The grade keeps the released slice's outline and pins
-[frozen]
-start  = "build/pfe_slice/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the engine floorplan and the top's routing to the slice pins stand for both grades"
 
 
 # ------------------------------------------------------------------------------

@@ -15,11 +15,6 @@ synth = "build/1ghz/pfe_top/synth/pfe_top.v"
 def   = "build/1ghz/pfe_top/final.def"
 gds   = "build/1ghz/pfe_top/final.gds"
 
-# The grade keeps release 1.1's outline, ports and pin places
-[frozen]
-start  = "build/eco/pfe_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into the engine's place in the chip floorplan"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -190,8 +185,8 @@ reason = "programmed quiet time, held until the core side acknowledges"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.fail"]
-to     = ["u_tap.fail_copy"]
-reason = "BIST fail bits, held from done until the next start"
+to     = ["u_tap.fail_sample"]
+reason = "BIST fail bits, which the core changes only with done: sampled once the synchronized done is high, and shown only after done is seen high for three more tck edges, so a sample that a core reset could disturb is dropped"
 
 # Reset paths through the slices, each checked at the slice's own level
 [[crossing]]

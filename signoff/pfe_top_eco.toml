@@ -227,7 +227,7 @@ reason = "programmed quiet time, held until the core side acknowledges"
 scheme = "qualified"
 from   = ["u_bist.fail"]
 to     = ["u_tap.fail_copy"]
-reason = "BIST fail bits, held from done until the next start"
+reason = "BIST fail bits, taken on every tck edge while the synchronized done is high. A core reset clears them while done is still seen high for two tck edges, so a capture then can read done with the fail bits cleared or changing; this RTL is superseded"
 
 # Reset paths through the slices, each checked at the slice's own level
 [[crossing]]
