@@ -152,19 +152,24 @@ def lines_of_slice(slice_number, count, chooser):
 # Runs
 # ------------------------------------------------------------------------------
 
+# About 80,000 cycles of issue at four lines a cycle
+WORKLOAD_FLUSHES = 313
+
+
 def workload(chooser):
-    case = Case("workload", "Sustained flush workload, every slice busy every cycle")
+    case = Case("workload", "Sustained flush workload, acknowledgments spread and out of order")
     case.param("quiet_cycles", 128)
-    case.param("ack_delay_min", 100)
-    case.param("ack_delay_max", 100)
+    case.param("ack_delay_min", 1)
+    case.param("ack_delay_max", 240)
+    case.param("ack_link_random", 1)
     case.param("measure_throughput", 1)
-    case.param("timeout_us", 40)
+    case.param("measure_wait", 1)
+    case.param("timeout_us", 120)
     case.segment()
     base = 0x0000_0123_4000
-    for index in range(40):
+    for index in range(WORKLOAD_FLUSHES):
         case.flush(base + 1024 * index, model.MAX_LENGTH)
-        if index % 4 == 3:
-            case.fence(record_address(index), 0x57000000 + index)
+        case.fence(record_address(index), 0x57000000 + index)
     return case
 
 
@@ -200,15 +205,30 @@ def latency(chooser):
 
 
 def stall(chooser):
-    case = Case("stall", "Long range stalled on its writeback link after 22 lines")
-    case.param("quiet_cycles", 64)
+    case = Case("stall", "Retire pick against lower tags, then a range stalled on its link")
+    case.param("quiet_cycles", 32)
     case.param("ack_delay_min", 30)
     case.param("ack_delay_max", 30)
     case.param("stall_slice", 0)
     case.param("stall_flush", 2)
     case.param("stall_after", 22)
     case.param("stall_cycles", 400)
+    case.param("starve_segment", 0)
+    case.param("starve_slice", 1)
+    case.param("starve_cycles", 200)
     case.param("timeout_us", 20)
+
+    # Group 0 has 40 lines in each slice and is closed; group 1 fills the rest
+    # of the starved slice's tags and stays open
+    case.segment()
+    first = 0x0000_2100_0000
+    group = case.flush(first, 160)
+    assert group.counts == [40] * model.SLICES
+    case.fence(record_address(8), 0xD1000008)
+    case.flush(first + 4096, model.MAX_LENGTH)
+    case.flush(first + 8192, model.MAX_LENGTH)
+
+    # Range stalled on its writeback link after 22 lines, after a core reset
     case.segment()
     case.flush(0x0000_2000_0010, 8)
     case.flush(0x0000_2000_0100, 20)
@@ -415,6 +435,14 @@ def ring(chooser):
     case.ring(0, model.ring_packet_words(model.RING_NODE, WRITE, 0x04, 0x44444444, done=1))
     case.ring(0, [chooser.getrandbits(8) for _ in range(6)])
 
+    # Packets for every other node pass unchanged, node 2 (the engine's node
+    # before release 1.1) first. The read of SCRATCH shows that no write was taken.
+    others = [node for node in range(16) if node not in (model.FORMER_NODE, model.RING_NODE)]
+    for node in [model.FORMER_NODE] + others:
+        case.ring(0, model.ring_packet_words(node, READ, 0x00))
+        case.ring(0, model.ring_packet_words(node, WRITE, 0x04, 0x5A5A0000 | node))
+    case.read(0, "SCRATCH")
+
     # Cut write, then a read that shows it changed nothing
     case.ring(0, model.ring_packet_words(model.RING_NODE, WRITE, 0x04, 0xDEADBEEF), length=4)
     case.read(0, "SCRATCH")
@@ -436,6 +464,7 @@ def tap_bist(chooser):
     case.param("ack_delay_min", 300)
     case.param("ack_delay_max", 300)
     case.param("bist_after_commands", 6)
+    case.param("bist_status", model.bist_status(0))
     case.param("timeout_us", 60)
     case.segment()
     base = 0x0000_7000_0000
@@ -461,7 +490,8 @@ def bist_fault(chooser):
     case.fault = suffix
     case.param("quiet_cycles", 64)
     case.param("fail_mask", model.fault_mask(suffix))
-    case.param("timeout_us", 60)
+    case.param("bist_status", model.bist_status(model.fault_mask(suffix)))
+    case.param("timeout_us", 150)
     case.segment(cut=True)
     case.segment()
     return case

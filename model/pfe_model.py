@@ -30,8 +30,9 @@ LINE_BITS      = 46
 LINE_MASK      = (1 << LINE_BITS) - 1
 MAX_LENGTH     = 1023
 
-ENGINE_ID      = 0x50464501
-RING_NODE      = 2
+ENGINE_ID      = 0x50464503
+RING_NODE      = 6
+FORMER_NODE    = 2
 QUIET_DEFAULT  = 1024
 
 OP_FLUSH       = 0b01
@@ -57,6 +58,10 @@ COUNTERS = ["LINES", "RECORDS", "ERROR_ACKS", "STRAY_ACKS", "BAD_COMMANDS", "ERR
 STATUS_OUT_OF_RESET = 1 << 0
 STATUS_INTAKE_OPEN  = 1 << 3
 STATUS_IDLE         = 1 << 4
+
+# BIST_STATUS bits above the fail bits
+BIST_DONE     = 1 << 18
+BIST_ANY_FAIL = 1 << 20
 
 # Macro instance paths in BIST_STATUS order
 MACRO_PATHS = [
@@ -294,3 +299,11 @@ def ring_packet_words(node, operation, address, value=0, done=0):
 def fault_mask(suffix):
     """BIST fail bits of the macros whose paths end with suffix."""
     return sum(1 << number for number, path in enumerate(MACRO_PATHS) if path.endswith(suffix))
+
+
+def bist_status(fail_bits):
+    """BIST_STATUS once a run has ended with these fail bits."""
+    status = BIST_DONE | fail_bits
+    if fail_bits:
+        status |= BIST_ANY_FAIL
+    return status
