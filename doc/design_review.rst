@@ -16,7 +16,12 @@ spare plan of the 1.0 GHz base (section 8.4) and reported ten findings (DR-19
 to DR-28). The figures of the plan's tables were recomputed and agree. A
 reviewer then read the revision 3 metal-fix plan (Cazorla-PFE Source Patches,
 section 8) with the specification and reported three findings (DR-29 to
-DR-31). Each finding is listed below with its severity, the fix now in
+DR-31). A reviewer given the requirements, the specification and the
+interface last checked release 1.5's two repairs, the rotating retire pick
+with the drain pick's bound and the TAP's capture of the BIST result, and
+reported seven findings (DR-32 to DR-38). The reviewer recomputed the bounds
+of 256 picks, 71 and 142 drains and 339 cycles, and swept a core reset over
+1,460 offsets against the capture, and found them right. Each finding is listed below with its severity, the fix now in
 Cazorla-PFE Specification and the testbench run or check that covers it.
 Testbench runs are named by their plusargs.
 
@@ -374,3 +379,72 @@ Testbench runs are named by their plusargs.
        known limit.
      - ``make rev3-masks`` (section 13.3 of the Integration Notes); README,
        Known limits
+   * - DR-32
+     - At the end of every BIST run, ``running`` falls and ``done`` rises at
+       one core edge. The TAP showed running one ``tck`` edge after it fell
+       but done only after its three settle edges, so three captures read
+       ``BIST_STATUS`` as 0, neither running nor done, and a tester waiting
+       for running to fall saw an apparent abort.
+     - Moderate
+     - The TAP shows running until the result is shown, with one more edge
+       for done seen an edge late (Interface, section 8; Specification,
+       section 3.5).
+     - ``+test=tap_bist``, ``+test=bist_fault``; ``make checks-1ghz``
+   * - DR-33
+     - Interface section 5 gave 71 other groups as the wait of any group
+       that had retired in a slice. With group 71 ready and older groups 1 to
+       70 ready after it, group 1's record can leave and a fence close a new
+       group 0 before group 71 drains, which puts group 71 past 71 drains.
+     - Moderate
+     - The bound is stated for the oldest pending group, whose record the
+       top sends next and which alone feeds the 339 cycles. The
+       Specification gives 142 for any ready group (section 2.8).
+     - Reasoning of the Specification, section 2.8
+   * - DR-34
+     - The Interface said that release 1.4 was not issued and release 1.5
+       alone has the two repairs, while the Specification's release table
+       still gave 1.4 as the metal fix and had no 1.5 row. The Interface also
+       said that revision 3 changes nothing else at the ports, which DR-32
+       contradicts.
+     - Moderate
+     - Both release tables list 1.5 and give 1.4 as not issued. Revision 3
+       is said to change nothing else in the register map.
+     - Interface, section 10; Specification, section 1
+   * - DR-35
+     - The search above the last pick reads the registered vector in every
+       cycle, not only in a cycle with a pick: after tag 0 is picked and idle
+       cycles pass, tags 1 and 20 acknowledged together are taken as 20 and
+       then 1. The Interface's "in turn from the one after the tag retired
+       last" said more than the RTL does. The bound is unaffected.
+     - Minor
+     - The Specification says that a tag newly acknowledged above the last
+       pick in that pick's group can be passed over once, and the Interface
+       gives the bound alone.
+     - Reasoning; ``+test=stall`` (case 1), ``+test=workload``
+   * - DR-36
+     - "The fail bits change only together with done" is not exact: a core
+       reset during a run clears the previous run's fail bits while done
+       stays low.
+     - Minor
+     - The Specification and the RTL's comment say that the fail bits never
+       change while done is high, except at the edge at which a core reset
+       clears both.
+     - ``+test=bist_fault``
+   * - DR-37
+     - The 339 cycles counted from the last acknowledgment, which can come
+       long before the group's fence: one line acknowledged at cycle 100
+       and the fence accepted at cycle 1,000 cannot give a record by cycle
+       439.
+     - Minor
+     - The bound counts from the later of the last acknowledgment and the
+       fence's acceptance.
+     - Interface, section 5
+   * - DR-38
+     - The command port closes after a BIST start within 5 ``clk`` cycles
+       only if the request arrives early in its one-period crossing budget:
+       synchronizer, controller state and ``ready_q`` take four edges, a
+       late synchronizer edge one more, and a late request another.
+     - Minor
+     - The Interface says that the port is closed by the sixth ``clk`` edge
+       after the start.
+     - Interface, section 8

@@ -364,9 +364,11 @@ and Register Map, section 8. A BIST run is started and read as follows:
    set when any of them is, so a tester can judge the run from that bit
    alone. The command port reopens when done is set.
 
-The march itself takes about 2,600 core cycles, set by the ten operations on
-each of the fence-order table's 256 words. The wait for accepted work to
-finish comes on top of it. An open group that has not been fenced stays open
+The march itself takes about 3,200 core cycles, and at most 3,203, set by the
+ten operations on each of the fence-order table's 256 words and then on each
+of the record buffer's 64 words. The wait for accepted work to finish comes
+on top of it, and after a core reset so does the wait for the end of the
+quiet time (section 4.3). An open group that has not been fenced stays open
 through the run, with its number and error flag kept.
 
 7 Hand-off Views

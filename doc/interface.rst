@@ -50,7 +50,8 @@ The valid/ready ports (command, writeback, record) transfer a word at a rising
 edge of ``clk`` at which both valid and ready are high. A source holds valid
 and the word stable until the transfer. The engine's ``cmd_ready`` and
 ``rec_valid`` are register outputs, and ``wb_valid`` comes from a slice
-register.
+register. ``cmd_ready`` does not wait for ``cmd_valid`` and does not depend
+on it within a cycle.
 
 2 Commands
 ==========
@@ -75,9 +76,10 @@ A flush belongs to the group that is open when the engine accepts it. After a
 core reset group 0 is open. A fence closes the open group and opens the next,
 numbered modulo ``FENCE_GROUPS`` (72, set in ``pfe_pkg``). A fence is accepted only while fewer
 than ``FENCE_GROUPS`` - 1 closed groups wait for release. While that many wait,
-``cmd_ready`` is low for every command, flushes included, and it rises again
-after the oldest group's record has been sent. A fence that follows no flush
-closes an empty group, whose record reports zero lines.
+``cmd_ready`` is low for every command, flushes included. Once the oldest
+group's record is transferred, the limit lets ``cmd_ready`` rise at the next
+``clk`` edge. A fence that follows no flush closes an empty group, whose
+record reports zero lines.
 
 Commands are taken in order. A flush and a fence never overtake each other, so
 a fence covers exactly the flushes that were accepted before it.
@@ -112,9 +114,10 @@ Bits      Field
 [95:68]   Zero
 ========  ========================================================
 
-Within a slice, lines leave in command order, and within one flush in
-ascending address order. The order between slices is free. A tag is not reused
-until its line has been acknowledged.
+Within a slice, lines leave in command order, and within one flush in the
+order ``A``, ``A + 1``, ... modulo 2^46, where ``A`` is the flush's first
+line. The order between slices is free. A tag is not reused until its line
+has been acknowledged.
 
 Each acknowledgment carries the tag in bits [7:0] and a response code in bits
 [11:8]. Response 0000 means the line is durable. Any other code is an error
@@ -156,9 +159,20 @@ Bits        Field
 [255:180]   Zero
 ==========  =============================================================
 
-Without contention (record port ready, no other group pending), the record's
+Without contention (record port ready, no other group pending, and no other
+acknowledgment waiting to retire in the group's slices), the record's
 ``rec_valid`` rises at most 12 cycles after the cycle in which the group's last
 acknowledgment is on ``ack_valid``.
+
+Each slice retires one acknowledged line per cycle under any traffic, and
+an acknowledged line waits for at most 256 others to retire in its slice.
+The oldest pending group, once all its lines have retired in a slice, waits
+there for at most 71 other groups. With the record port ready, the record
+of the oldest pending group therefore has ``rec_valid`` high at most 339
+cycles after the later of the cycle in which its last acknowledgment is on
+``ack_valid`` and the cycle in which its fence is accepted, however many
+other acknowledgments wait to retire. The record port's own stalls come on top of
+this bound.
 
 6 Register Ring
 ===============
@@ -181,30 +195,34 @@ The engine is ring node 6 from release 1.1, and was node 2 in release 1.0
 (``RING_NODE`` in ``pfe_pkg``). A packet for the engine's node with done
 clear is served: done is set, a read replaces the four data words with the
 register's value, and a write updates the register after its last word. An
-unknown address, or a write to a read-only register, sets error and changes
-nothing, and the data words of such a packet pass unchanged. Packets for
-other nodes, packets with done set, and words outside a packet pass
-unchanged. A
-start word ends any packet in progress, and a cut-off write changes nothing.
+operation of 00 or 11, an unknown address, or a write to a read-only
+register sets error and changes nothing, and the data words of such a packet
+pass unchanged. An error bit that arrives set is kept. Packets for other
+nodes, packets with done set, packets cut off before their address word,
+and words outside a packet pass unchanged. A start word ends any packet in
+progress, and a cut-off write changes nothing.
 
 The registers are listed below. All are 32 bits.
 
-=======  ================  ======  ===========  ===========================================
+=======  ================  ======  ===========  ==================================================
 Address  Name              Access  Reset        Function
-=======  ================  ======  ===========  ===========================================
+=======  ================  ======  ===========  ==================================================
 0x00     ``ID``            RO      0x50464503   Engine identity, revision in [7:0] (section 10)
 0x04     ``SCRATCH``       RW      0            No effect
-0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset
+0x08     ``QUIET_CYCLES``  RW      1024         [15:0] quiet time after a core reset,
+                                                [31:16] read 0
 0x0C     ``STATUS``        RO      --           [0] core out of reset, [1] BIST running,
-                                                [2] BIST done, [3] intake open, [4] idle
+                                                [2] BIST done, [3] intake open (not closed
+                                                by a BIST run), [4] idle
 0x10     ``LINES``         RO      0            Lines retired, all slices, errors included
-0x14     ``RECORDS``       RO      0            Records sent
+0x14     ``RECORDS``       RO      0            Records transferred on the record port
 0x18     ``ERROR_ACKS``    RO      0            Error responses taken
 0x1C     ``STRAY_ACKS``    RO      0            Acknowledgments dropped
 0x20     ``BAD_COMMANDS``  RO      0            Invalid commands dropped
-0x24     ``ERROR_LOG``     RO      0            [6:0] group of the last error record,
-                                                [31] set once an error record was sent
-=======  ================  ======  ===========  ===========================================
+0x24     ``ERROR_LOG``     RO      0            [6:0] group of the last error record
+                                                transferred, [31] set once an error record
+                                                was transferred
+=======  ================  ======  ===========  ==================================================
 
 ``ID``, ``SCRATCH`` and ``QUIET_CYCLES`` sit in the ring domain and are reset by
 ``ring_rst_n`` alone. The others are counted in the core domain, cleared by
@@ -223,9 +241,11 @@ no transfer, and its outputs are idle (``cmd_ready``, ``wb_valid``,
 groups, outstanding tags and counters are lost. The ring registers keep their
 values. After the reset ends, each slice fetches the programmed
 ``QUIET_CYCLES`` from the ring domain, and issues no writeback until that many
-cycles have passed since the value arrived. Acknowledgments that arrive in
-that time are dropped, so software must program a quiet time longer than the
-longest acknowledgment delay. Commands can be accepted during the quiet time.
+cycles have passed since the value arrived, which is at most 46 ``clk``
+cycles and 8 ``ring_clk`` cycles after the later rise of ``rst_n`` and
+``ring_rst_n``. Acknowledgments that arrive in that time are dropped, so
+software must program a quiet time longer than the longest acknowledgment
+delay. Commands can be accepted during the quiet time.
 
 ``ring_rst_n`` alone resets the ring node and its registers, so
 ``QUIET_CYCLES`` returns to 1024 and software must write it again before the
@@ -237,7 +257,7 @@ A reset must be held low for at least two cycles of its own domain's clock,
 with that clock running. After ``rst_n`` rises, the core ports stay idle for
 two ``clk`` edges. The first ring word after ``ring_rst_n`` rises is taken at
 the third ``ring_clk`` edge. The TAP leaves Test-Logic-Reset no earlier than
-two ``tck`` edges after ``por_n`` rises.
+two ``tck`` edges after ``por_n`` rises and, with ``tms`` low, by the fourth.
 
 ``por_n`` resets the TAP to Test-Logic-Reset, as does holding ``tms`` high for
 five ``tck`` cycles. Neither ``rst_n`` nor ``ring_rst_n`` affects the TAP.
@@ -259,7 +279,7 @@ Instruction      Code   Length  Data register
 
 The IDCODE register's fields are listed below. The part number and the
 manufacturer identity are parameters of ``pfe_top``, which chip integration
-sets. The version is the engine's revision (section 10), 3 in release 1.4.
+sets. The version is the engine's revision (section 10), 3 in releases 1.4 and 1.5.
 With the default parameters the register reads 0x3F1E0001, whose
 manufacturer field of zero is not a JEDEC code.
 
@@ -281,8 +301,14 @@ march no functional port transfers, and acknowledgments are dropped and
 counted in ``STRAY_ACKS``. The engine then sets done, leaves every macro
 cleared and reopens the command port. The open group (its number, error flag
 and line sum), the fence sequence number and the counters are kept. A start
-while a run is in progress is ignored. A core reset ends a run and clears the
-status. ``STATUS`` bit 4 (idle) is the condition that the march waits for.
+while a run is in progress is ignored. A start is taken at the rising ``tck``
+edge that leaves Update-DR, and the command port is closed by the sixth
+``clk`` edge after it. A start while the core is in reset is ignored. One that
+meets a core reset or ``por_n`` before it reaches the core may be lost, and
+one within two ``tck`` cycles of a run's end may be ignored or may start a
+new run. A core reset ends a run and clears the status. The march waits for
+``STATUS`` bit 4 (idle) and, after a core reset, for the end of the quiet
+time (section 7).
 
 The ``BIST_STATUS`` fields are listed below. Capture-DR takes all 21 bits
 at once, and Shift-DR moves ``tdi`` into bit 20 while bit 0 leaves first on
@@ -308,9 +334,20 @@ counts), ``4*s+1`` (acknowledged counts), ``4*s+2`` (tag bank 0), ``4*s+3``
 
 A core reset clears done, running and the fail bits, so ``BIST_STATUS``
 reads 0 after it, and after a power-on reset that asserts ``rst_n`` together
-with ``por_n``. ``por_n`` alone resets the TAP but not the run's result,
-which the core domain holds. Once the TAP has left Test-Logic-Reset,
-``BIST_STATUS`` reads the same value as before the reset, bit 20 included.
+with ``por_n``. The TAP takes done and the fail bits from the core domain
+together: it samples the fail bits once it sees done, shows them with done
+three ``tck`` edges later if done is still high, and clears both at one edge
+once done falls. Running reads 1 until the result is shown. A capture
+therefore gives either the run's held result or 0, also when a core reset
+comes shortly before it, and never done with fail bits that the reset
+cleared. A capture within about three ``tck`` cycles
+after the core reset can still read the held result.
+
+``por_n`` alone resets the TAP but not the run's result, which the core
+domain holds. The TAP takes the result again within six ``tck`` edges after
+``por_n`` rises, before the first Capture-DR that can follow an instruction
+scan, so ``BIST_STATUS`` reads the same value as before the reset, bit 20
+included.
 
 9 Scan
 ======
@@ -327,17 +364,24 @@ The engine's revision is read from the low byte of ``ID`` and from the
 IDCODE version field, which always agree. The parts and their revisions are
 listed below.
 
-=======  ===========  ========  ==========  ==========  =============  =========
-Release  Core clock   Revision  ``ID``      IDCODE      BIST_STATUS    Ring node
-=======  ===========  ========  ==========  ==========  =============  =========
-1.0      900 MHz      1         0x50464501  0x1F1E0001  20 bits        2
-1.1      900 MHz      2         0x50464502  0x2F1E0001  20 bits        6
-1.2      1.0 GHz      2         0x50464502  0x2F1E0001  20 bits        6
-1.3      1.0 GHz      2         0x50464502  0x2F1E0001  20 bits        6
-1.4      1.0 GHz      3         0x50464503  0x3F1E0001  21 bits        6
-=======  ===========  ========  ==========  ==========  =============  =========
+=======  ==================  ========  ==========  ==========  ===========  =========
+Release  Core clock          Revision  ``ID``      IDCODE      BIST_STATUS  Ring node
+=======  ==================  ========  ==========  ==========  ===========  =========
+1.0      900 MHz             1         0x50464501  0x1F1E0001  20 bits      2
+1.1      900 MHz             2         0x50464502  0x2F1E0001  20 bits      6
+1.2      1.0 GHz             2         0x50464502  0x2F1E0001  20 bits      6
+1.3      1.0 GHz             2         0x50464502  0x2F1E0001  20 bits      6
+1.4      1.0 GHz             3         0x50464503  0x3F1E0001  21 bits      6
+1.5      900 MHz or 1.0 GHz  3         0x50464503  0x3F1E0001  21 bits      6
+=======  ==================  ========  ==========  ==========  ===========  =========
 
 The IDCODE values are those of the default parameters. Revision 3 adds bit
-20 of ``BIST_STATUS`` and changes nothing else at the ports or registers.
+20 of ``BIST_STATUS`` and changes nothing else in the register map.
+Release 1.4 made revision 3 as a metal fix of release 1.3 and was not
+issued. Release 1.5 is one layout of revision 3, signed off at both core
+clocks, that also retires acknowledged tags in turn (section 5) and takes
+the BIST result into the TAP as section 8 gives. Those two behaviours are not
+told apart by the revision, since no revision 3 part was issued before
+release 1.5.
 Releases 1.2 and 1.3 carry the same revision as release 1.1, so a tester
 tells them from it by the part's marking only.

@@ -30,21 +30,26 @@ The engine is released at two core clocks, 900 MHz and 1.0 GHz, and in three
 revisions. The revision is the low byte of the ring register ``ID`` and the
 version field of the IDCODE. The releases are listed below.
 
-=======  ==========  ========  ==========  ==========  ==================================
-Release  Core clock  Revision  ``ID``      IDCODE      Change
-=======  ==========  ========  ==========  ==========  ==================================
-1.0      900 MHz     1         0x50464501  0x1F1E0001  First release
-1.1      900 MHz     2         0x50464502  0x2F1E0001  Ring node 6, new identity
-1.2      1.0 GHz     2         0x50464502  0x2F1E0001  Release 1.1 laid out at 1.0 GHz
-1.3      1.0 GHz     2         0x50464502  0x2F1E0001  Spare cells and revision ties
-1.4      1.0 GHz     3         0x50464503  0x3F1E0001  ``BIST_STATUS`` bit 20, new identity
-=======  ==========  ========  ==========  ==========  ==================================
+=======  ==================  ========  ==========  ==========  ==============================================================
+Release  Core clock          Revision  ``ID``      IDCODE      Change
+=======  ==================  ========  ==========  ==========  ==============================================================
+1.0      900 MHz             1         0x50464501  0x1F1E0001  First release
+1.1      900 MHz             2         0x50464502  0x2F1E0001  Ring node 6, new identity
+1.2      1.0 GHz             2         0x50464502  0x2F1E0001  Release 1.1 laid out at 1.0 GHz
+1.3      1.0 GHz             2         0x50464502  0x2F1E0001  Spare cells and revision ties
+1.4      1.0 GHz             3         0x50464503  0x3F1E0001  ``BIST_STATUS`` bit 20, new identity, not issued
+1.5      900 MHz or 1.0 GHz  3         0x50464503  0x3F1E0001  Revision 3 laid out, rotating retire pick, settled BIST result
+=======  ==================  ========  ==========  ==========  ==============================================================
 
 The IDCODE values are those of the default parameters. Revision 3 lengthens
 ``BIST_STATUS`` from 20 to 21 bits. The new bit 20 is the OR of the 18 fail
 bits in the same capture, so it is set after a run in which any macro failed
-and reads 0 otherwise. Release 1.4 is made by a change of metal and vias on
-release 1.3's layout, with the spare cells and revision ties of section 8.4.
+and reads 0 otherwise. Release 1.4 was made by a change of metal and vias on
+release 1.3's layout, with the spare cells and revision ties of section 8.4,
+and was not issued. Release 1.5 lays out revision 3 from its sources, with
+the rotating retire pick of section 2.6 and the TAP's settled capture of the
+BIST result (section 3.5), and one layout of each level is signed off at
+both core clocks.
 
 2 Slice
 =======
@@ -199,8 +204,18 @@ acknowledgment and counts it on ``dr_stray_acks`` in the cases below:
 * it arrives during the quiet time after a core reset,
 * a lower link of the slice acknowledges the same tag in the same cycle.
 
-One tag is picked for retirement per cycle, by find-first over the
-acknowledged bits.
+One tag is picked for retirement per cycle, the first acknowledged tag after
+the tag picked last, wrapping from tag 255 to tag 0. A fixed find-first from
+tag 0 would starve a tag: the allocator hands out the lowest free tag, so low
+tags come back acknowledged all the time, and a higher tag would wait behind
+them while the traffic lasted. The pick has the two levels of the allocator's
+find-first, 16 groups of 16 tags, each level one cycle. The search above the
+last pick within that pick's own group reads the registered acknowledged
+bits, because a select of that group from the bits being written would lie
+on the retire pick's critical path. A tag newly acknowledged above the last
+pick in that pick's group can therefore be passed over once, and an
+acknowledged tag waits for at most 256 other picks. The slice retires every pick, so the wait is at most 256
+cycles.
 
 2.7 Retire Pipeline
 -------------------
@@ -264,7 +279,13 @@ A closed group whose counter is zero sends one drain event (``dr_valid``,
 ``dr_group``, ``dr_error``) and then clears its closed and error flags. The
 drain sends one event per cycle, and groups may drain in any order. The top
 never reuses a group before its record has been sent, so no flush arrives for
-a closed group. The status outputs (``dr_retired``, ``dr_error_acks``,
+a closed group. The drain pick is a find-first over the ready groups. It
+needs no rotation, because a group is ready again only after the top has
+sent its record and opened it anew, and the top sends records in group
+order. A group younger than a waiting group therefore drains at most once
+while that group waits, and an older one at most twice. The oldest pending
+group, whose record the top sends next, waits for at most 71 other drains,
+and any ready group for at most 142. The status outputs (``dr_retired``, ``dr_error_acks``,
 ``dr_stray_acks``, ``dr_busy``, ``dr_quiet``) are registered and
 feed the top's counters and its BIST idle test.
 
@@ -349,13 +370,21 @@ alone in mid-transfer.
 The TAP runs on ``tck`` and is reset by ``por_n``. A ``BIST_START`` crosses to
 the core domain by handshake. The BIST controller then closes the intake and
 waits until the intake and slice command queues are empty, no slice is busy,
-all closed groups have been released, and the record buffer and output
-register are empty. It raises ``bist_start`` to the slices, runs March C- on
-the top's two macros, collects the slices' ``bist_done`` and ``bist_fail``,
-holds the 18 fail bits and done, drops ``bist_start`` and reopens the intake.
-The open group keeps its number, its line sum and its error flag. The status
-crosses back to ``tck`` through synchronizers with the data held stable. In
-revision 3 the TAP's capture adds the OR of the fail bits that it has taken.
+all closed groups have been released, the record buffer and output register
+are empty, and the quiet time after a core reset has ended (section 6.2). It
+raises ``bist_start`` to the slices, runs March C- on the top's two macros,
+collects the slices' ``bist_done`` and ``bist_fail``, holds the 18 fail bits
+and done, drops ``bist_start`` and reopens the intake.
+The open group keeps its number, its line sum and its error flag. Done and
+running cross back to ``tck`` through two-flop synchronizers. The fail bits
+never change while done is high, except at the edge at which a core reset
+clears both, so the TAP samples them once the synchronized done is high and
+shows them with done only after done has stayed high for three more ``tck``
+edges. A core reset near the sample drops it, and done and the fail bits
+clear at one edge, so a capture never shows done with fail bits that the
+reset cleared. Running is shown until the result is, so that no capture at
+the end of a run reads neither.
+The TAP's capture adds the OR of the fail bits that it has taken.
 
 4 Sizing Parameter
 ==================
