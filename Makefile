@@ -268,6 +268,13 @@ spare-list-fault:
 	  python3 $(PROJECT)/scripts/spare_list.py check --def $(SPARES_SLICE_DEF) --lef $(CELL_LEFS) \
 	  --list $(SPARES_OUT)/faults/spare_list_moved.csv)
 
+# The README's picture of the engine, metals M2 to M6, from the routed top
+.PHONY: layout-picture
+
+layout-picture: $(GRADE)/pfe_top/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/layout_picture.py -rd gds=$< \
+	  -rd lyp=$(KIT)/KLayout/asap7.lyp -rd png=$(PROJECT)/doc/images/pfe_top.png -rd width=800 -rd upto=M6
+
 # The sign-off's feed points must be the ones the top's grid script placed
 BUMPS := $(GRADE)/pfe_top/results/asap7/pfe_top/base/bumps.toml
 

@@ -66,6 +66,8 @@ module pfe_top_tap
   logic                     done_copy;
   logic [MACROS-1:0]        fail_copy;
   logic [MACROS-1:0]        fail_sample;
+  logic                     running_seen;
+  logic                     result_shown;
   logic [1:0]               settle_count;
   copy_state_t              copy_state;
   logic [3:0]               version;
@@ -206,16 +208,24 @@ module pfe_top_tap
     end
   end
 
+  // Running stays up until the run's result is shown, so that no capture at
+  // the end of a run reads neither running nor done. The extra edge covers
+  // done being seen one edge after running falls.
+  assign result_shown = done_sync && (copy_state == COPY_HELD
+                                      || (copy_state == COPY_SAMPLED && settle_count == 2'd2));
+
   always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
+      running_seen <= 1'b0;
       running_copy <= 1'b0;
     end else begin
-      running_copy <= running_sync;
+      running_seen <= running_sync;
+      running_copy <= (running_sync || running_seen || done_sync) && !result_shown;
     end
   end
 
-  // The core sets its fail bits with done and a core reset clears both at
-  // one edge, so the fail bits are stable only while done stays high. They
+  // The fail bits never change while done is high, except at the edge at
+  // which a core reset clears both, so they are stable while done stays. They
   // are sampled once the synchronized done is high and shown with done only
   // after done has been seen high for three more edges. A core reset near
   // the sample drops it, and done and the fail bits always clear together.
