@@ -12,8 +12,8 @@ patience = 3
 
 [files]
 synth = "build/1ghz/pfe_top/synth/pfe_top.v"
-def   = "build/1ghz/pfe_top/final.def"
-gds   = "build/1ghz/pfe_top/final.gds"
+def   = "build/1ghz/pfe_top_fix/final.def"
+gds   = "build/1ghz/pfe_top_fix/final.gds"
 
 
 # ------------------------------------------------------------------------------
