@@ -219,6 +219,10 @@ proc spare_groups {groups} {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
   }
+
+  # The new cells' supply pins, which the flow's later stages would join
+  # anyway, are joined here so that the placed database has none open
+  global_connect
   utl::info FLW 1003 "spares: [llength $groups] groups, $count cells"
 }
 
