@@ -72,6 +72,13 @@ top-1ghz-8      GDS            +29.3 s     0          +9.9 s       0         0  
 top-1ghz-eco-1  GDS, ECO       --          --         --           --        0      --            ``rev3_eco.rst``
 top-1ghz-eco-2  routed, ECO    --          --         --           --        0      --            ``rev3_eco.rst``
 top-1ghz-eco-3  GDS, ECO       +29.3 s     0          +9.9 s       --        0      --            ``rev3_eco.rst``
+slice-1ghz-5    GDS, views     +15.0 s     -29.1 f    +10.2 s      0         0      3,601 (55.3)  ``release_1_5.rst``
+slice-1ghz-6    GDS, views     -9.5 f      -28.2 f    --           0         0      3,504 (53.8)  ``release_1_5.rst``
+slice-1ghz-7    GDS, views     -18.5 f     -55.2 f    --           0         0      3,478 (53.4)  ``release_1_5.rst``
+slice-1ghz-8    GDS, views     +14.6 s     0          +8.9 s       0         0      3,451 (53.0)  ``release_1_5.rst``
+top-1ghz-9      GDS            +30.5 s     0          +9.8 s       0         0      --            ``release_1_5.rst``
+top-1ghz-10     GDS            -13.2 s     -17.8 s    +9.1 s       0         0      --            ``release_1_5.rst``
+top-1ghz-fix-1  GDS, fix       +12.2 s     0          +9.1 s       --        0      --            ``release_1_5.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -145,3 +152,12 @@ levels, ``slice-1ghz-4`` and ``top-1ghz-8``, were built again from the
 same commit with DEFs equal to the signed-off ones and signed off again
 with their record checks passing, so that the fix's timing could be
 compared with the base's endpoint by endpoint.
+
+``slice-1ghz-5`` to ``-8`` and ``top-1ghz-9`` to ``top-1ghz-fix-1`` are
+release 1.5's layouts of revision 3 with the two repairs, recorded in
+``release_1_5.rst``. The flow's negative figures of the slice runs are the
+three ``scan_out`` ports, which the sign-off times in the shift mode.
+``top-1ghz-fix-1`` is the scripted fix of two port buffer chains on the
+routed ``top-1ghz-10``. ``slice-1ghz-8`` and ``top-1ghz-fix-1`` are signed
+off at both clocks, and their setup figures in the table are the 1.0 GHz
+configurations'.
