@@ -374,8 +374,9 @@ through the run, with its number and error flag kept.
 7 Hand-off Views
 ================
 
-``make handoff`` writes the views from the routed databases into
-``build/handoff/``. The files are listed below. The corners are SS (0.63 V,
+``make grade-handoff`` writes the views of release 1.5 from its routed
+databases into ``build/1ghz/handoff/``, and ``make grade-handoff-check``
+reads each back. The files are listed below. The corners are SS (0.63 V,
 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 
 =================================================  ===========  =================================================
@@ -970,6 +971,9 @@ give the margin that a fix starts from. At FF, where hold is checked, no spare f
 13 Revision 3 (Release 1.4)
 ===========================
 
+Release 1.4 was not issued, and its metal fix is built at commit 37eba41
+only. Release 1.5 (section 14) carries revision 3 in a layout of its own.
+
 Revision 3 of the 1.0 GHz engine changes three things that software and
 test can see, and nothing else (Cazorla-PFE Interface, section 10): ``ID``
 reads 0x50464503, the default IDCODE reads 0x3F1E0001, and ``BIST_STATUS``
@@ -1072,3 +1076,35 @@ view back and compares the timing views with flat timing in every mode: all
 316 lines pass, and no timing view is more than 2.9 ps optimistic, as for the
 grade's views. The engine's chain definitions equal the grade's, since the
 fix moves no register.
+
+14 Release 1.5
+==============
+
+Release 1.5 is revision 3 laid out from its own sources, one layout of each
+level, signed off at 900 MHz and at 1.0 GHz. Its ports, pin places, outline,
+floorplan, chains and spare plan are the 1.0 GHz grade's (section 11 and
+section 12), so it takes the place of either part. Two changes can be seen
+at the ports:
+
+* Acknowledged lines retire in turn, so a complete group's record no longer
+  waits behind lines acknowledged after it. With the record port ready, the
+  oldest pending group's record comes at most 339 cycles after the later of
+  its last acknowledgment and its fence, whatever else is acknowledged
+  (Cazorla-PFE Interface, section 5). The order in which a slice retires
+  lines, and so the order of its drain events, differs from earlier
+  releases under the same traffic. The records themselves leave in fence
+  order as before.
+* ``BIST_STATUS`` shows a run's result three ``tck`` edges after done is
+  seen, keeps running set until then, and gives the held result or 0 when a
+  core reset comes just before a capture (Interface, section 8). A tester
+  that polls the status needs no change.
+
+``make grade-handoff`` writes release 1.5's views (section 7) from its
+layouts, and ``make grade-handoff-check`` reads each back: all 316 lines
+pass, and no timing view is more than 2.8 ps optimistic against flat timing.
+Flat timing of the engine misses hold by up to 9.4 ps on paths from input
+ports, because the top's registers are clocked 23 to 26 ps after the
+slices' at FF. Chip integration must take the input ports' hold from the
+engine's flat timing, not from its timing views, until that is mended
+(README, Known limits).
+
