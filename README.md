@@ -132,8 +132,9 @@ These limits stay open as well:
 - A `BIST_STATUS` capture within about three `tck` cycles after a core reset
   can still read the held result, and the result shows three `tck` edges
   after done rises (Interface, section 8).
-- Five mutants of the slice survive its bench, two of them new with release
-  1.5's rotating pick and drain pick, and none has a better test yet; the
+- Five mutants of the slice survive its bench, two of them new, one in the
+  rotating retire pick and one in the drain pick, and none has a better
+  test yet; the
   top's control survivor is the quiet timer's, which `make mutant-proofs`
   proves equivalent (`tests/README.rst`, section 2).
 - The project's own flat timing, IR sum and targets run at the 1.0 GHz
