@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 # before the registers that they talk to. The clock pins of the masters in
 # PFE_CTS_DETACH leave the tree here and are hung on the register tree once
 # it is built (post_cts.tcl). Hardened blocks stay on the tree, which
-# balances them by the insertion delay of their timing views.
+# balances them by the max clock tree path of the views that the flow reads.
 set ::pfe_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni $::env(PFE_CTS_DETACH)} {

@@ -11,16 +11,19 @@ export DESIGN_NICKNAME = pfe_top
 export SDC_FILE     = $(PROJECT_DIR)/constraints/pfe_top.flow.sdc
 export PFE_SDC_FILE = $(SDC_FILE)
 
-# The slice's abstract and timing views, one for each corner
-PFE_SLICE_VIEWS ?= $(PROJECT_DIR)/build/pfe_slice/views
+# The slice's abstract and timing views, one for each corner. The flow reads
+# the copies whose max clock tree path of clk is the slice's mean register
+# arrival, the latency that the tree builder balances the slices by.
+PFE_SLICE_VIEWS      ?= $(PROJECT_DIR)/build/pfe_slice/views
+PFE_SLICE_TREE_VIEWS ?= $(PROJECT_DIR)/build/pfe_slice/views_tree
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PFE_SLICE_VIEWS)/pfe_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_VIEWS)/pfe_slice_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_TREE_VIEWS)/pfe_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PFE_SLICE_TREE_VIEWS)/pfe_slice_fast.lib
 
 # The slices stay empty cells in the flow's GDS, and the routed slice's layout
 # is merged afterwards by merge_gds.py. The flow's own merge would add the
@@ -106,8 +109,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # As in the slice: LVT buffers, bounded skew and slew. The slices stay on
-# the tree, which clocks their pins early by the insertion delay that their
-# timing views give.
+# the tree, which clocks their pins early by their mean register arrival.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -max_slew 60
 
