@@ -221,7 +221,7 @@ GRADE_PERIOD_PS     := $(patsubst PFE_PERIOD_PS=%,%,$(filter PFE_PERIOD_PS=%,$(G
 GRADE_CHECKS        ?= $(BUILD)/checks_1ghz
 GRADE_CHECK_SOURCE  ?= $(GRADE_SOURCE)
 GRADE_SLICE_WORK    ?= $(GRADE)/pfe_slice
-GRADE_TOP_WORK      ?= $(GRADE)/pfe_top_fix
+GRADE_TOP_WORK      ?= $(GRADE)/pfe_top
 GRADE_SLICE_SIGNOFF ?= $(BUILD)/signoff/pfe_slice_1ghz
 GRADE_TOP_SIGNOFF   ?= $(BUILD)/signoff/pfe_top_1ghz
 GRADE_NETLIST_SLICE ?= $(GRADE_SLICE_SIGNOFF)/layout/final.v

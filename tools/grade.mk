@@ -41,7 +41,6 @@ grade:
 	$(MAKE) --no-print-directory grade-source
 	$(MAKE) --no-print-directory grade-slice
 	$(MAKE) --no-print-directory grade-top
-	$(MAKE) --no-print-directory grade-top-fix
 
 # ------------------------------------------------------------------------------
 # Sources and design descriptions
@@ -75,59 +74,6 @@ grade-slice: $(GRADE)/design.json
 
 grade-top: $(GRADE)/design.json
 	$(grade_make) $(GRADE)/pfe_top/final.gds
-
-# The routed top's timing fix (eco/pfe_top_timing.tcl) by flow/eco.tcl on
-# the routed database, then the flow's own final stages, the final DEF, the
-# merged GDS, the chains (equal to the routed top's) and the final netlist
-# in a work folder of its own. The sign-off and the own checks read the top
-# from there.
-GRADE_TOP_ROUTED := $(GRADE)/pfe_top/results/asap7/pfe_top/base
-GRADE_FIX        := $(GRADE)/pfe_top_fix
-GRADE_FIX_RESULT := $(GRADE_FIX)/results/asap7/pfe_top/base
-GRADE_FIX_PATCH  := $(PROJECT)/eco/pfe_top_timing.tcl
-GRADE_TOP_LIBS   := $(SLOW_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib \
-                    $(GRADE)/pfe_slice/views/pfe_slice_slow.lib
-top_setting       = $(shell sed -n 's/^export $(1) *= *//p' $(PROJECT)/flow/pfe_top/config.mk)
-
-.PHONY: grade-top-fix
-
-grade-top-fix: $(GRADE_FIX)/final.v
-
-$(GRADE_FIX_RESULT)/6_1_fill.odb: $(GRADE)/pfe_top/final.gds $(GRADE_FIX_PATCH) $(PROJECT)/flow/eco.tcl
-	mkdir -p $(GRADE_FIX_RESULT) $(GRADE_FIX)/reports
-	rm -f $(GRADE_FIX_RESULT)/6_*
-	cd $(GRADE_FIX) && PFE_DB=$(GRADE_TOP_ROUTED)/6_final.odb PFE_PATCH=$(GRADE_FIX_PATCH) \
-	  PFE_RESULTS=$(GRADE_FIX_RESULT) PFE_REPORTS=$(GRADE_FIX)/reports \
-	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(call top_setting,MIN_CLK_ROUTING_LAYER) \
-	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/eco.tcl > $(GRADE_FIX)/eco.log 2>&1 \
-	  || (tail -30 $(GRADE_FIX)/eco.log; rm -f $@; false)
-	cp $(GRADE_TOP_ROUTED)/6_1_fill.sdc $(GRADE_FIX_RESULT)/6_1_fill.sdc
-	grep '^eco:' $(GRADE_FIX)/eco.log
-
-# The DEF is moved into place last, so that a failed step leaves no result
-$(GRADE_FIX)/final.def $(GRADE_FIX)/final.gds &: $(GRADE_FIX_RESULT)/6_1_fill.odb
-	rm -f $(GRADE_FIX)/final.def $(GRADE_FIX)/final.gds
-	$(GRADE_VARS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/pfe_top/config.mk \
-	  WORK_HOME=$(GRADE_FIX) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-	  PFE_SLICE_VIEWS=$(GRADE)/pfe_slice/views do-6_report do-gds > $(GRADE_FIX)/final.log 2>&1 \
-	  || (tail -30 $(GRADE_FIX)/final.log; false)
-	cd $(GRADE_FIX) && PFE_DB=$(GRADE_FIX_RESULT)/6_final.odb PFE_DEF=$(GRADE_FIX)/final.def.part \
-	  $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > final_def.log 2>&1 || (tail -20 final_def.log; false)
-	klayout -zz -r $(PROJECT)/flow/merge_gds.py -rd top=$(GRADE_FIX_RESULT)/6_final.gds \
-	  -rd blocks=$(GRADE)/pfe_slice/final.gds -rd out=$(GRADE_FIX)/final.gds
-	cd $(GRADE_FIX) && PFE_DB=$(GRADE_FIX_RESULT)/6_final.odb PFE_SCAN_END_LOCKUP=0 PFE_CHAINS_FILE=$(GRADE_FIX)/scan_chains.json \
-	  $(LAYPNR) -exit $(PROJECT)/flow/scan_chains.tcl > scan_chains.log 2>&1 || (tail -20 scan_chains.log; false)
-	grep FLW-0982 $(GRADE_FIX)/scan_chains.log
-	cmp $(GRADE)/pfe_top/scan_chains.json $(GRADE_FIX)/scan_chains.json
-	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(GRADE_FIX)/final.def.part --stage routed \
-	  --slice-lef $(GRADE)/pfe_slice/views/pfe_slice.lef
-	mv $(GRADE_FIX)/final.def.part $(GRADE_FIX)/final.def
-
-$(GRADE_FIX)/final.v: $(GRADE_FIX)/final.def $(PROJECT)/flow/handoff_netlists.tcl
-	cd $(GRADE_FIX) && PFE_DB=$(GRADE_FIX_RESULT)/6_final.odb PFE_LIBS='$(GRADE_TOP_LIBS)' PFE_NETLIST=$@ \
-	  PFE_PG_NETLIST=$(GRADE_FIX)/final.pg.v $(LAYPNR) -exit $(PROJECT)/flow/handoff_netlists.tcl \
-	  > netlists.log 2>&1 || (tail -20 netlists.log; false)
 
 # Any tools.mk target in the grade's folder, such as grade-run-place-slice
 grade-run-%:
@@ -190,7 +136,7 @@ $(READING_RUNS): reading-%:
 # project SDC times the grade. The grade's engine is its own routed top, with
 # no ECO.
 grade_handoff = $(GRADE_VARS) $(MAKE) --no-print-directory -f $(PROJECT)/Makefile $(grade_settings) \
-                  HANDOFF=$(GRADE)/handoff HANDOFF_TOP_WORK=$(GRADE_FIX)
+                  HANDOFF=$(GRADE)/handoff HANDOFF_TOP_WORK=$(GRADE)/pfe_top
 
 grade-handoff:
 	$(grade_handoff) handoff-views

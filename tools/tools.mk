@@ -16,7 +16,7 @@ GATESYN := gatesyn
 LAYPNR  := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
-.PHONY: synth-slice place-slice route-slice ci-slice ci-layout equivalence-slice views-slice \
+.PHONY: synth-slice place-slice route-slice ci-slice ci-layout equivalence-slice views-slice views-slice-tree \
         views-slice-signoff synth-top place-top route-top
 
 # ------------------------------------------------------------------------------
@@ -71,6 +71,10 @@ $(SLICE_SYNTH)/pfe_slice.v: $(RTL_COMMON) $(RTL_SLICE) $(PROJECT)/constraints/pf
                             $(PROJECT)/constraints/pfe_slice.flow.sdc $(PROJECT)/tools/synth.tcl
 	$(call synthesize,pfe_slice,$(RTL_COMMON) $(RTL_SLICE),$(PROJECT)/constraints/pfe_slice.flow.sdc,$(SLICE_LIBS),$(SLICE_LEFS),,$(SLICE_SYNTH))
 
+# The slice views that the top's flow reads (see views-slice-tree)
+TREE_VIEWS       := $(BUILD)/pfe_slice/views_tree
+SLICE_TREE_VIEWS := $(foreach corner,slow fast,$(TREE_VIEWS)/pfe_slice_$(corner).lib)
+
 TOP_SYNTH := $(BUILD)/pfe_top/synth
 TOP_LIBS  := $(SLOW_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x256.lib \
              $(BUILD)/pfe_slice/views/pfe_slice_slow.lib
@@ -100,6 +104,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
          OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
          SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v PFE_SLICE_VIEWS=$(BUILD)/pfe_slice/views \
+         PFE_SLICE_TREE_VIEWS=$(BUILD)/pfe_slice/views_tree \
          -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc $(FLOW_SETTINGS_$(1))
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -159,14 +164,14 @@ route-slice: $(call results,pfe_slice)/3_place.odb
 $(call results,pfe_top)/1_2_yosys.v: $(TOP_SYNTH)/pfe_top.v
 	$(call take_netlist,pfe_top)
 
-place-top: $(call results,pfe_top)/1_2_yosys.v
+place-top: $(call results,pfe_top)/1_2_yosys.v $(SLICE_TREE_VIEWS)
 	$(if $(FROM),$(call orfs,pfe_top) clean_$(FROM))
 	$(call orfs,pfe_top) place
 	for mode in $(MODES); do $(call laypnr_script,pfe_top,report_placed.tcl,placed_$$mode.log,$$mode,$(TOP_LIBS)) || exit 1; done
 	python3 $(PROJECT)/scripts/check_floorplan.py pfe_top $(BUILD)/pfe_top/placed.def
 	$(call scan_chains,pfe_top,$(call results,pfe_top)/3_place.odb,0,scan_chains.json)
 
-$(call results,pfe_top)/3_place.odb: $(call results,pfe_top)/1_2_yosys.v
+$(call results,pfe_top)/3_place.odb: $(call results,pfe_top)/1_2_yosys.v $(SLICE_TREE_VIEWS)
 	$(call orfs,pfe_top) place
 
 # As route-slice, for the engine top; the reset gating nets are held to the
@@ -287,6 +292,29 @@ $(SLICE_SIGNOFF_VIEWS) &: $(SLICE_ROUTED) $(call results,pfe_slice)/6_final.spef
 	$(call slice_signoff_view,typical,$(SLICE_TYP))
 	$(call slice_signoff_view,fast,$(SLICE_FAST))
 
+# The top's flow reads a copy of the slow and fast views whose max clock tree
+# path of clk is the slice's mean register arrival, which the tree builder
+# then balances against the top's registers (flow/slice_tree_view.tcl)
+
+# $(call slice_tree_view,corner,libraries)
+define slice_tree_view
+	cd $(BUILD)/pfe_slice && PFE_CORNER=$(1) PFE_DB=$(SLICE_ROUTED) PFE_SPEF=$(call results,pfe_slice)/6_final.spef \
+	  PFE_PROJECT=$(PROJECT) PFE_KIT=$(KIT) PFE_LIBS='$(2)' PFE_VIEW=$(BUILD)/pfe_slice/views/pfe_slice_$(1).lib \
+	  PFE_TREE_VIEW=$(TREE_VIEWS)/pfe_slice_$(1).lib.part \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/slice_tree_view.tcl > views_tree_$(1).log 2>&1 \
+	  || (tail -30 $(BUILD)/pfe_slice/views_tree_$(1).log; false)
+	grep FLW-0997 $(BUILD)/pfe_slice/views_tree_$(1).log
+	mv $(TREE_VIEWS)/pfe_slice_$(1).lib.part $(TREE_VIEWS)/pfe_slice_$(1).lib
+endef
+
+views-slice-tree: $(SLICE_TREE_VIEWS)
+
+$(SLICE_TREE_VIEWS) &: $(SLICE_VIEWS) $(PROJECT)/flow/slice_tree_view.tcl $(PROJECT)/constraints/pfe_slice.views.sdc
+	test -f $(SLICE_ROUTED)
+	mkdir -p $(TREE_VIEWS)
+	$(call slice_tree_view,slow,$(SLICE_LIBS))
+	$(call slice_tree_view,fast,$(SLICE_FAST))
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -301,7 +329,7 @@ TOP_GDS   := $(BUILD)/pfe_top/final.gds
 $(BUILD)/pfe_slice/final.def $(SLICE_GDS) &: $(call results,pfe_slice)/3_place.odb
 	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk route-slice || { rm -f $(SLICE_GDS); false; }
 
-$(BUILD)/pfe_top/final.def $(TOP_GDS) &: $(SLICE_GDS) $(call results,pfe_top)/3_place.odb
+$(BUILD)/pfe_top/final.def $(TOP_GDS) &: $(SLICE_GDS) $(SLICE_TREE_VIEWS) $(call results,pfe_top)/3_place.odb
 	$(MAKE) --no-print-directory -f $(PROJECT)/tools/tools.mk route-top || { rm -f $(TOP_GDS); false; }
 
 HANDOFF         ?= $(BUILD)/handoff
