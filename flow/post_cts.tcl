@@ -164,6 +164,7 @@ if {[info exists ::env(PFE_EARLY_CLOCK)]} {
 # now, so the level's constraints are read again before setup and hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
+source $::env(FLOW_DIR)/hold_cells.tcl
 
 estimate_parasitics -placement
 repair_timing_helper

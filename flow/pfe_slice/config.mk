@@ -67,6 +67,11 @@ export PFE_CTS_DETACH         = fakeregfile_128x64
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# Hold repair at the tree and after global routing may use the kit's delay
+# cells, one in place of a chain of small buffers
+export PFE_HOLD_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_cells.tcl
+
 # LVT buffers in three sizes, the largest at the root. Skew is bounded, or
 # the builder spends it on data paths, and the port registers must stay
 # within 30 ps of the mean. Register clock pins aim under the 60 ps that
