@@ -271,7 +271,7 @@ spare-list-fault:
 # The README's picture of the engine, metals M2 to M6, from the routed top
 .PHONY: layout-picture
 
-layout-picture: $(GRADE_FIX)/final.gds
+layout-picture: $(GRADE)/pfe_top/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT)/scripts/layout_picture.py -rd gds=$< \
 	  -rd lyp=$(KIT)/KLayout/asap7.lyp -rd png=$(PROJECT)/doc/images/pfe_top.png -rd width=800 -rd upto=M6
 

@@ -11,6 +11,11 @@ synth = "build/1ghz/pfe_slice/synth/pfe_slice.v"
 def   = "build/1ghz/pfe_slice/final.def"
 gds   = "build/1ghz/pfe_slice/final.gds"
 
+# Release 1.1's outline, ports and pin places, which chip integration holds
+[frozen]
+start  = "signoff/released/pfe_slice.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the engine takes the released part's place in the chip floorplan"
 
 
 # ------------------------------------------------------------------------------

@@ -18,8 +18,14 @@ slice_views = "build/1ghz/pfe_slice/views"
 
 [files]
 synth = "build/1ghz/pfe_top/synth/pfe_top.v"
-def   = "build/1ghz/pfe_top_fix/final.def"
-gds   = "build/1ghz/pfe_top_fix/final.gds"
+def   = "build/1ghz/pfe_top/final.def"
+gds   = "build/1ghz/pfe_top/final.gds"
+
+# Release 1.1's outline, ports and pin places, which chip integration holds
+[frozen]
+start  = "signoff/released/pfe_top.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the engine takes the released part's place in the chip floorplan"
 
 # ------------------------------------------------------------------------------
 # Modes
