@@ -436,8 +436,8 @@ Testbench runs are named by their plusargs.
        and the fence accepted at cycle 1,000 cannot give a record by cycle
        439.
      - Minor
-     - The bound counts from the later of the last acknowledgment and the
-       fence's acceptance.
+     - The bound counts from the latest of the last acknowledgment, the
+       fence's acceptance and the transfer of the previous group's record.
      - Interface, section 5
    * - DR-38
      - The command port closes after a BIST start within 5 ``clk`` cycles

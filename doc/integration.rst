@@ -366,10 +366,13 @@ and Register Map, section 8. A BIST run is started and read as follows:
 
 The march itself takes about 3,200 core cycles, and at most 3,203, set by the
 ten operations on each of the fence-order table's 256 words and then on each
-of the record buffer's 64 words. The wait for accepted work to finish comes
-on top of it, and after a core reset so does the wait for the end of the
-quiet time (section 4.3). An open group that has not been fenced stays open
-through the run, with its number and error flag kept.
+of the record buffer's 64 words. The command port reopens at most 3,216 core
+cycles after the latest of the start, the engine becoming idle (``STATUS``
+bit 4) and, after a core reset, the end of the quiet time (section 4.3). The
+other 13 cycles are the crossing of the start, eight cycles in which the
+controller checks that the engine stays idle, and the registers between the
+controller and ``cmd_ready``. An open group that has not been fenced stays
+open through the run, with its number and error flag kept.
 
 7 Hand-off Views
 ================
@@ -1088,12 +1091,12 @@ at the ports:
 
 * Acknowledged lines retire in turn, so a complete group's record no longer
   waits behind lines acknowledged after it. With the record port ready, the
-  oldest pending group's record comes at most 339 cycles after the later of
-  its last acknowledgment and its fence, whatever else is acknowledged
-  (Cazorla-PFE Interface, section 5). The order in which a slice retires
-  lines, and so the order of its drain events, differs from earlier
-  releases under the same traffic. The records themselves leave in fence
-  order as before.
+  oldest pending group's record comes at most 339 cycles after the latest of
+  its last acknowledgment, its fence and the transfer of the previous
+  group's record, whatever else is acknowledged (Cazorla-PFE Interface,
+  section 5). The order in which a slice retires lines, and so the order of
+  its drain events, differs from earlier releases under the same traffic.
+  The records themselves leave in fence order as before.
 * ``BIST_STATUS`` shows a run's result three ``tck`` edges after done is
   seen, keeps running set until then, and gives the held result or 0 when a
   core reset comes just before a capture (Interface, section 8). A tester

@@ -169,9 +169,10 @@ an acknowledged line waits for at most 256 others to retire in its slice.
 The oldest pending group, once all its lines have retired in a slice, waits
 there for at most 71 other groups. With the record port ready, the record
 of the oldest pending group therefore has ``rec_valid`` high at most 339
-cycles after the later of the cycle in which its last acknowledgment is on
-``ack_valid`` and the cycle in which its fence is accepted, however many
-other acknowledgments wait to retire. The record port's own stalls come on top of
+cycles after the latest of the cycle in which its last acknowledgment is on
+``ack_valid``, the cycle in which its fence is accepted and the cycle in which
+the previous group's record is transferred, however many other
+acknowledgments wait to retire. The record port's own stalls come on top of
 this bound.
 
 6 Register Ring
@@ -294,21 +295,23 @@ Bits     Field                  Default  Source
 
 A BIST run first closes the command port (``cmd_ready`` low). Work already
 accepted goes on: writebacks are issued, acknowledgments are taken and records
-are sent. When the command queues are empty, no flush has an unacknowledged
-line, every closed group has been released and the record port and buffer are
-empty, the engine runs March C- on all 18 macros at the core clock. During the
-march no functional port transfers, and acknowledgments are dropped and
-counted in ``STRAY_ACKS``. The engine then sets done, leaves every macro
-cleared and reopens the command port. The open group (its number, error flag
-and line sum), the fence sequence number and the counters are kept. A start
-while a run is in progress is ignored. A start is taken at the rising ``tck``
-edge that leaves Update-DR, and the command port is closed by the sixth
-``clk`` edge after it. A start while the core is in reset is ignored. One that
-meets a core reset or ``por_n`` before it reaches the core may be lost, and
-one within two ``tck`` cycles of a run's end may be ignored or may start a
-new run. A core reset ends a run and clears the status. The march waits for
-``STATUS`` bit 4 (idle) and, after a core reset, for the end of the quiet
-time (section 7).
+are sent. When the command queues are empty, no flush has a line that is
+unacknowledged or not yet retired, every closed group has been released and
+the record port and buffer are empty, the engine runs March C- on all 18
+macros at the core clock. During the march no functional port transfers, and
+acknowledgments are dropped and counted in ``STRAY_ACKS``. The engine then
+sets done, leaves every macro cleared and reopens the command port. The open
+group (its number, error flag and line sum), the fence sequence number and the
+counters are kept. A start while a run is in progress is ignored. A start is
+taken at the rising ``tck`` edge that leaves Update-DR, and the command port
+is closed by the sixth ``clk`` edge after it. A start while the core is in
+reset is ignored. One that meets a core reset or ``por_n`` before it reaches
+the core may be lost, and one within two ``tck`` cycles of a run's end may be
+ignored or may start a new run. A core reset ends a run and clears the status.
+The march waits for ``STATUS`` bit 4 (idle) and, after a core reset, for the
+end of the quiet time (section 7). The command port reopens at most 3,216 core
+cycles after the latest of the start, the engine becoming idle (``STATUS`` bit
+4) and, after a core reset, the end of the quiet time.
 
 The ``BIST_STATUS`` fields are listed below. Capture-DR takes all 21 bits
 at once, and Shift-DR moves ``tdi`` into bit 20 while bit 0 leaves first on
