@@ -1084,9 +1084,10 @@ fix moves no register.
 ==============
 
 Release 1.5 is revision 3 laid out from its own sources, one layout of each
-level, signed off at 900 MHz and at 1.0 GHz. Its ports, pin places, outline,
-floorplan, chains and spare plan are the 1.0 GHz grade's (section 11 and
-section 12), so it takes the place of either part. Two changes can be seen
+level, signed off at 900 MHz and at 1.0 GHz. Its floorplan, chains and
+spare plan are the 1.0 GHz grade's (section 11 and section 12), and the
+sign-off of each level holds its ports, pin places, pin order and outline
+to release 1.1's, so it takes the place of either part. Two changes can be seen
 at the ports:
 
 * Acknowledged lines retire in turn, so a complete group's record no longer
@@ -1104,10 +1105,7 @@ at the ports:
 
 ``make grade-handoff`` writes release 1.5's views (section 7) from its
 layouts, and ``make grade-handoff-check`` reads each back: all 316 lines
-pass, and no timing view is more than 2.8 ps optimistic against flat timing.
-Flat timing of the engine misses hold by up to 9.4 ps on paths from input
-ports, because the top's registers are clocked 23 to 26 ps after the
-slices' at FF. Chip integration must take the input ports' hold from the
-engine's flat timing, not from its timing views, until that is mended
-(README, Known limits).
+pass, and no timing view is more than 2.7 ps optimistic against flat timing.
+The top's registers are clocked within 7 ps of the slices' mean at SS, and
+flat timing of the engine meets hold by 7.4 ps at FF in every mode.
 

@@ -79,6 +79,9 @@ slice-1ghz-8    GDS, views     +14.6 s     0          +8.9 s       0         0  
 top-1ghz-9      GDS            +30.5 s     0          +9.8 s       0         0      --            ``release_1_5.rst``
 top-1ghz-10     GDS            -13.2 s     -17.8 s    +9.1 s       0         0      --            ``release_1_5.rst``
 top-1ghz-fix-1  GDS, fix       +12.2 s     0          +9.1 s       --        0      --            ``release_1_5.rst``
+top-1ghz-11     GDS            +14.4 f     0          +10.3 f      0         0      --            ``release_1_5.rst``
+slice-1ghz-9    GDS, views     +16.9 s     0          +9.2 s       0         0      3,433 (52.7)  ``release_1_5.rst``
+top-1ghz-12     GDS            +38.9 s     0          +9.3 s       0         0      --            ``release_1_5.rst``
 ==============  =============  ==========  =========  ===========  ========  =====  ============  ========================
 
 ``slice-route-1`` gives the timing of global routing, since its final
@@ -153,11 +156,13 @@ same commit with DEFs equal to the signed-off ones and signed off again
 with their record checks passing, so that the fix's timing could be
 compared with the base's endpoint by endpoint.
 
-``slice-1ghz-5`` to ``-8`` and ``top-1ghz-9`` to ``top-1ghz-fix-1`` are
+``slice-1ghz-5`` to ``-9`` and ``top-1ghz-9`` to ``top-1ghz-12`` are
 release 1.5's layouts of revision 3 with the two repairs, recorded in
 ``release_1_5.rst``. The flow's negative figures of the slice runs are the
 three ``scan_out`` ports, which the sign-off times in the shift mode.
 ``top-1ghz-fix-1`` is the scripted fix of two port buffer chains on the
-routed ``top-1ghz-10``. ``slice-1ghz-8`` and ``top-1ghz-fix-1`` are signed
-off at both clocks, and their setup figures in the table are the 1.0 GHz
+routed ``top-1ghz-10``. ``top-1ghz-11`` balances the top's tree to the
+slices' mean register arrival, and its hold figure is flat timing's.
+``slice-1ghz-9`` and ``top-1ghz-12`` are release 1.5, signed off at both
+clocks, and their setup figures in the table are the 1.0 GHz
 configurations'.
