@@ -162,9 +162,9 @@ checks of both levels at 900 MHz, the lock, design and bench checks of the
 `+period_ns=1.0`), takes the slice through global placement in the layout's
 own folder and settings with its checks and the equivalence proof, checks
 the floorplan check's bad input, and runs the early constraint checks of
-all four configurations. A clean clone of commit 4dd09c8, beside the project's checkout, with an
-empty `HOME` ran `.ci/run` in 12 minutes 26 seconds with exit status 0. The
-commits after it change documents, records and the README's picture only.
+all four configurations. A clean clone of commit 95a3fb6, beside the
+project's checkout, with an empty `HOME` ran `.ci/run` in 12 minutes 7
+seconds with exit status 0. The commits after it change documents only.
 
 `make signoff` lays out both levels once at the 1.0 GHz grade's clock
 (`make grade`, into `build/1ghz`), checks the top's feed points and the slice's views against flat
