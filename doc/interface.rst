@@ -304,10 +304,12 @@ sets done, leaves every macro cleared and reopens the command port. The open
 group (its number, error flag and line sum), the fence sequence number and the
 counters are kept. A start while a run is in progress is ignored. A start is
 taken at the rising ``tck`` edge that leaves Update-DR, and the command port
-is closed by the sixth ``clk`` edge after it. A start while the core is in
-reset is ignored. One that meets a core reset or ``por_n`` before it reaches
-the core may be lost, and one within two ``tck`` cycles of a run's end may be
-ignored or may start a new run. A core reset ends a run and clears the status.
+is closed by the sixth ``clk`` edge after it. A start taken while ``rst_n`` is
+low is ignored, except that one taken less than one ``clk`` cycle before
+``rst_n`` rises may run. A start taken after ``rst_n`` rises runs. One that
+meets a core reset or ``por_n`` before it reaches the core may be lost, and
+one within two ``tck`` cycles of a run's end may be ignored or may start a new
+run. A core reset ends a run and clears the status.
 The march waits for ``STATUS`` bit 4 (idle) and, after a core reset, for the
 end of the quiet time (section 7). The command port reopens at most 3,216 core
 cycles after the latest of the start, the engine becoming idle (``STATUS`` bit

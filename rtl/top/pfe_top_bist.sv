@@ -74,8 +74,8 @@ module pfe_top_bist
     .q   (request_sync)
   );
 
-  // Follows the request through reset, so a request raised before the reset
-  // ended never starts a run
+  // Follows the request through reset: a request raised a clk edge or more
+  // before rst_n rises never starts a run; one raised later starts one
   always_ff @(posedge clk) begin
     request_seen <= request_sync;
   end
