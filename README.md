@@ -23,6 +23,10 @@ gives SIGNOFF PASS at both clocks, and the project's own checks and
 targets, flat timing across the levels among them, pass on the same
 layouts (commit 9bde1f7's sources, figures recorded at the commit that
 follows them). Its release run has not been made, and it is not tagged.**
+Since commit 9bde1f7 the sources have changed in one RTL comment only
+(commit 569855b): `make grade` in a clean clone of that commit, 544 seconds
+at four threads, wrote DEFs of both levels byte-identical to those signed
+off.
 Release 1.5 is one layout of each level, built from the project's own
 sources at the 1.0 GHz grade's clock and judged by the sign-off command with
 the 900 MHz configurations (`signoff/pfe_slice.toml`, `signoff/pfe_top.toml`)
@@ -162,8 +166,8 @@ checks of both levels at 900 MHz, the lock, design and bench checks of the
 `+period_ns=1.0`), takes the slice through global placement in the layout's
 own folder and settings with its checks and the equivalence proof, checks
 the floorplan check's bad input, and runs the early constraint checks of
-all four configurations. A clean clone of commit 95a3fb6, beside the
-project's checkout, with an empty `HOME` ran `.ci/run` in 12 minutes 7
+all four configurations. A clean clone of commit 569855b, beside the
+project's checkout, with an empty `HOME` ran `.ci/run` in 12 minutes 19
 seconds with exit status 0. The commits after it change documents only.
 
 `make signoff` lays out both levels once at the 1.0 GHz grade's clock
